@@ -1,0 +1,111 @@
+.. ============================================================================
+.. design_review.rst  Review findings of the sandspit_yc plan
+.. ============================================================================
+
+=====================================
+sandspit_yc design review
+=====================================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by reviewers who had no part in it.
+They worked concrete cases through it and reported the faults that they
+could show. Table 1 keeps each finding with the change that followed and the
+bench run or flow run that covers it. Bench runs are named by their case
+(``+case=NAME``), and flow runs by their record in ``runs/``.
+
+.. list-table:: Table 1. Findings, fixes and coverage
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - A frame-store reader one word ahead stalled on every word against a
+       round trip of 86 cycles. Four PAL channels then drained 0.28 samples
+       a cycle against 0.617 arriving, and the input buffer overflowed after
+       about 190 cycles.
+     - Four words requested ahead per channel, sixteen reads outstanding
+       (four per ID), five-word read buffers tagged with line and word
+       (specification 7.6).
+     - Bench run ``workload``: 80-cycle read latency from a cold start,
+       ``FIGURE dropped_samples`` = 0, peak buffer occupancy printed.
+   * - DR-2
+     - serious
+     - Pipeline registers held by gates enabled by slot valid kept a slot
+       after an empty cycle, so it left twice, and during a stall
+       ycc_valid stayed high.
+     - Valid bits load every cycle unless stall_q; data registers and banks
+       load on valid, tag match and not stall_q; ycc_valid is the last
+       valid and not stall_q (specification 9).
+     - Bench runs ``stalls`` and ``mixed``: every expected result matched
+       once, none missing and none extra.
+   * - DR-3
+     - serious
+     - A dropped sample shortened its line, the reader waited for a word
+       never requested, stall_q stayed high and all channels dropped every
+       sample until reset.
+     - Drops carry their line and frame flags, read words carry line and
+       word tags, the reader fetches exactly the centre line's stored
+       length and discards at the line start, and a slot stalls only for a
+       word that will be fetched (specification 6.2, 7.6, 7.7).
+     - Bench run ``overflow``: later frames checked bit-exact, no reset;
+       run ``mixed`` with lines of changing length.
+   * - DR-4
+     - serious
+     - lite_rst_n or a base write in mid-frame moved the frame-store
+       address of samples already accepted.
+     - Per-channel shadow of base, standard, mode and filter settings,
+       loaded at the frame-start slot; disable stops new samples at once
+       (specification 7.4).
+     - Bench runs ``reset_lite`` and ``settings``, with a DRAM model that
+       fails on any access outside the programmed region.
+   * - DR-5
+     - serious
+     - A missed frame flag ran the line count into channel 1's store, and a
+       missed line flag ran past word 255 into the other SRAM line.
+     - Word count saturates at 255 and line count at 639; nothing is
+       written past them and the frame is not valid (specification 4.1).
+     - Bench run ``flags`` with the same out-of-region check.
+   * - DR-6
+     - serious
+     - At a PAL line end the next slot needed word 0 of four lines at once,
+       and back-to-back slots needed eight accesses in seven cycles.
+     - Line-head registers take the word-0 writes of every line, no read
+       passes a line's last word, and the partial last word uses spare
+       accesses (specification 8).
+     - Bench run ``mixed`` (1,135 to 1,137 and 910 samples, one channel
+       draining a backlog), with the RTL assertions on SRAM accesses.
+   * - DR-7
+     - serious
+     - Two 40 um halos inside a 90 um pair channel left two rows for about
+       450 flops, and A_DOUT registers could sit 780 um from their pins.
+     - 150 um pair channel, 10 um halo on the pin side and 40 um elsewhere,
+       every A_DOUT register within 100 um of its pin (specification 10).
+     - The floorplan check of CI on the placed design, and the layout
+       picture of the placement run in ``runs/``.
+   * - DR-8
+     - moderate
+     - After a channel start, lines not yet written gave unknown lock,
+       V-switch and phase, so ycc_c_is_cr was unknown with ycc_valid high.
+     - A count of lines written since the start, and unwritten lines read
+       as a blank word, as in the model (specification 4.2).
+     - Bench runs from a cold start (every run) checked against the model.
+   * - DR-9
+     - moderate
+     - An SRAM clocked 0.5 ns early still missed the slow-corner A_DIN hold
+       of 1.06 ns.
+     - SRAM clock 0.5 to 1.1 ns early and delay cells in the pair channel;
+       hold budgeted at both corners.
+     - Hold slack at the SRAM pins in the routed runs (not yet run).
+   * - DR-10
+     - moderate
+     - The unit table undercounted per-channel state.
+     - Sizes from per-channel formulas in BPF_TAPS, floorplan sized from
+       the synthesized area until RTL freeze.
+     - The cell counts of the first synthesis in ``runs/``.

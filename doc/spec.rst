@@ -1,0 +1,524 @@
+.. ============================================================================
+.. spec.rst  Specification of the sandspit_yc Y/C separator
+.. ============================================================================
+
+=====================================
+sandspit_yc Y/C separator
+=====================================
+
+1. Design
+=========
+
+sandspit_yc is the Y/C separator of a four-input analog video decoder for
+security recorders. It accepts time-multiplexed 10-bit composite samples of
+four channels at up to one sample per cycle of a 115 MHz core clock, separates
+each channel into luma and chroma with a motion-adaptive blend of a 2-D comb
+and a frame comb, and delivers 10-bit Y with Cb/Cr 4:2:2. Each channel carries
+NTSC-M or PAL-B/G/D/I, sampled at four times the subcarrier and burst-locked.
+
+The block is one flat level in IHP SG13G2 with about 32,000 standard cells and
+eight RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs. Frame stores lie in external DRAM
+behind a 64-bit AXI4 master. Registers are reached over AXI4-Lite on a clock
+of half the core rate. The ports and registers are specified in the
+sandspit_yc interface document.
+
+Table 1 gives the fixed names.
+
+=============================  ==============================================
+Item                           Name
+=============================  ==============================================
+Top module, sign-off level     ``sandspit_yc``
+Core clock                     ``core_clk`` on port ``clk``, 8.70 ns
+Register clock                 ``lite_clk`` on port ``lite_clk``, 17.40 ns
+Resets                         ``rst_n`` (core), ``lite_rst_n`` (registers),
+                               active low, synchronous
+Modes                          ``func``, ``shift``, ``capture``
+Sizing parameter               ``BPF_TAPS`` (T), odd, 11 to 19
+=============================  ==============================================
+
+Throughout this document H = (T - 1)/2 is the band-pass half-width and
+M = floor(H/2) is the number of chroma taps on each side of the centre.
+D = H + 4 is the latency in samples of the channel's own stream.
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks
+----------
+
+Both clocks enter as ports. lite_clk is core_clk divided by two in the chip's
+clock generator, and every rising edge of lite_clk coincides with a rising
+edge of core_clk at the block boundary. Paths between the clocks are
+synchronous and fully timed. A core signal that the register domain samples
+is held for at least two core cycles, because lite_clk samples only every
+other core edge. Both clock trees are built to the same insertion delay of at
+most 2.7 ns.
+
+2.2 Resets
+----------
+
+Each reset acts on its own domain only, and both are synchronous.
+
+rst_n clears the pipeline valid bits, the input buffer, the line-buffer and
+frame-store positions, the per-channel shadow settings, the counters and the
+AXI4 master. It is also the ARESETn of the AXI4 interface, so the DRAM
+controller's port is reset with it. SRAM contents are kept. Filter taps and
+pipeline data registers have no reset, so the first 2D results of each
+channel after rst_n carry samples from before the reset and their Y and C
+values are not defined. Their control outputs are defined.
+
+lite_rst_n returns every register to its reset value, which disables all
+channels at once. Samples already accepted are still processed with their
+shadow settings (section 7.4), so a register reset never moves a DRAM
+address.
+
+While a domain is in reset, none of its ports accepts a transfer. During
+rst_n, comp_valid is ignored, ycc_valid is low and every AXI4 valid and ready
+output is low. During lite_rst_n every AXI4-Lite valid and ready output is low
+and irq is low.
+
+2.3 Modes
+---------
+
+Table 2 gives the modes.
+
+=======  =====================================  ==============
+Mode     Clocks                                 Held inputs
+=======  =====================================  ==============
+func     core_clk 8.70 ns, lite_clk 17.40 ns    scan_en = 0
+shift    both clocks 40 ns (25 MHz)             scan_en = 1
+capture  core_clk 8.70 ns, lite_clk 17.40 ns    scan_en = 0
+=======  =====================================  ==============
+
+Scan is full scan with synchronous reset, in eight chains from scan_in[7:0]
+to scan_out[7:0]. Chains 0 to 6 hold core_clk flops and chain 7 holds
+lite_clk flops, so no chain crosses a clock. Clock gates pass the clock while
+scan_en is high. Capture is at speed. The chains are stitched in layout, so
+scan_out is tied low in the RTL.
+
+3. Data flow
+============
+
+A slot is one stored sample of one channel. It leaves the input buffer,
+collects its five-line window from the line buffer and its frame-back sample
+from the frame store, and passes through every stage with its channel tag.
+Each stage keeps the per-channel state of its filters in four register banks,
+reads the bank of the slot's channel and writes back only that bank.
+
+Table 3 lists the units in data-flow order.
+
+================  ===========================================================
+Module            Function
+================  ===========================================================
+``yc_input``      port register, channel filter, 64-entry input buffer,
+                  drop counts
+``yc_linebuf``    eight SRAMs, word assembly, current, next and line-head
+                  words of every line, five-line window
+``yc_framestore`` AXI4 writer, reader four words ahead, read buffers,
+                  frame validity, shadow settings
+``yc_stall``      the registered stall
+``yc_comb2d``     band-pass on five lines, correlations, C of the 2-D comb
+``yc_framecomb``  C of the frame comb and the frame difference
+``yc_motion``     low-passed frame difference, chroma mismatch, blend factor
+``yc_blend``      blend, Y, demodulation, Cb/Cr low-pass, rounding,
+                  saturation, output register
+``yc_csr``        AXI4-Lite slave and registers, on lite_clk
+``yc_sram``       wrapper of RM_IHPSG13_1P_512x64_c2_bm_bist
+``yc_clock_gate`` wrapper of sg13g2_slgcp_1
+================  ===========================================================
+
+4. Channel stream
+=================
+
+4.1 Slots, columns and lines
+----------------------------
+
+The functional definition below is per channel. It depends only on the
+channel's stored slots in order, on its shadow settings and on the DRAM
+contents, never on cycle timing, except where section 7 says so.
+
+Every slot carries the sample x (10 bits), the flags line_start, frame_start,
+phase (2 bits), vswitch and lock, and a drop mark (section 6.2). A sample
+with frame_start is treated as a line start too.
+
+Per channel the block counts the column of each slot within its line and the
+line within its frame:
+
+* a slot with frame_start starts a frame: line 0, column 0;
+* a slot with line_start and without frame_start starts the next line:
+  column 0, and the line count increments, saturating at 639;
+* any other slot takes the next column, saturating at 1536.
+
+Column 1536 means past the end of the store. Word w of a line holds columns
+6w to 6w+5, so words 0 to 255 cover columns 0 to 1535. A line start that
+finds the line count at 639 marks that line and the rest of its frame as
+overrun, and so does a column that reaches 1536. Nothing is written to SRAM
+past word 255, and nothing is written to DRAM past word 255 or in an overrun
+frame.
+
+A channel start is the sample with frame_start that makes the channel active
+(section 6.1). It clears the channel's line and column counts, its count of
+lines written and its frame slot, and leaves the newest line empty. Filter
+state is not cleared.
+
+The newest line is line n. The window of a slot holds the samples at the
+slot's column of lines n to n-4. The centre line is n-2.
+
+4.2 Line store and window
+-------------------------
+
+The line buffer keeps, per channel, four stored lines L1 to L4 (lines n-1 to
+n-4), each as up to 256 words with a length in words. A word holds six
+samples and the context of its first sample, as Table 4 gives.
+
+=========  ==================================================
+Bits       Content
+=========  ==================================================
+[10i+9:10i]  sample 6w+i, i = 0 to 5
+[60]       phase of sample 6w, bit 0
+[61]       phase of sample 6w, bit 1
+[62]       vswitch of sample 6w
+[63]       lock of sample 6w
+=========  ==================================================
+
+The fields of samples that a partial last word did not receive are 0. A blank
+word is all zeros.
+
+The window of a slot at column k with word w = floor(k/6) is:
+
+* v0 = the slot's own sample;
+* vj, for j = 1 to 4, is sample k - 6w of word w of Lj, or 0 when Lj is not
+  yet written since the channel's start, when w is beyond Lj's last word, or
+  when k = 1536.
+
+The centre context of the slot is taken the same way from word w of L2:
+centre lock, centre vswitch and the centre phase ph = (word phase + k - 6w)
+mod 4, all 0 for a blank word.
+
+The newest line's samples are assembled into words. When a word is complete
+(its sixth sample) or the line ends (the next line start of the channel),
+word w of the newest line is stored: Lj's word w moves to Lj+1 for j = 3, 2,
+1, and the new word becomes L1's word w. Words of Lj beyond the new line's
+last word do not move. A slot that starts a line first completes the old newest line, if it
+holds any sample: its partial last word is stored, the lengths shift (L1
+takes the old line's length in words) and the count of lines written since
+the channel's start increments, saturating at 4. The slot then reads its
+window. In every slot the window is read before the slot's own word is
+stored, so vj is always from line n-j.
+
+4.3 Frame-back sample
+---------------------
+
+The frame-back sample f of a slot is sample k - 6w of word w of the frame
+store's line (frame slot b, line l) where l is the centre line's line number
+and b is the frame slot one frame back (NTSC) or two frames back (PAL) from
+the centre line's frame slot (section 7.2). The frame-back flag fbv is 1 when
+all of these hold:
+
+* the channel's shadow mode is 3-D;
+* the centre line exists (two or more lines written since the start), is
+  not overrun, and contains no slot with the drop mark (section 6.2);
+* the frame slot b was valid when the centre line arrived as the newest line
+  (section 7.5);
+* w is at most the centre line's last word, and k < 1536;
+* the centre lock is 1;
+* the read of that word returned OKAY.
+
+When fbv is 0, f is 0.
+
+5. Separation
+=============
+
+5.1 Notation
+------------
+
+For a slot t of a channel, xj(t) is its window sample vj, f(t) and fbv(t) its
+frame-back sample and flag, and ph(t), vs(t), lk(t) its centre phase,
+vswitch and lock. Slot indices count the channel's own slots. Division is
+written as an arithmetic right shift, which rounds toward minus infinity.
+|a| is the absolute value and sat10(a) clamps a to 0..1023.
+
+The results for slot tau = t - H are computed when slot t arrives, and the
+output that leaves with slot t is for slot t - D. The standard, threshold and
+shift that these computations use are the shadow settings that slot t
+carries, while fbv, which holds the mode, is slot tau's own.
+
+5.2 Band-pass
+-------------
+
+The band-pass of line j at slot tau has taps at even offsets only, with
+binomial weights of sign alternating at each step of two samples, so that its
+gain at the subcarrier is exactly 4^M:
+
+  Bj(tau) = sum over m = -M..M of (-1)^m * C(2M, M+m) * xj(tau + 2m)
+
+For T = 15 (M = 3) the weights at offsets -6 to 6 are -1, 6, -15, 20, -15,
+6, -1. Bj fits in 16 bits signed for M = 3 and 18 bits signed for M = 4.
+
+5.3 2-D comb
+------------
+
+The lines of inverted chroma are up = 1 and dn = 3 for NTSC and up = 0 and
+dn = 4 for PAL. The centre line is 2. All values below are at slot tau, and
+chroma values are in quarter-LSB units (four times the chroma in samples).
+
+  e_up = | B2 + Bup |          e_dn = | B2 + Bdn |
+
+The vertical chroma Cv is:
+
+* 2 * (x2 - xup) when 2 * e_up <= e_dn;
+* else 2 * (x2 - xdn) when 2 * e_dn <= e_up;
+* else 2 * x2 - xup - xdn.
+
+The horizontal chroma is Ch = (B2 + 2^(2M-3)) >> (2M - 2).
+
+The vertical error is ev = min(e_up, e_dn) >> 2M, and the horizontal error is
+eh = | x2(tau - 2) - x2(tau + 2) |. The vertical weight wv is 4 when
+2 * ev <= eh, else 3 when ev <= eh, else 1 when ev <= 2 * eh, else 0.
+
+  C2d = (wv * Cv + (4 - wv) * Ch + 2) >> 2
+
+5.4 Frame comb and motion
+-------------------------
+
+  dl(tau) = x2(tau) - f(tau) when fbv(tau), else 0
+  Cf      = 2 * dl(tau)
+  ml      = | dl(tau) + dl(tau - 2) |
+  mc      = | Cf - C2d | >> 2
+  m       = max(ml, mc)
+
+With the channel's motion threshold thr (0 to 255) and motion shift sh (0 to
+7), the blend factor is
+
+  k = 16 - min(16, max(0, m - thr) >> sh)   when fbv(tau), else 0
+
+so k is 16 for a still picture and 0 for full motion, in five bits.
+
+5.5 Blend, Y and Cb/Cr
+----------------------
+
+  C(tau) = (k * Cf + (16 - k) * C2d + 8) >> 4
+  Y(tau) = sat10((4 * x2(tau) - C(tau) + 2) >> 2)
+
+The demodulated chroma d(tau) is s * C(tau), where s is +1 for ph = 0 and 1
+and -1 for ph = 2 and 3, negated once more when ph is 1 or 3 and vs(tau) is
+1. Samples with ph 0 and 2 carry Cb, and samples with ph 1 and 3 carry Cr.
+The low-pass takes the five samples two apart, which carry the same
+component:
+
+  Cout(p) = sat10(512 + ((d(p-4) + 4*d(p-2) + 6*d(p) + 4*d(p+2) + d(p+4) + 32) >> 6))
+
+5.6 Output
+----------
+
+The output that leaves with slot t is for p = t - D: ycc_y = Y(p),
+ycc_c = Cout(p), ycc_c_is_cr = 1 when ph(p) is 1 or 3, ycc_channel = the
+channel, ycc_line_start = the line start flag of slot p, and ycc_frame_start
+= 1 when slot p starts a line and the centre line of slot p exists and is
+line 0 of its frame.
+
+Every stored slot leaves exactly once, including the first D of a channel.
+Terms at slot indices before a channel's first slot are what its banks hold:
+zero in the reference model, the state before a disable for a channel that
+is started again, and not defined after rst_n. Y and C are therefore defined
+from the channel's slot 2D after rst_n on.
+
+5.7 Latency
+-----------
+
+The result for centre-line position p leaves with the channel's slot p + D,
+where D = H + 4: the band-pass half-width plus the Cb/Cr low-pass half-width,
+in both standards. For T = 15, D = 11. The pipeline adds P cycles from the
+input buffer to the ycc_ register, and D + P is at most 32 samples in the
+worst case of back-to-back slots of one channel (P at most 19 at T = 19).
+
+6. Input buffer
+===============
+
+6.1 Acceptance
+--------------
+
+The composite port is registered. A sample is accepted when comp_valid is
+high, rst_n is high and its channel is active. A channel becomes active at a
+sample with frame_start while its enable bit is set, and inactive at once
+when its enable bit clears (by a write or by lite_rst_n). Samples of an
+inactive channel are ignored and not counted.
+
+The buffer holds 64 entries of an 18-bit sample (data, channel, line start,
+frame start, phase, vswitch, lock) and a drop mark. One entry leaves as a
+slot in every cycle that the buffer is not empty and stall_q is low.
+
+6.2 Drops
+---------
+
+When an accepted sample finds the buffer full, it is dropped and counted in
+the channel's drop counter, and the channel's drop interrupt is raised. The
+line start and frame start flags of dropped samples are carried to the next
+stored sample of that channel, which is stored with the drop mark. So later
+lines stay aligned, and a line that lost samples is shorter by their number.
+
+A line that contains a slot with the drop mark is damaged: as a centre line it
+uses the 2-D result alone (section 4.3), and its frame is not valid
+(section 7.5). When several whole lines are dropped, their starts merge into
+one and the line count of the frame falls behind. That frame is damaged, and
+the next frame start realigns the count.
+
+7. Frame store
+==============
+
+7.1 Address map
+---------------
+
+A word's DRAM address is
+
+  BASE + channel * 4 MiB + slot * 1.25 MiB + line * 2 KiB + word * 8
+
+where BASE is the shadow base register (16 MiB aligned). NTSC uses frame
+slots 0 and 1 and PAL slots 0, 1 and 2. Nothing is written or read past word
+255 or line 639, so a frame can never reach another channel's store. Every
+access is a single beat of 64 bits (LEN 0, SIZE 3, BURST INCR, all strobes),
+with ID equal to the channel.
+
+7.2 Frame slots
+---------------
+
+At each frame start of a channel, its frame slot advances by one, modulo 2
+for NTSC and 3 for PAL. At a channel start, and when the shadow standard or
+base changes, the slot returns to 0. The frame-back slot of a line in slot s
+is (s + 1) mod 2 for NTSC (one frame back) and (s + 1) mod 3 for PAL (two
+frames back).
+
+7.3 Writer
+----------
+
+Every stored word of the newest line (section 4.2) is also written to the
+frame store at its line and word in the current frame slot, unless the frame
+is overrun. The writer keeps a queue of four words. A word that finds the
+queue full is not written, and its frame is cut short.
+
+7.4 Shadow settings
+-------------------
+
+The core keeps a shadow of each channel's standard, mode, motion threshold,
+motion shift and of the base, loaded when the channel's frame-start slot
+leaves the input buffer. The slots of a frame use the shadow of its start.
+A register write or lite_rst_n therefore changes nothing until the next frame
+start.
+
+7.5 Frame validity
+------------------
+
+Each channel keeps a valid bit per frame slot. At a frame start the frame
+that ends becomes valid in its slot when it started at a frame start while
+the channel was active and was not overrun, damaged by a drop, cut short, or
+answered with a write error. The slot that the new frame will write becomes
+not valid. A channel start, a standard or base change, and any error response
+of the channel (read or write) make every slot of the channel not valid.
+Each frame that ends not valid is counted in the channel's bad-frame counter
+and raises the bad-frame interrupt. An error response also raises the AXI
+error interrupt.
+
+A line captures the valid bit of its frame-back slot when it arrives as the
+newest line, and uses it when it is the centre line two lines later.
+
+7.6 Reader
+----------
+
+The reader fetches, per channel, the frame-back words of the centre line and
+then of line n-1, which is the next centre line, in order from word 0 to the
+line's last word. A line whose frame comb cannot be used (section 4.3 without
+the lock and response conditions) is not fetched. The reader keeps at most
+four words of the channel requested ahead of the slot's current word, at most
+four reads of each ID outstanding and sixteen in all, and five words per
+channel in a read buffer tagged with line and word. At each line start of the
+channel, words of the old centre line still buffered or in flight are
+discarded.
+
+A word lasts 38.9 cycles of a channel at the PAL rate and 24 cycles when the
+pipeline drains a backlog with four channels interleaved, so four words ahead
+(96 cycles or more) cover the round trip of 86 cycles (80 of DRAM latency and
+6 of registers). The DRAM controller must accept sixteen outstanding reads.
+
+7.7 Stall
+---------
+
+stall_q is a single register. It is set when the slot that has just left the
+input buffer needs a frame-back word that the reader will fetch (fbv without
+the lock and response conditions) and that is not yet in the read buffer. It
+clears in the cycle after the word arrives. While it is high the whole
+pipeline, the SRAM enables and the clock-gate enables hold, and the input
+buffer keeps accepting and the AXI4 master keeps running. A slot whose word
+is never fetched uses the 2-D result and never stalls.
+
+8. Line buffer memories
+=======================
+
+SRAM 2c holds lines n-1 (address bit 8 = 0) and n-2 (bit 8 = 1) of channel
+c, and SRAM 2c+1 holds lines n-3 and n-4. Address bits [7:0] are the word.
+For every six slots of its channel an SRAM makes four accesses: it reads both
+its lines at word w+1, writes the new word into its first line and the word
+that its first line held into its second. Word 0 is never read at a line
+start, because the four word-0 writes of every line are captured in
+line-head registers and are exactly the next line's word 0. No read passes
+the last word that its line wrote. The last, partial word of a line is
+written in the spare accesses of the next line's first words, so a line
+boundary needs at most six accesses in seven slots.
+
+A_BM is tied high, the BIST inputs low and A_DLY high. A_DOUT goes straight
+into a register beside the SRAM, because its clock to output is 6.48 ns at
+the slow corner. Each SRAM is clocked 0.5 to 1.1 ns ahead of its registers.
+
+9. Clock gating
+===============
+
+Every register bank and pipeline data register sits behind a yc_clock_gate,
+enabled by slot valid, tag match and not stall_q, with scan_en as test
+enable. The valid bits are loaded in every cycle that stall_q is low, so an
+empty cycle clears them and a stall holds them, and ycc_valid is loaded every
+cycle with the last stage's valid and not stall_q, so a held slot leaves
+exactly once. At least 90% of flops are behind a gate. When all channels are
+disabled and AXI4-Lite is alive, only the input port register, the control
+counters and the register domain toggle.
+
+10. Floorplan
+=============
+
+The outline is a 3:2 landscape rectangle. The core area is the synthesized
+standard-cell area plus the SRAM area (eight macros of 784.48 by 191.34 um,
+1.20 mm^2), divided by the starting utilization of 52%. Utilization is
+measured the same way: synthesized standard-cell area plus SRAM area over
+the core area.
+
+The SRAMs form four facing pairs in the corners, one pair per channel
+(north-west channel 0, north-east 1, south-west 2, south-east 3). In a north
+pair the outer SRAM is flush with the north core edge in R0 and the inner one
+is in MX, so the pins of both face a shared channel of 150 um that holds that
+channel's line-buffer registers and the hold delay cells. A pair is then
+533 um tall. South pairs are mirrored. The halo is 10 um on the pin side and
+40 um elsewhere. Every A_DOUT register stands within 100 um of its pin.
+
+The composite input is on the west edge, Y/CbCr on the east, AXI4 on the
+north between the pairs, and AXI4-Lite, clocks, resets and scan on the south
+between the pairs. The grid has Metal1 rails, horizontal Metal5 straps that
+also cross the SRAMs' Metal4 supply pins, and vertical TopMetal1 straps that
+are the block's supply pins. TopMetal2 is left to the chip. Signals use
+Metal1 to Metal5.
+
+11. Budgets
+===========
+
+Table 5 gives the paths that set the floorplan and pipeline, at the slow
+corner with 5% derates.
+
+==========================  ==================================================
+Path                        Budget
+==========================  ==================================================
+SRAM A_DOUT to register     6.48 ns x 1.05 + setup, with the SRAM clock
+                            0.5 ns early, leaves about 2 ns
+SRAM inputs, slow corner    hold 1.06 ns on A_DIN, covered by the early clock
+                            and delay cells
+SRAM inputs, fast corner    hold 0.41 ns
+stall_q to farthest enable  about 6 ns after 1 ns of clock skew
+Composite in, Y/CbCr out    4.9 ns and 4.5 ns inside the block
+AXI4                        3.7 ns inside, register slices on every input
+==========================  ==================================================
