@@ -16,24 +16,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.7, "target_ns": 8.7},
-    {"port": "lite_clk", "period_ns": 17.4, "target_ns": 17.4}
+    {
+      "port": "clk",
+      "period_ns": 8.7,
+      "target_ns": 8.7
+    },
+    {
+      "port": "lite_clk",
+      "period_ns": 17.4,
+      "target_ns": 17.4
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "lite_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "lite_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "sandspit_yc_tb",
-    "files": ["tb/sandspit_yc_tb.sv"],
+    "files": [
+      "tb/yc_axi_dram.sv",
+      "tb/sandspit_yc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+case=workload"]
+    "plusargs": [
+      "+case=workload",
+      "+case=mixed +backlog",
+      "+case=stalls +random_latency +backpressure +seed=3",
+      "+case=lock",
+      "+case=settings",
+      "+case=overflow",
+      "+case=flags",
+      "+case=errors",
+      "+case=reset_core +reset_probe",
+      "+case=reset_lite",
+      "+case=idle",
+      "+case=lock +registers +lite_delay +backpressure +seed=2"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/yc_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/sandspit_yc_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/sandspit_yc.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

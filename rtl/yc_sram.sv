@@ -1,0 +1,35 @@
+// ============================================================================
+// yc_sram.sv  Line-buffer SRAM wrapper, 512 words of 64 bits
+// ============================================================================
+
+module yc_sram (
+    input  logic        clk,
+    input  logic        enable,
+    input  logic        write,
+    input  logic [8:0]  addr,
+    input  logic [63:0] wdata,
+    output logic [63:0] rdata
+);
+
+    // BIST port unused, byte mask open, A_DLY high as the datasheet asks
+    RM_IHPSG13_1P_512x64_c2_bm_bist u_mem (
+        .A_CLK       (clk),
+        .A_MEN       (enable),
+        .A_WEN       (write),
+        .A_REN       (~write),
+        .A_ADDR      (addr),
+        .A_DIN       (wdata),
+        .A_DLY       (1'b1),
+        .A_DOUT      (rdata),
+        .A_BM        ({64{1'b1}}),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (9'd0),
+        .A_BIST_DIN  (64'd0),
+        .A_BIST_BM   (64'd0)
+    );
+
+endmodule
