@@ -106,8 +106,7 @@ module yc_framestore (
         return result;
     endfunction
 
-    // Frame store word address above bit 3: base, channel, slot and line
-    // rows of 2 KiB (640 rows a slot), word
+    // Word address above bit 3, in rows of 2 KiB with 640 rows a frame slot
     function automatic logic [28:0] word_address(input logic [7:0] base, input logic [1:0] channel,
                                                  input logic [1:0] slot, input logic [9:0] line,
                                                  input logic [7:0] word);
@@ -195,19 +194,19 @@ module yc_framestore (
     assign line_begin    = count_line_start || frame_begin;
     assign frame_end     = frame_begin && !count_start;
 
-    wire       shadow_standard [4];
-    wire       shadow_mode     [4];
-    wire [7:0] shadow_threshold[4];
-    wire [2:0] shadow_shift    [4];
-    wire [7:0] shadow_base     [4];
-    wire [1:0] frame_slot      [4];
-    wire [2:0] slot_valid      [4];
-    wire       frame_cut       [4];
-    wire       frame_error     [4];
-    wire [1:0] line_sequence   [4];
-    wire [1:0] back_slot       [4][3];
-    wire       back_valid      [4][3];
-    wire [7:0] back_base       [4][3];
+    wire       shadow_standard  [4];
+    wire       shadow_mode      [4];
+    wire [7:0] shadow_threshold [4];
+    wire [2:0] shadow_shift     [4];
+    wire [7:0] shadow_base      [4];
+    wire [1:0] frame_slot       [4];
+    wire [2:0] slot_valid       [4];
+    wire       frame_cut        [4];
+    wire       frame_error      [4];
+    wire [1:0] line_sequence    [4];
+    wire [1:0] back_slot        [4][3];
+    wire       back_valid       [4][3];
+    wire [7:0] back_base        [4][3];
 
     // ------------------------------------------------------------------------
     // Shadow settings
@@ -448,11 +447,10 @@ module yc_framestore (
     // Reader
     // ========================================================================
 
-    wire        read_part [4];
-    wire  [8:0] read_word [4];
-    wire  [2:0] outstanding [4];
+    wire        read_part     [4];
+    wire  [8:0] read_word     [4];
+    wire  [2:0] outstanding   [4];
     wire  [2:0] alloc_pointer [4];
-    wire  [2:0] fill_pointer [4];
 
     logic [3:0] want;
     logic       want_part [4];
@@ -641,7 +639,6 @@ module yc_framestore (
         assign read_word[c]     = word_q;
         assign outstanding[c]   = outstanding_q;
         assign alloc_pointer[c] = alloc_q;
-        assign fill_pointer[c]  = fill_q;
 
         for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
             logic        allocate;

@@ -552,7 +552,8 @@ module yc_linebuf (
             assign samples_q[10*i +: 10] = sample_q;
         end
 
-        // Line heads
+        // Word 0 of every line is kept only in these heads and never goes to
+        // the SRAMs, which frees the accesses that a line start needs.
         yc_clock_gate u_gate_head (
             .clk     (clk),
             .enable  (select && fetch_head_shift),
@@ -607,38 +608,38 @@ module yc_linebuf (
 
         // SRAM 2c, lines n-1 and n-2
         always_comb begin
-            a_list_after    = list_now[2:0];
-            a_operation     = OP_NONE;
-            a_line          = 1'b0;
-            a_word          = fetch_word;
-            a_parity        = 1'b0;
-            a_read_enable   = 1'b0;
+            a_list_after  = list_now[2:0];
+            a_operation   = OP_NONE;
+            a_line        = 1'b0;
+            a_word        = fetch_word;
+            a_parity      = 1'b0;
+            a_read_enable = 1'b0;
             if (fetch_beyond) begin
                 a_operation = OP_NONE;
             end else if (fetch_first) begin
                 if (fetch_partial_sram) begin
-                    a_operation         = OP_WRITE_PARTIAL;
-                    a_word              = fetch_end_last;
+                    a_operation = OP_WRITE_PARTIAL;
+                    a_word      = fetch_end_last;
                 end else if (a_busy) begin
-                    a_operation         = OP_NONE;
+                    a_operation = OP_NONE;
                 end else if (list_now[MOVE_A]) begin
-                    a_operation         = OP_WRITE_MOVE;
-                    a_line              = 1'b1;
-                    a_word              = leftover_now;
-                    a_parity            = leftover_now[0];
+                    a_operation          = OP_WRITE_MOVE;
+                    a_line               = 1'b1;
+                    a_word               = leftover_now;
+                    a_parity             = leftover_now[0];
                     a_list_after[MOVE_A] = 1'b0;
                 end else if (list_now[READ_A1]) begin
-                    a_operation         = OP_READ;
-                    a_word              = 8'd1;
-                    a_parity            = 1'b1;
-                    a_read_enable       = fetch_read_enable[0];
+                    a_operation           = OP_READ;
+                    a_word                = 8'd1;
+                    a_parity              = 1'b1;
+                    a_read_enable         = fetch_read_enable[0];
                     a_list_after[READ_A1] = 1'b0;
                 end else if (list_now[READ_A2]) begin
-                    a_operation         = OP_READ;
-                    a_line              = 1'b1;
-                    a_word              = 8'd1;
-                    a_parity            = 1'b1;
-                    a_read_enable       = fetch_read_enable[1];
+                    a_operation           = OP_READ;
+                    a_line                = 1'b1;
+                    a_word                = 8'd1;
+                    a_parity              = 1'b1;
+                    a_read_enable         = fetch_read_enable[1];
                     a_list_after[READ_A2] = 1'b0;
                 end
             end else if (fetch_offset_hot[0]) begin
@@ -661,46 +662,46 @@ module yc_linebuf (
 
         // SRAM 2c+1, lines n-3 and n-4
         always_comb begin
-            b_list_after    = list_now[7:3];
-            b_operation     = OP_NONE;
-            b_line          = 1'b0;
-            b_word          = fetch_word;
-            b_parity        = 1'b0;
-            b_read_enable   = 1'b0;
+            b_list_after  = list_now[7:3];
+            b_operation   = OP_NONE;
+            b_line        = 1'b0;
+            b_word        = fetch_word;
+            b_parity      = 1'b0;
+            b_read_enable = 1'b0;
             if (fetch_beyond) begin
                 b_operation = OP_NONE;
             end else if (fetch_first) begin
                 if (b_busy) begin
-                    b_operation          = OP_NONE;
+                    b_operation = OP_NONE;
                 end else if (list_now[MOVE_B4P]) begin
-                    b_operation          = OP_WRITE_MOVE;
-                    b_line               = 1'b1;
-                    b_word               = leftover_now - 8'd1;
-                    b_parity             = !leftover_now[0];
+                    b_operation            = OP_WRITE_MOVE;
+                    b_line                 = 1'b1;
+                    b_word                 = leftover_now - 8'd1;
+                    b_parity               = !leftover_now[0];
                     b_list_after[MOVE_B4P] = 1'b0;
                 end else if (list_now[MOVE_B3]) begin
-                    b_operation          = OP_WRITE_MOVE;
-                    b_word               = leftover_now;
-                    b_parity             = leftover_now[0];
+                    b_operation           = OP_WRITE_MOVE;
+                    b_word                = leftover_now;
+                    b_parity              = leftover_now[0];
                     b_list_after[MOVE_B3] = 1'b0;
                 end else if (list_now[MOVE_B4]) begin
-                    b_operation          = OP_WRITE_MOVE;
-                    b_line               = 1'b1;
-                    b_word               = leftover_now;
-                    b_parity             = leftover_now[0];
+                    b_operation           = OP_WRITE_MOVE;
+                    b_line                = 1'b1;
+                    b_word                = leftover_now;
+                    b_parity              = leftover_now[0];
                     b_list_after[MOVE_B4] = 1'b0;
                 end else if (list_now[READ_B3]) begin
-                    b_operation          = OP_READ;
-                    b_word               = 8'd1;
-                    b_parity             = 1'b1;
-                    b_read_enable        = fetch_read_enable[2];
+                    b_operation           = OP_READ;
+                    b_word                = 8'd1;
+                    b_parity              = 1'b1;
+                    b_read_enable         = fetch_read_enable[2];
                     b_list_after[READ_B3] = 1'b0;
                 end else if (list_now[READ_B4]) begin
-                    b_operation          = OP_READ;
-                    b_line               = 1'b1;
-                    b_word               = 8'd1;
-                    b_parity             = 1'b1;
-                    b_read_enable        = fetch_read_enable[3];
+                    b_operation           = OP_READ;
+                    b_line                = 1'b1;
+                    b_word                = 8'd1;
+                    b_parity              = 1'b1;
+                    b_read_enable         = fetch_read_enable[3];
                     b_list_after[READ_B4] = 1'b0;
                 end
             end else if (fetch_offset_hot[0] || fetch_offset_hot[1]) begin
@@ -744,7 +745,8 @@ module yc_linebuf (
             end
         end
 
-        // SRAM pins
+        // SRAM pins. A word that was never read, because it lies past its
+        // line's last word or the line is not written, moves as a blank word.
         assign a_access = select && (a_operation == OP_READ ? a_read_enable : a_operation != OP_NONE);
         assign b_access = select && (b_operation == OP_READ ? b_read_enable : b_operation != OP_NONE);
 
