@@ -198,8 +198,10 @@ mod 4, all 0 for a blank word.
 The newest line's samples are assembled into words. When a word is complete
 (its sixth sample) or the line ends (the next line start of the channel),
 word w of the newest line is stored: Lj's word w moves to Lj+1 for j = 3, 2,
-1, and the new word becomes L1's word w. Words of Lj beyond the new line's
-last word do not move. A slot that starts a line first completes the old newest line, if it
+1, and the new word becomes L1's word w. A word that Lj does not hold
+(beyond its last word, or Lj not yet written) moves as a blank word, since
+no read passes a line's last word. Words beyond the new line's last word do
+not move. A slot that starts a line first completes the old newest line, if it
 holds any sample: its partial last word is stored, the lengths shift (L1
 takes the old line's length in words) and the count of lines written since
 the channel's start increments, saturating at 4. The slot then reads its
@@ -321,7 +323,9 @@ Every stored slot leaves exactly once, including the first D of a channel.
 Terms at slot indices before a channel's first slot are what its banks hold:
 zero in the reference model, the state before a disable for a channel that
 is started again, and not defined after rst_n. Y and C are therefore defined
-from the channel's slot 2D after rst_n on.
+from the channel's slot 2D after rst_n on. The flag banks are cleared by
+rst_n, so the first D results of a channel after rst_n carry line start,
+frame start and c_is_cr of 0.
 
 5.7 Latency
 -----------
@@ -345,7 +349,9 @@ when its enable bit clears (by a write or by lite_rst_n). Samples of an
 inactive channel are ignored and not counted.
 
 The buffer holds 64 entries of an 18-bit sample (data, channel, line start,
-frame start, phase, vswitch, lock) and a drop mark. One entry leaves as a
+frame start, phase, vswitch, lock), a drop mark and a channel-start mark.
+The enable bit that decides a sample is the one held in the core cycle
+before the sample reached the port register. One entry leaves as a
 slot in every cycle that the buffer is not empty and stall_q is low.
 
 6.2 Drops
@@ -373,7 +379,9 @@ A word's DRAM address is
 
   BASE + channel * 4 MiB + slot * 1.25 MiB + line * 2 KiB + word * 8
 
-where BASE is the shadow base register (16 MiB aligned). NTSC uses frame
+where BASE is the shadow base register (16 MiB aligned). A line is written
+with the base of its own frame, and its frame-back words are read with the
+same base, captured with the line. NTSC uses frame
 slots 0 and 1 and PAL slots 0, 1 and 2. Nothing is written or read past word
 255 or line 639, so a frame can never reach another channel's store. Every
 access is a single beat of 64 bits (LEN 0, SIZE 3, BURST INCR, all strobes),
@@ -413,7 +421,8 @@ that ends becomes valid in its slot when it started at a frame start while
 the channel was active and was not overrun, damaged by a drop, cut short, or
 answered with a write error. The slot that the new frame will write becomes
 not valid. A channel start, a standard or base change, and any error response
-of the channel (read or write) make every slot of the channel not valid.
+of the channel (read or write) make every slot of the channel not valid. A
+write error also marks the frame being written when the response arrives.
 Each frame that ends not valid is counted in the channel's bad-frame counter
 and raises the bad-frame interrupt. An error response also raises the AXI
 error interrupt.

@@ -176,9 +176,10 @@ class LineStore:
 
     def store(self, word, value):
         # Only word w moves down, so words past a shorter newest line stay
-        # where they are, as in the SRAMs.
+        # where they are. A word that its line does not hold moves as blank.
         for index in range(STORED_LINES - 1, 0, -1):
-            self.words[index][word] = self.words[index - 1][word]
+            held = self.written >= index and word < self.lengths[index - 1]
+            self.words[index][word] = self.words[index - 1][word] if held else 0
         self.words[0][word] = value
 
     def add(self, column, sample, phase, vswitch, lock):

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module sandspit_yc #(
-    parameter int BPF_TAPS = 15
+    parameter int BPF_TAPS = 11
 ) (
     input  logic        clk,
     input  logic        lite_clk,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module yc_blend #(
-    parameter int BPF_TAPS = 15
+    parameter int BPF_TAPS = 11
 ) (
     input  logic               clk,
     input  logic               rst_n,

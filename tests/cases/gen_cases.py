@@ -244,7 +244,7 @@ class Case:
 # Model run
 # ----------------------------------------------------------------------------
 
-def simulate(case, taps=15):
+def simulate(case, taps=11):
     model = Separator(taps)
     model.write(REG_CTRL, case.ctrl)
     model.write(REG_BASE, case.base)
@@ -827,9 +827,12 @@ CASES = (workload, mixed, stalls, lock, settings, overflow, flags, errors,
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--taps", type=int, default=15,
-                        help="BPF_TAPS of the RTL under test (default 15)")
+    parser.add_argument("--taps", type=int, default=11,
+                        help="BPF_TAPS of the RTL under test (default 11)")
     taps = parser.parse_args().taps
+
+    # the bench takes the latency D from the tap count of the cases
+    write_lines(os.path.join(HERE, "bpf_taps.hex"), [f"{taps:08X}"])
 
     print(f"{'case':<11} {'cycles':>7} {'load %':>7} {'samples per channel':>27}"
           f" {'results':>8} {'checked':>8} {'peak':>5} {'drops':>6} {'stalls':>7}")
