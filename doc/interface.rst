@@ -17,9 +17,10 @@ Port              Dir    Width  Description
 ================  =====  =====  ==========================================
 clk               in     1      core clock, 115 MHz
 lite_clk          in     1      register clock, clk divided by two
-rst_n             in     1      core reset, active low, synchronous to clk
+rst_n             in     1      core reset, active low, synchronous to clk,
+                                registered at the boundary
 lite_rst_n        in     1      register reset, active low, synchronous to
-                                lite_clk
+                                lite_clk, registered at the boundary
 scan_en           in     1      scan shift enable
 scan_in           in     8      scan chain inputs
 scan_out          out    8      scan chain outputs (tied low in RTL)
@@ -101,7 +102,8 @@ m_axi_rready        out    1
 The master issues at most four reads of each ID and sixteen in all, and
 expects read data of one ID in request order. Responses of different IDs may
 interleave in any order. Write responses are only counted for errors, and
-bready is high whenever rst_n is high. The write address and data of a word
+bready is high whenever the block is out of reset, that is from the second
+rising edge of clk after rst_n rises. The write address and data of a word
 are presented together and may be accepted in either order. The DRAM
 controller must accept sixteen outstanding reads.
 

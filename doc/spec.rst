@@ -57,7 +57,11 @@ most 2.7 ns.
 2.2 Resets
 ----------
 
-Each reset acts on its own domain only, and both are synchronous.
+Each reset acts on its own domain only, and both are synchronous. Like every
+other input, each reset is registered at the block boundary, so the block
+enters and leaves reset one cycle of its clock after the port. The
+composite port register runs through reset, so a sample in the first cycle
+after rst_n rises is taken.
 
 rst_n clears the pipeline valid bits, the input buffer, the line-buffer and
 frame-store positions, the per-channel shadow settings, the counters and the

@@ -86,6 +86,23 @@ module sandspit_yc #(
     assign scan_out = 8'd0;
 
     // ========================================================================
+    // Reset registers
+    // ========================================================================
+
+    // Both resets are registered at the boundary like every other input, so
+    // that their fan-out to every flop of the domain has a whole cycle.
+    logic core_reset_n;
+    logic lite_reset_n;
+
+    always_ff @(posedge clk) begin
+        core_reset_n <= rst_n;
+    end
+
+    always_ff @(posedge lite_clk) begin
+        lite_reset_n <= lite_rst_n;
+    end
+
+    // ========================================================================
     // Registers
     // ========================================================================
 
@@ -105,7 +122,7 @@ module sandspit_yc #(
 
     yc_csr u_csr (
         .lite_clk        (lite_clk),
-        .lite_rst_n      (lite_rst_n),
+        .lite_rst_n      (lite_reset_n),
         .scan_en         (scan_en),
         .s_axil_awaddr   (s_axil_awaddr),
         .s_axil_awvalid  (s_axil_awvalid),
@@ -208,7 +225,7 @@ module sandspit_yc #(
 
     yc_input u_input (
         .clk               (clk),
-        .rst_n             (rst_n),
+        .rst_n             (core_reset_n),
         .scan_en           (scan_en),
         .stall_q           (stall_q),
         .comp_valid        (comp_valid),
@@ -238,7 +255,7 @@ module sandspit_yc #(
 
     yc_linebuf u_linebuf (
         .clk                 (clk),
-        .rst_n               (rst_n),
+        .rst_n               (core_reset_n),
         .scan_en             (scan_en),
         .stall_q             (stall_q),
         .count_valid         (count_valid),
@@ -289,7 +306,7 @@ module sandspit_yc #(
 
     yc_framestore u_framestore (
         .clk                 (clk),
-        .rst_n               (rst_n),
+        .rst_n               (core_reset_n),
         .scan_en             (scan_en),
         .stall_q             (stall_q),
         .ch_standard         (ch_standard),
@@ -369,7 +386,7 @@ module sandspit_yc #(
     // Placed near the die centre, it reaches every enable within a cycle.
     yc_stall u_stall (
         .clk     (clk),
-        .rst_n   (rst_n),
+        .rst_n   (core_reset_n),
         .request (stall_request),
         .waiting (stall_waiting),
         .stall_q (stall_q)
@@ -422,7 +439,7 @@ module sandspit_yc #(
         .BPF_TAPS (BPF_TAPS)
     ) u_comb2d (
         .clk              (clk),
-        .rst_n            (rst_n),
+        .rst_n            (core_reset_n),
         .scan_en          (scan_en),
         .stall_q          (stall_q),
         .slot_valid       (slot_valid),
@@ -460,7 +477,7 @@ module sandspit_yc #(
         .BPF_TAPS (BPF_TAPS)
     ) u_framecomb (
         .clk                   (clk),
-        .rst_n                 (rst_n),
+        .rst_n                 (core_reset_n),
         .scan_en               (scan_en),
         .stall_q               (stall_q),
         .comb_valid            (comb_valid),
@@ -493,7 +510,7 @@ module sandspit_yc #(
 
     yc_motion u_motion (
         .clk                   (clk),
-        .rst_n                 (rst_n),
+        .rst_n                 (core_reset_n),
         .scan_en               (scan_en),
         .stall_q               (stall_q),
         .framecomb_valid       (framecomb_valid),
@@ -525,7 +542,7 @@ module sandspit_yc #(
         .BPF_TAPS (BPF_TAPS)
     ) u_blend (
         .clk                (clk),
-        .rst_n              (rst_n),
+        .rst_n              (core_reset_n),
         .scan_en            (scan_en),
         .stall_q            (stall_q),
         .motion_valid       (motion_valid),

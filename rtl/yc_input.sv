@@ -75,12 +75,11 @@ module yc_input (
         port_lock        <= comp_lock;
     end
 
+    // The valid bit runs through reset, because rst_n is registered ahead of
+    // this unit and a sample in the first cycle after the port's reset must
+    // still be taken.
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            port_valid <= 1'b0;
-        end else begin
-            port_valid <= comp_valid;
-        end
+        port_valid <= comp_valid;
     end
 
     // ------------------------------------------------------------------------
@@ -100,7 +99,7 @@ module yc_input (
 
     always_comb begin
         for (int c = 0; c < 4; c++) begin
-            port_match[c]  = port_valid && port_channel == 2'(c);
+            port_match[c]  = port_valid && rst_n && port_channel == 2'(c);
             accept[c]      = port_match[c] && enable_qq[c] && (active_q[c] || port_frame_start);
             starting[c]    = port_match[c] && enable_qq[c] && !active_q[c] && port_frame_start;
             active_next[c] = enable_qq[c] && (active_q[c] || (port_match[c] && port_frame_start));

@@ -6,9 +6,42 @@ include = "signoff/sandspit_yc.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/sandspit_yc/base/1_synth.v"
+synth = "build/flow/results/ihp-sg13g2/sandspit_yc/base/1_2_yosys.v"
 odb   = "build/flow/results/ihp-sg13g2/sandspit_yc/base/6_final.odb"
 gds   = "build/flow/results/ihp-sg13g2/sandspit_yc/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/sandspit_yc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sandspit_yc.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/sandspit_yc.sdc"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+
+# ------------------------------------------------------------------------------
+# Timing
+# ------------------------------------------------------------------------------
+
+[[timing.macro_pin]]
+name   = ["*/A_DOUT*"]
+reason = "the SRAM Liberty gives the 64 fF limit of A_DOUT in farads under a picofarad unit; the SDC sets 0.064 pF"

@@ -1,0 +1,87 @@
+# ==============================================================================
+# config.mk  ORFS settings of sandspit_yc
+# ==============================================================================
+
+export DESIGN_NAME     = sandspit_yc
+export DESIGN_NICKNAME = sandspit_yc
+export PLATFORM        = ihp-sg13g2
+
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# ------------------------------------------------------------------------------
+# Sources and libraries
+# ------------------------------------------------------------------------------
+
+export VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export SDC_FILE       = constraints/sandspit_yc.sdc
+export FLOW_SDC       = $(SDC_FILE)
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS  = $(PLATFORM_DIR)/gds/$(SRAM).gds
+
+# SRAM Liberty copies with the A_DOUT capacitance limit in the file's unit,
+# made by the top Makefile
+SRAM_LIB_DIR = $(WORK_HOME)/lib
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_LIB_DIR)/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_LIB_DIR)/$(SRAM)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $(SRAM_LIB_DIR)/$(SRAM)_typ_1p20V_25C.lib
+
+# Synthesis maps at the slow corner, which sets the clock.
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 0
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8700
+export REMOVE_ABC_BUFFERS     = 1
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# outline from the synthesized area
+export START_UTILIZATION = 0.52
+export CORE_ASPECT       = 1.5
+export DIE_MARGIN        = 10
+
+# SRAM pairs
+export SRAM_MASTER       = $(SRAM)
+export SRAM_CHANNEL      = 150
+export SRAM_HALO_PIN     = 10
+export SRAM_HALO         = 40
+export CHANNEL_MOUTH     = 40
+
+export PRE_FLOORPLAN_TCL   = flow/outline.tcl
+export POST_FLOORPLAN_TCL  = flow/floorplan.tcl
+export MAKE_TRACKS         = flow/make_tracks.tcl
+export FASTROUTE_TCL       = flow/fastroute.tcl
+export MACRO_PLACEMENT_TCL = flow/macro_place.tcl
+export TAPCELL_TCL         = flow/tapcell.tcl
+export PDN_TCL             = flow/pdn.tcl
+export POST_PDN_TCL        = flow/pdn_check.tcl
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY = 0.60
+
+export SCAN_CHAINS      = 8
+export SCAN_LITE_CHAIN  = 7
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = flow/pin_place.tcl
+export POST_GLOBAL_PLACE_TCL         = flow/global_place.tcl
+export POST_DETAIL_PLACE_TCL         = flow/place_report.tcl
