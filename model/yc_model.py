@@ -64,7 +64,7 @@ class Settings:
 
 class Line:
     __slots__ = ("serial", "number", "slot", "frame", "back_valid", "overrun",
-                 "last_word", "first_cycle", "last_cycle")
+                 "damaged", "last_word", "first_cycle", "last_cycle")
 
     def __init__(self, serial, number, slot, frame, back_valid, overrun, cycle):
         self.serial      = serial
@@ -73,6 +73,7 @@ class Line:
         self.frame       = frame
         self.back_valid  = back_valid
         self.overrun     = overrun
+        self.damaged     = False
         self.last_word   = -1
         self.first_cycle = cycle
         self.last_cycle  = cycle
@@ -387,6 +388,7 @@ class Channel:
         self.settings    = Settings()
         self.active      = False
         self.bad_frames  = 0
+        self.carry       = None
 
     def track(self, index):
         if index < self.epoch or index >= len(self.slots):
@@ -407,6 +409,16 @@ class Channel:
         stored = self.lines.finish_line()
         if stored is not None:
             self.frames.write(self.settings.base, self.line_number, *stored)
+
+    def stop(self):
+        self.active = False
+        self.carry  = None
+
+    def drop(self, line_start, frame_start, start):
+        # The starts of a dropped sample ride on the next stored one.
+        line, frame, begun = self.carry or (False, False, False)
+        self.active = True
+        self.carry  = (line or line_start, frame or frame_start, begun or start)
 
     def start(self, settings, cycle):
         self.active   = True
@@ -453,7 +465,7 @@ class Channel:
         if self.lines.written < 2 or self.settings.mode != MODE_3D:
             return None, 0, False
         centre = self.recent[2]
-        usable = (not centre.overrun and centre.back_valid
+        usable = (not centre.overrun and not centre.damaged and centre.back_valid
                   and word <= centre.last_word and column < COLUMN_END)
         if not usable:
             return None, 0, False
@@ -471,6 +483,12 @@ class Channel:
 
     def slot(self, cycle, sample, settings, start):
         data, line_start, frame_start, phase, vswitch, lock = sample
+        marked = self.carry is not None
+        if marked:
+            line, frame, begun = self.carry
+            line_start, frame_start, start = (line_start or line, frame_start or frame,
+                                              start or begun)
+            self.carry = None
         change = False
         if start:
             self.start(settings, cycle)
@@ -481,6 +499,9 @@ class Channel:
             self.begin_line(cycle)
         else:
             self.next_column()
+        if marked:
+            self.frames.damaged    = True
+            self.recent[0].damaged = True
 
         record = Slot()
         record.cycle           = cycle
@@ -556,14 +577,14 @@ class Separator:
         self.base = 0
         self.cfg  = [CFG_RESET] * 4
         for channel in self.channels:
-            channel.active = False
+            channel.stop()
 
     def write(self, offset, value):
         if offset == REG_CTRL:
             self.ctrl = value & 0xF
             for channel in self.channels:
                 if not (self.ctrl >> channel.index) & 1:
-                    channel.active = False
+                    channel.stop()
         elif offset == REG_BASE:
             self.base = value & 0xFF000000
         elif offset in REG_CFG:
@@ -575,7 +596,7 @@ class Separator:
         # Bank contents are kept here but are undefined in the block, so the
         # first results after a reset are not checked.
         for channel in self.channels:
-            channel.active = False
+            channel.stop()
             channel.epoch  = len(channel.slots)
             channel.frames.invalidate()
 
@@ -593,13 +614,16 @@ class Separator:
     # composite port
 
     def sample(self, cycle, index, data, line_start=False, frame_start=False,
-               phase=0, vswitch=0, lock=1):
+               phase=0, vswitch=0, lock=1, dropped=False):
         channel = self.channels[index]
         start = False
         if not channel.active:
             if not (frame_start and (self.ctrl >> index) & 1):
                 return None
             start = True
+        if dropped:
+            channel.drop(line_start, frame_start, start)
+            return None
         settings = Settings(self.cfg[index], self.base)
         result = channel.slot(cycle, (data, line_start, frame_start, phase,
                                       vswitch, lock), settings, start)

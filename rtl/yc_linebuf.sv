@@ -61,16 +61,12 @@ module yc_linebuf (
     localparam logic [8:0] PAST_END  = 9'd256;
     localparam logic [9:0] LAST_LINE = 10'd639;
 
-    function automatic logic [9:0] sample_at(input logic [63:0] word, input logic [2:0] offset);
+    function automatic logic [9:0] sample_hot(input logic [63:0] word, input logic [5:0] hot);
         logic [9:0] sample;
-        case (offset)
-            3'd0:    sample = word[9:0];
-            3'd1:    sample = word[19:10];
-            3'd2:    sample = word[29:20];
-            3'd3:    sample = word[39:30];
-            3'd4:    sample = word[49:40];
-            default: sample = word[59:50];
-        endcase
+        sample = 10'd0;
+        for (int i = 0; i < 6; i++) begin
+            sample = sample | (word[10*i +: 10] & {10{hot[i]}});
+        end
         return sample;
     endfunction
 
@@ -467,6 +463,13 @@ module yc_linebuf (
 
     for (genvar c = 0; c < 4; c++) begin : g_channel
         logic        select;
+        logic        offset_clk;
+        logic [5:0]  offset_hot_q;
+        logic        parity_q;
+        logic        first_q;
+        logic        beyond_q;
+        logic        partial_head_q;
+        logic [3:0]  head_mask_q;
         logic        write_select;
         logic        list_clk;
         logic        head_clk;
@@ -822,35 +825,70 @@ module yc_linebuf (
             end
         end
 
-        // Window of this channel at the fetch slot's column
-        logic [63:0] source [4];
+        // Window of this channel at the fetch slot's column. Each channel
+        // keeps its own copy of the fetch slot's word position, loaded only
+        // by its own slots, so these selects fan out to one channel and the
+        // copies stay distinct through synthesis. The sample is picked from
+        // each candidate word before the word is chosen, which keeps the
+        // word select on ten bits a line.
+        yc_clock_gate u_offset_gate (
+            .clk     (clk),
+            .enable  (count_advance && count_channel == 2'(c)),
+            .scan_en (scan_en),
+            .gclk    (offset_clk)
+        );
+
+        always_ff @(posedge offset_clk) begin
+            offset_hot_q   <= offset_hot;
+            parity_q       <= next_word[0];
+            first_q        <= next_word == 9'd0;
+            beyond_q       <= next_word == PAST_END;
+            partial_head_q <= line_partial && end_words < 9'd2;
+            head_mask_q    <= head_mask;
+        end
+
+        logic [63:0] head_source [4];
+        logic [63:0] context_word;
+        logic        use_head;
         logic [3:0]  ok;
+
+        assign use_head = partial_head_q || first_q;
 
         always_comb begin
             for (int j = 0; j < 4; j++) begin
-                if (fetch_partial_head) begin
-                    source[j] = (j == 0) ? partial_word : head_q[(j == 0) ? 0 : j - 1];
-                end else if (fetch_first) begin
-                    source[j] = head_q[j];
+                if (partial_head_q) begin
+                    head_source[j] = (j == 0) ? partial_word : head_q[(j == 0) ? 0 : j - 1];
                 end else begin
-                    source[j] = line_word[j][fetch_parity];
+                    head_source[j] = head_q[j];
                 end
-                if (fetch_beyond) begin
+                if (beyond_q) begin
                     ok[j] = 1'b0;
-                end else if (fetch_first) begin
-                    ok[j] = fetch_head_mask[j];
+                end else if (first_q) begin
+                    ok[j] = head_mask_q[j];
                 end else begin
-                    ok[j] = word_ok_q[{2'(j), fetch_parity}];
+                    ok[j] = word_ok_q[{2'(j), parity_q}];
                 end
             end
         end
 
         for (genvar j = 0; j < 4; j++) begin : g_window
-            assign channel_x[c][j] = ok[j] ? sample_at(source[j], fetch_offset) : 10'd0;
+            logic [9:0] even_sample;
+            logic [9:0] odd_sample;
+            logic [9:0] head_sample;
+            logic [9:0] sample;
+
+            assign even_sample = sample_hot(line_word[j][0], offset_hot_q);
+            assign odd_sample  = sample_hot(line_word[j][1], offset_hot_q);
+            assign head_sample = sample_hot(head_source[j], offset_hot_q);
+            assign sample      = use_head ? head_sample : (parity_q ? odd_sample : even_sample);
+
+            assign channel_x[c][j] = ok[j] ? sample : 10'd0;
         end
 
+        assign context_word = use_head ? head_source[1] : line_word[1][parity_q];
+
         // A blank centre word has phase 0 whatever the column.
-        assign channel_context[c] = ok[1] ? {source[1][63:62], source[1][61:60] + fetch_offset[1:0]} : 4'd0;
+        assign channel_context[c] = ok[1] ? {context_word[63:62], context_word[61:60] + fetch_offset[1:0]} : 4'd0;
         assign channel_store[c]   = fetch_partial ? partial_word : new_word;
 
         // SRAM pin checks

@@ -147,7 +147,7 @@ class Case:
         self.latency  = latency
         self.sources  = [None] * 4
         self.position = [0] * 4
-        self.emitted  = [[] for _ in range(4)]
+        self.emitted  = [{} for _ in range(4)]
         self.stim     = []
         self.events   = []
         self.damage   = []
@@ -155,6 +155,7 @@ class Case:
         self.credit   = [Fraction(0)] * 4
         self.holds    = []
         self.drops    = None
+        self.lost     = set()
 
     # stimulus
 
@@ -172,7 +173,7 @@ class Case:
     def emit(self, channel):
         source = self.sources[channel]
         self.stim.append((channel, source.samples[self.position[channel]]))
-        self.emitted[channel].append(self.cycle - 1)
+        self.emitted[channel][self.position[channel]] = self.cycle - 1
         self.position[channel] += 1
 
     def idle(self, cycles):
@@ -211,6 +212,28 @@ class Case:
 
     def until_sample(self, channel, index):
         return lambda: self.position[channel] >= index
+
+    def line_bursts(self, rates, targets, lead=2, tail=2):
+        """Sends the samples around each target line start back to back.
+
+        Targets are (channel, frame, line) and are taken in the order in
+        which the channels reach them at the given rates.
+        """
+        def distance(target):
+            channel, frame, line = target
+            left = self.sources[channel].index(frame, line) - lead - self.position[channel]
+            return Fraction(left) / Fraction(rates[channel])
+
+        targets = list(targets)
+        while targets:
+            target = min(targets, key=distance)
+            targets.remove(target)
+            channel, frame, line = target
+            start = self.sources[channel].index(frame, line)
+            if self.position[channel] > start - lead:
+                raise RuntimeError(f"{self.name}: line start {frame}.{line} of channel {channel} passed")
+            self.run(rates, until=self.until_sample(channel, start - lead))
+            self.burst(channel, lead + tail)
 
     def event(self, code, value=None, cycle=None):
         self.events.append((self.cycle if cycle is None else cycle, code, value))
@@ -283,7 +306,7 @@ def simulate(case, taps=11):
         if entry is None or cycle < reset_until:
             continue
         channel, sample = entry
-        model.sample(cycle, channel, *sample)
+        model.sample(cycle, channel, *sample, dropped=cycle in case.lost)
 
     if any(channel.lines.undefined for channel in model.channels):
         raise RuntimeError(f"{case.name}: window reads an unwritten SRAM word")
@@ -451,6 +474,8 @@ def buffer_estimate(case, model, seed=1):
                 if position not in arrived[channel] | skipped[channel]:
                     stalled = (channel, position)
         estimate.peak = max(estimate.peak, len(buffer))
+        if len(buffer) >= BUFFER_ENTRIES:
+            estimate.full(cycle)
     return estimate
 
 
@@ -460,6 +485,8 @@ class Estimate:
         self.drops        = 0
         self.first_drop   = None
         self.last_drop    = None
+        self.first_full   = None
+        self.last_full    = None
         self.stall_cycles = 0
 
     def drop(self, cycle):
@@ -467,6 +494,11 @@ class Estimate:
         if self.first_drop is None:
             self.first_drop = cycle
         self.last_drop = cycle
+
+    def full(self, cycle):
+        if self.first_full is None:
+            self.first_full = cycle
+        self.last_full = cycle
 
 
 # ----------------------------------------------------------------------------
@@ -634,14 +666,23 @@ def settings():
     case.run(rates, until=case.until_sample(2, case.sources[2].index(2, 2, 30)))
     case.event(EVENT_CTRL, 0b1111)
 
-    # channel 3 disabled mid-frame, its slots in flight still leave
-    case.run(rates, until=case.until_sample(3, case.sources[3].index(6, 2, 40)))
+    # Channel 3 is disabled one sample into a line, while the SRAM moves of
+    # the line before are still listed. Its slots in flight still leave.
+    case.run(rates, until=case.until_sample(3, case.sources[3].index(6, 2, 1)))
     case.event(EVENT_CTRL, 0b0111)
     case.run(rates[:3] + [0], cycles=80)
 
     # channel 3 enabled again, restarts at its next frame start
     case.run(rates, until=case.until_sample(3, case.sources[3].index(7, 2, 0)))
     case.event(EVENT_CTRL, 0b1111)
+
+    # A line of 6k + 1 samples frees its second-last frame-back entry one
+    # slot before the line start, so with the slots back to back the reader
+    # refills that entry in the very cycle of the line start. Five line
+    # starts in a row meet each entry of the read buffer once.
+    ends = ((9, 1), (9, 2), (9, 3), (9, 4), (10, 0))
+    case.line_bursts(rates, [(channel, frame, line) for channel in range(3)
+                             for frame, line in ends])
     case.run(rates)
 
     # shadow settings, placed clear of the frame starts they wait for
@@ -662,24 +703,45 @@ def settings():
 def overflow():
     case = Case("overflow", 0xF, 0x50000000, [PAL_3D] * 4)
     for channel in range(4):
-        source = Source(frames(7, 7, 91), PAL, 91, Picture(60 + channel), channel)
-        case.feed(channel, truncate(source, source.index(6, 2)))
+        source = Source(frames(8, 7, 91), PAL, 91, Picture(60 + channel), channel)
+        case.feed(channel, truncate(source, source.index(7, 2)))
+    rates = [PAL_RATE] * 4
+    paused = [0] * 4
     stagger(case)
-    case.run([PAL_RATE] * 4)
 
     # every channel is past line 2 of frame 3, so its frame start has left
-    hold = 1000
-    first = max(case.cycle_of(channel, case.sources[channel].index(3, 2, 10))
-                for channel in range(4))
-    case.event(EVENT_READ_HOLD, hold, first)
+    def past_line_2():
+        return all(case.position[channel] > case.sources[channel].index(3, 2, 10)
+                   for channel in range(4))
+
+    hold = 1500
+    case.run(rates, until=past_line_2)
+    first = case.cycle
+    case.event(EVENT_READ_HOLD, hold)
     case.holds.append((first, hold))
-    frame_ends = []
+    case.run(rates, cycles=500)
+
+    # Every channel is restarted while the buffer is full, so its frame start
+    # is dropped for certain. Its next sample comes once the buffer has
+    # drained and carries the start, the flags and the drop mark.
+    case.event(EVENT_CTRL, 0x0)
+    case.run(paused, cycles=100)
+    case.event(EVENT_CTRL, 0xF)
+    case.run(paused, cycles=150)
     for channel in range(4):
-        frame_end = case.cycle_of(channel, case.sources[channel].index(4, 0)) - 1
-        frame_ends.append(frame_end)
-        case.damage.append((first + 1, channel))
-        case.mark(channel, "lines", first, frame_end)
-    case.drops = (first, min(frame_ends) - 300)
+        case.position[channel] = case.sources[channel].index(4, 0)
+        case.lost.add(case.cycle)
+        case.emit(channel)
+    case.run(paused, until=lambda: case.cycle >= first + hold + 1000)
+    case.run(rates)
+
+    # Drops before the restart leave the old lines and filter state unknown,
+    # and whole lost lines can shift the line starts until the first frame
+    # start of the new frame, at its line 2.
+    for channel in range(4):
+        settled = case.cycle_of(channel, case.sources[channel].index(4, 2))
+        case.mark(channel, "slots", first, settled - 1)
+    case.drops = (first, first + hold + 1000)
     return case
 
 
@@ -712,29 +774,40 @@ def flags():
 def errors():
     cfg = [PAL_3D, PAL_3D, NTSC_3D, PAL_3D]
     case = Case("errors", 0xF, 0x60000000, cfg)
+
+    # Frame 9 holds a single sample, so two frames end in adjacent slots. No
+    # frame comb may be in use there, or the centre line that moves twice
+    # stalls the pipeline for its first words.
     for channel in range(4):
         standard = NTSC if channel == 2 else PAL
         length = 90 if channel == 2 else 91
-        source = Source(frames(11, 5, length), standard, length,
-                        Picture(80 + channel), channel)
+        specs = (frames(9, 5, length) + [LineSpec(9, 0, 1, True, True)]
+                 + frames(1, 5, length, first=10))
+        source = Source(specs, standard, length, Picture(80 + channel), channel)
         case.feed(channel, truncate(source, source.index(10, 2)))
+    rates = [Fraction(3, 20)] * 4
     stagger(case)
-    case.run([Fraction(3, 20)] * 4)
+    case.line_bursts(rates, [(channel, 9, 0) for channel in range(4)], lead=0)
+    case.run(rates)
     window = 500
 
-    # read errors while the channel streams frame-back words
-    for channel, frame, line in ((0, 3, 2), (1, 5, 3)):
+    # Read errors come while the channel streams frame-back words. Those in
+    # frame 8 also keep the frame comb out of use across the single sample,
+    # whose frame-back slot is the one that frame 10 writes.
+    for channel, frame, line in ((0, 3, 2), (1, 5, 3), (2, 5, 2), (3, 3, 2),
+                                 (0, 8, 2), (1, 8, 2), (3, 8, 2)):
         cycle = case.cycle_of(channel, case.sources[channel].index(frame, line, 30))
         case.event(EVENT_READ_ERROR, channel, cycle)
         case.mark(channel, "slots", cycle, cycle + window)
         case.mark(channel, "centre", cycle, cycle + window)
 
-    # write error in the middle of a frame
-    cycle = case.cycle_of(2, case.sources[2].index(3, 1, 30))
-    cycle = case.find_cycle(cycle, 100, 300, (2,))
-    case.event(EVENT_WRITE_ERROR, 2, cycle)
-    case.mark(2, "slots", cycle, cycle + window)
-    case.mark(2, "centre", cycle, cycle + window)
+    # write errors in the middle of a frame whose frame comb is in use
+    for channel, frame, line in ((0, 5, 2), (1, 2, 2), (2, 3, 1), (3, 4, 2)):
+        cycle = case.cycle_of(channel, case.sources[channel].index(frame, line, 30))
+        cycle = case.find_cycle(cycle, 100, 300, (channel,))
+        case.event(EVENT_WRITE_ERROR, channel, cycle)
+        case.mark(channel, "slots", cycle, cycle + window)
+        case.mark(channel, "centre", cycle, cycle + window)
 
     # WREADY low cuts every frame that stores a word meanwhile
     hold = 1000
@@ -742,13 +815,27 @@ def errors():
     while not (case.clear_of_frame_starts(first, 100, 400)
                and case.clear_of_frame_starts(first + hold, 300, 200)):
         first += 25
+    write_hold(case, first, hold)
+
+    # and again across the single-sample frames, which are both cut
+    singles = [case.cycle_of(channel, case.sources[channel].index(9, 0))
+               for channel in range(4)]
+    first = min(singles) - 500
+    last = max(singles) + 500
+    if not (case.clear_of_frame_starts(first, 100, 400)
+            and case.clear_of_frame_starts(last, 300, 200)):
+        raise RuntimeError("errors: a frame start is near the edge of the second hold")
+    write_hold(case, first, last - first)
+    return case
+
+
+def write_hold(case, first, hold):
     case.event(EVENT_WRITE_HOLD, hold, first)
     for channel in range(4):
         case.damage.append((first + 1, channel))
         for start in case.frame_start_cycles(channel):
             if first < start <= first + hold:
                 case.damage.append((start + 1, channel))
-    return case
 
 
 def reset_core():
@@ -770,6 +857,10 @@ def reset_core():
     case.event(EVENT_RESET)
     case.run([0] + rates[1:], cycles=RESET_CYCLES)
     case.burst(0, 1)
+
+    # line starts of channel 3 back to back, as in the settings case
+    ends = ((7, 1), (7, 2), (7, 3), (7, 4), (8, 0))
+    case.line_bursts(rates, [(3, frame, line) for frame, line in ends])
     case.run(rates)
     if not case.clear_of_frame_starts(case.cycle_of(0, case.sources[0].index(4, 0)),
                                       100, 100, (1, 2, 3)):
@@ -859,6 +950,16 @@ def main():
             if window is None or not (window[0] <= estimate.first_drop
                                       and estimate.last_drop <= window[1]):
                 raise RuntimeError(f"{case.name}: the estimate drops samples")
+
+        # a certain drop lies well inside the time the buffer is full, and
+        # the channel's next sample well after it
+        for cycle in case.lost:
+            channel = case.stim[cycle][0]
+            later = sorted(other for other in case.emitted[channel].values() if other > cycle)
+            full = estimate.first_full is not None
+            if not (full and estimate.first_full + 200 <= cycle <= estimate.last_full - 200
+                    and (not later or later[0] >= estimate.last_full + 200)):
+                raise RuntimeError(f"{case.name}: the drop at cycle {cycle} is not certain")
 
 
 if __name__ == "__main__":
