@@ -49,6 +49,7 @@ for layer in view.each_layer():
             layer.frame_color = 0x2050c0
             layer.fill_color = 0x2050c0
 view.zoom_fit()
-view.save_image(picture, 1200, 800)
+width = int(os.environ.get("PICTURE_WIDTH", "1200"))
+view.save_image(picture, width, width * 2 // 3)
 os.unlink(stripped.name)
 print(f"{picture}: {os.path.getsize(picture)} bytes")

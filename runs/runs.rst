@@ -1,0 +1,68 @@
+.. ============================================================================
+.. runs.rst  Table of flow runs
+.. ============================================================================
+
+=====================================
+sandspit_yc runs
+=====================================
+
+Every run that decided something is listed below, failed ones too. Slack is
+at the slow corner (1.08 V, 125 C) with 5% derates and 0.26 ns of setup
+uncertainty, in ns. Before the clock tree the clocks are ideal, so hold at
+the SRAM inputs is not yet meaningful. Area is the synthesized standard-cell
+area plus the SRAMs, and utilization is that over the core area at the
+floorplan, then the placed cell area over the core area.
+
+.. list-table:: Table 1. Runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (mm^2)
+     - Record
+   * - synth-taps
+     - 55c5b21
+     - synthesis, BPF_TAPS 11 to 19
+     -
+     -
+     -
+     -
+     -
+     - 2.07 to 2.20
+     - ``synth_taps.rst``
+   * - place-1
+     - 86f9a7c
+     - detailed placement
+     - -0.433
+     - -3.04
+     - -0.360
+     - not run
+     - not run
+     - 2.10 (52.0% / 57%)
+     - ``place.rst``
+   * - place-2
+     - 86f9a7c with a first per-channel offset register
+     - detailed placement
+     - -0.456
+     - -1.04
+     - -0.316
+     - not run
+     - not run
+     - 2.10 (52.0% / 58%)
+     - ``place.rst``
+   * - place-3
+     - 7924829
+     - detailed placement
+     - +0.191
+     - 0.00
+     - -0.331
+     - not run
+     - not run
+     - 2.06 (52.0% / 59%)
+     - ``place.rst``
