@@ -46,6 +46,7 @@ comp_lock           1      subcarrier lock of the line
 
 Table 3 lists the Y/CbCr output, driven from registers on clk. A result is
 presented for one cycle with ycc_valid high, and is never held or repeated.
+The other outputs keep their last value while ycc_valid is low.
 
 ==================  =====  ==================================================
 Port                Width  Description
@@ -143,9 +144,9 @@ return the old value.
 2. Registers
 ============
 
-Table 6 lists the registers. Offsets are bytes. Unmapped offsets read as
-zero and ignore writes. Read-only fields ignore writes. Bytes with a clear
-strobe are not written.
+Table 6 lists the registers. Offsets are bytes. Unmapped offsets and
+reserved bits read as zero and ignore writes. Read-only fields ignore
+writes. Bytes with a clear strobe are not written.
 
 ======  =============  ====  ===========  =======================================
 Offset  Name           Type  Reset        Fields
@@ -183,8 +184,8 @@ Bits     Name         Reset   Description
 irq is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set. An event sets
 its IRQ_STATUS bit. When an event and a write of one to the same bit meet in
 one cycle, the bit stays set. The counters, STATUS and BUFFER_PEAK live in
-the core domain: rst_n clears them and lite_rst_n does not. A counter holds each value
-for at least two core cycles, so a read sees a value that it held.
+the core domain: rst_n clears them and lite_rst_n does not. A counter moves at most every
+other core cycle, by one or two, so a read sees a value that it held.
 
 3. Resources that requests share
 ================================

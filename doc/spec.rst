@@ -452,6 +452,13 @@ pipeline drains a backlog with four channels interleaved, so four words ahead
 (96 cycles or more) cover the round trip of 86 cycles (80 of DRAM latency and
 6 of registers). The DRAM controller must accept sixteen outstanding reads.
 
+The lead runs out at a line start in two cases: when the newest line ends
+well before its centre line, and when two line starts of a channel come
+within a few slots. The reader then fetches the new centre line's first
+words at the line start and the slot waits a round trip. Lines of one or two
+words in all four channels with the frame comb in use can overflow the
+input buffer this way.
+
 7.7 Stall
 ---------
 

@@ -35,7 +35,7 @@ floorplan, then the placed cell area over the core area.
      -
      -
      - 2.07 to 2.20
-     - ``synth_taps.rst``
+     - First synthesis against BPF_TAPS
    * - place-1
      - 86f9a7c
      - detailed placement
@@ -45,7 +45,7 @@ floorplan, then the placed cell area over the core area.
      - not run
      - not run
      - 2.10 (52.0% / 57%)
-     - ``place.rst``
+     - Placement runs
    * - place-2
      - 86f9a7c with a first per-channel offset register
      - detailed placement
@@ -55,7 +55,7 @@ floorplan, then the placed cell area over the core area.
      - not run
      - not run
      - 2.10 (52.0% / 58%)
-     - ``place.rst``
+     - Placement runs
    * - place-3
      - 7924829
      - detailed placement
@@ -65,4 +65,4 @@ floorplan, then the placed cell area over the core area.
      - not run
      - not run
      - 2.06 (52.0% / 59%)
-     - ``place.rst``
+     - Placement runs

@@ -1,0 +1,37 @@
+.. ============================================================================
+.. checks.rst  Own checks seen to fail on a bad input
+.. ============================================================================
+
+=====================================
+Own checks on bad inputs
+=====================================
+
+Every check that the project writes was run once on a planted fault in a
+clean clone at commit d4b7a8b, and each failed as Table 1 shows. The
+floorplan check and the flow's stop checks keep their fault runs as make
+targets, and CI runs them at every landing.
+
+.. list-table:: Table 1. Fault demonstrations
+   :header-rows: 1
+
+   * - Check
+     - Planted fault
+     - Result
+   * - ``make cases-check``
+     - one committed line of the lock case's expected results changed
+     - exit 2, ``tests/cases/lock/expect.hex | 2 +-``
+   * - ``model/selftest.py``
+     - band-pass weights of the reference model with the sign inverted
+     - exit 1, ``AssertionError`` in ``check_weights``
+   * - ``make check-floorplan-fault``
+     - ``g_sram[1]`` turned to R0 in a copy of the placed database
+     - three items fail (orientation, keep-outs, A_DOUT distance); the
+       target passes only because they fail
+   * - ``make check-flow-faults``
+     - a stale port name, missing ycc_ output delays, overlapping SRAMs, an
+       SRAM off the grid or outside the core, a disconnected VDDARRAY! pin
+     - each stops with its own message (FLW-0901 to FLW-0904)
+   * - testbench
+     - signoff's mutants: one bit of an operator, condition, constant or
+       register inverted or stuck
+     - 28 of 30 and 20 of 20 caught at 7924829

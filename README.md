@@ -18,7 +18,7 @@ routing, GDS and the full sign-off have not been run yet.
 
 The figures below are from commit 7924829. Bench figures come from
 `signoff run --only lock,design,bench,coverage,mutants` at that commit, and
-layout figures from run place-3 (`runs/place.rst`).
+layout figures from run place-3 (the record "Placement runs" in `runs/`, section 4).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
