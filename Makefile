@@ -48,11 +48,21 @@ FLOORPLAN_INPUTS = flow/config.mk flow/checks.tcl flow/outline.tcl flow/floorpla
 PLACE_INPUTS     = flow/config.mk flow/checks.tcl flow/scan_stitch.tcl flow/pin_place.tcl \
                    flow/global_place.tcl flow/place_report.tcl
 
+CTS_INPUTS       = flow/config.mk flow/checks.tcl flow/cts_prepare.tcl flow/cts_skew.tcl \
+                   flow/cts_report.tcl
+
+ROUTE_INPUTS     = flow/config.mk flow/checks.tcl flow/cts_report.tcl flow/route_prepare.tcl \
+                   flow/route_antennas.tcl flow/route_check.tcl
+
+FINAL_INPUTS     = flow/config.mk flow/cts_report.tcl flow/final_timing.tcl
+
+GDS_INPUTS       = flow/config.mk
+
 # ------------------------------------------------------------------------------
 # Flow stages
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan place
+.PHONY: synth floorplan place cts route final gds
 
 synth: $(SRAM_LIBS)
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files, design.json lists none"; exit 1; }
@@ -66,6 +76,32 @@ floorplan: synth
 place: floorplan
 	@$(STAGE) place floorplan $(RESULTS)/3_place.odb $(PLACE_INPUTS) -- \
 	    $(ORFS) do-place
+
+# Input delays count from a register behind the clock gates once the tree is
+# built, and the stock metrics' report_checks -from then never ends.
+LATE_ORFS = $(ORFS) SKIP_REPORT_METRICS=1
+
+cts: place
+	@$(STAGE) cts place $(RESULTS)/4_cts.odb $(CTS_INPUTS) -- \
+	    $(LATE_ORFS) do-cts
+
+route: cts
+	@$(STAGE) route cts $(RESULTS)/5_route.odb $(ROUTE_INPUTS) -- \
+	    $(LATE_ORFS) do-route
+
+final: route
+	@$(STAGE) final route $(RESULTS)/6_final.odb $(FINAL_INPUTS) -- \
+	    $(MAKE) --no-print-directory final-steps
+
+gds: final
+	@$(STAGE) gds final $(RESULTS)/6_final.gds $(GDS_INPUTS) -- \
+	    $(LATE_ORFS) do-gds
+
+.PHONY: final-steps
+final-steps:
+	$(LATE_ORFS) do-final
+	$(LATE_ORFS) run RUN_SCRIPT=flow/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_slow CORNERS=slow
+	$(LATE_ORFS) run RUN_SCRIPT=flow/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_fast CORNERS=fast
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -121,9 +157,56 @@ function:
 # The function checks run beside the flow; both must pass.
 ci:
 	mkdir -p build
-	$(MAKE) model cases-check
+	$(MAKE) model cases-check reset-xcheck
 	$(MAKE) function > build/function.log 2>&1 & function_job=$$!; \
-	$(MAKE) place check-floorplan check-floorplan-fault check-flow-faults signoff-early; flow_status=$$?; \
+	$(MAKE) place check-floorplan check-floorplan-fault check-flow-faults signoff-early scan-shift; flow_status=$$?; \
 	wait $$function_job; function_status=$$?; \
 	cat build/function.log; \
 	test $$flow_status -eq 0 && test $$function_status -eq 0
+
+# ------------------------------------------------------------------------------
+# Scan shift and reset X-check
+# ------------------------------------------------------------------------------
+
+.PHONY: scan-shift scan-shift-fault reset-xcheck reset-xcheck-fault
+
+SCAN_ODB ?= $(RESULTS)/3_place.odb
+SCAN_RUN  = SCAN_ODB=$(SCAN_ODB) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) scripts/scan_shift.sh
+
+# The placed database is only checked for, so that a shift run never starts
+# the flow.
+scan-shift:
+	@test -f $(SCAN_ODB) || { echo "scan-shift: $(SCAN_ODB) is missing, run make place"; exit 1; }
+	$(SCAN_RUN)
+
+# Chain 6 one flop short and chain 5 cut must fail, and no other chain, and
+# the lite_rst_n port register tied high must fail capture.
+scan-shift-fault:
+	@test -f $(SCAN_ODB) || { echo "scan-shift-fault: $(SCAN_ODB) is missing, run make place"; exit 1; }
+	@if $(SCAN_RUN) --fault; then \
+	    echo "scan-shift-fault: the planted faults passed"; exit 1; \
+	fi
+	@log=build/own/scan_fault/sim.log; \
+	if grep -q '^FAIL  shift chain 6 ' $$log && grep -q '^FAIL  shift chain 5 ' $$log && \
+	   test "$$(grep -c '^FAIL  shift chain' $$log)" -eq 2 && \
+	   grep -q '^FAIL  capture chain 7 .* lite_reset_n' $$log && \
+	   test "$$(grep -c '^FAIL  capture chain' $$log)" -eq 1; then \
+	    echo "scan-shift-fault: all three planted faults were caught"; \
+	else \
+	    echo "scan-shift-fault: the failure was not the planted one"; exit 1; \
+	fi
+
+reset-xcheck:
+	scripts/reset_xcheck.sh
+
+# The flag banks of yc_blend without their reset must leave ycc_line_start
+# unknown.
+reset-xcheck-fault:
+	@if scripts/reset_xcheck.sh --fault tests/faults/blend_flag_reset.patch; then \
+	    echo "reset-xcheck-fault: the planted fault passed"; exit 1; \
+	fi
+	@if grep -q '^X on ycc_line_start ' build/own/xcheck_fault/sim.log; then \
+	    echo "reset-xcheck-fault: the planted fault was caught"; \
+	else \
+	    echo "reset-xcheck-fault: the failure was not the planted one"; exit 1; \
+	fi

@@ -6,8 +6,9 @@
 Own checks on bad inputs
 =====================================
 
-Every check that the project writes was run once on a planted fault in a
-clean clone at commit d4b7a8b, and each failed as Table 1 shows. The
+Every check that the project writes was run once on a planted fault, the
+first two in a clean clone at commit d4b7a8b and the scan and reset checks
+on the working tree of that commit, and each failed as Table 1 shows. The
 floorplan check and the flow's stop checks keep their fault runs as make
 targets, and CI runs them at every landing.
 
@@ -31,6 +32,17 @@ targets, and CI runs them at every landing.
      - a stale port name, missing ycc_ output delays, overlapping SRAMs, an
        SRAM off the grid or outside the core, a disconnected VDDARRAY! pin
      - each stops with its own message (FLW-0901 to FLW-0904)
+   * - ``make scan-shift-fault``
+     - in a copy of the placed netlist, chain 5 cut at position 200, chain 6
+       short of one flop, and the lite_rst_n port register tied high
+     - chain 5 "pattern never came back", chain 6 "came back after 1663"
+       instead of 1664, capture of chain 7 wrong; the target passes only
+       because exactly these fail
+   * - ``make reset-xcheck-fault``
+     - the reset of yc_blend's flag banks removed by a patch under
+       ``tests/faults/``
+     - ycc_line_start, ycc_frame_start and ycc_c_is_cr unknown from cycle
+       90 to 131
    * - testbench
      - signoff's mutants: one bit of an operator, condition, constant or
        register inverted or stuck

@@ -44,8 +44,12 @@ layout figures from run place-3 (the record "Placement runs" in `runs/`, section
 
 - Clock trees, timing repair at both corners, routing, antennas, fill and
   GDS are not built, so no sign-off check after `--early` has run.
-- The idle-power ratio, the gated-flop share, the scan shift simulation and
-  the four-state reset simulation have no script yet.
+- The idle-power ratio and the gated-flop share have no script yet. The
+  scan shift simulation runs on the placed netlist and the four-state reset
+  simulation on the RTL; neither has run on a routed netlist.
+- AXI4 IDs have no reset and are unknown until the first transfer of their
+  channel. The four-state check judges them only while their valid is high,
+  since an ID is payload of its address channel.
 - Two mutants survive. The stall register's lost reset changes no output,
   because every valid bit that it would hold is cleared by the same reset.
   The line buffer's `fetch_start` stuck at 0 leaves stale moves listed after
@@ -80,14 +84,16 @@ installed on the build machine.
     make ci
 
 It runs the model's self-test, checks that the committed cases are what the
-generator writes, runs `signoff run signoff/sandspit_yc.toml --only
+generator writes, runs the four-state reset simulation (Icarus), runs `signoff run signoff/sandspit_yc.toml --only
 lock,design,bench,coverage,mutants`, and beside it the flow through
 placement, the floorplan check with its planted fault, the flow's own stop
-checks with their planted faults, and `signoff run --early` on the placed
-database. The flow stops on an unconstrained endpoint, a constraint that
+checks with their planted faults, `signoff run --early` on the placed database,
+and the scan shift simulation through all eight chains of the placed
+netlist. The flow stops on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply.
 
 Other targets: `make synth`, `make floorplan`, `make place`,
-`make check-floorplan`, `make signoff-early`. `build/` may be a link to a
+`make check-floorplan`, `make signoff-early`, `make scan-shift`,
+`make reset-xcheck` and their `-fault` demonstrations. `build/` may be a link to a
 folder elsewhere; every stage is redone when the content of its inputs
 changes.
