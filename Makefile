@@ -97,9 +97,11 @@ gds: final
 	@$(STAGE) gds final $(RESULTS)/6_final.gds $(GDS_INPUTS) -- \
 	    $(LATE_ORFS) do-gds
 
+# The final report saves layout images through the GUI, which needs a
+# display platform on a headless machine.
 .PHONY: final-steps
 final-steps:
-	$(LATE_ORFS) do-final
+	QT_QPA_PLATFORM=offscreen $(LATE_ORFS) do-final
 	$(LATE_ORFS) run RUN_SCRIPT=flow/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_slow CORNERS=slow
 	$(LATE_ORFS) run RUN_SCRIPT=flow/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_fast CORNERS=fast
 

@@ -85,3 +85,45 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = flow/pin_place.tcl
 export POST_GLOBAL_PLACE_TCL         = flow/global_place.tcl
 export POST_DETAIL_PLACE_TCL         = flow/place_report.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 binds the tree as well
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE     = 400
+
+export SRAM_CLOCK_LEAD      = 0.80
+export SRAM_CLOCK_LEAD_MIN  = 0.50
+export SRAM_CLOCK_LEAD_MAX  = 1.10
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = flow/cts_prepare.tcl
+export POST_CTS_TCL           = flow/cts_skew.tcl
+
+export HOLD_SLACK_MARGIN = 0.05
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# A few channel gcells may stay over capacity after global route, and the
+# detailed router clears them.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+export PRE_GLOBAL_ROUTE_TCL  = flow/route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/route_antennas.tcl
+export POST_DETAIL_ROUTE_TCL = flow/route_check.tcl
+
+# The stock repair after global route has no ratio margin
+export SKIP_ANTENNA_REPAIR  = 1
+export ANTENNA_RATIO_MARGIN = 20
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+
+# Decap cells break M1.b
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

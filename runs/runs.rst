@@ -66,3 +66,13 @@ floorplan, then the placed cell area over the core area.
      - not run
      - 2.06 (52.0% / 59%)
      - Placement runs
+   * - cts-1
+     - 7924829 placed, clock-tree and routing hooks committed with the record
+     - clock tree, global route
+     - +0.007
+     - 0.00
+     - -0.044
+     - 0
+     - not run
+     - 2.06
+     - First clock tree and global route
