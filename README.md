@@ -11,8 +11,9 @@ SG13G2 with eight RM_IHPSG13_1P_512x64_c2_bm_bist line-buffer SRAMs.
 ![Placed layout, run place-3](doc/images/placement.png)
 
 The design is not signed off. The RTL, testbench, constraints and flow
-through placement are complete, and timing is met at placement. Clock trees,
-routing, GDS and the full sign-off have not been run yet.
+through placement are complete, and timing is met at placement. The clock
+trees and global routing have been run once; detailed routing, GDS and the
+full sign-off have not been run to their end yet.
 
 ## Targets and results
 
@@ -34,16 +35,18 @@ layout figures from run place-3 (the record "Placement runs" in `runs/`, section
 | Planned size | about 32,000 cells | 35,662 logic cells (43,307 with buffers, ties and SRAMs), BPF_TAPS = 11 | place-3 synthesis |
 | Mutants caught | 85% of 30, 70% of 20 | 93.3%, 100% | function check |
 | Coverage | 90% lines and branches | 99.46% lines, 98.31% branches | function check |
-| Clock insertion delay | at most 2.7 ns | not run | |
-| Hold, both corners | 0 | not run (SRAM inputs -0.331 ns with ideal clocks) | place-3 |
+| Clock insertion delay | at most 2.7 ns | mean 2.21 ns core_clk, 2.18 ns lite_clk after the tree; largest 2.684 ns after global route | cts-1 |
+| SRAM clock lead | 0.5 to 1.1 ns | 0.77 to 0.87 ns | cts-1 |
+| Hold, both corners | 0 | -0.044 ns after global route, not yet after routing | cts-1 |
 | Static IR drop | at most 3% | not run | |
 | Idle power | at most 15% of workload | not run | |
 | Gated flops | at least 90% | not measured on the netlist | |
 
 ## Open items
 
-- Clock trees, timing repair at both corners, routing, antennas, fill and
-  GDS are not built, so no sign-off check after `--early` has run.
+- Detailed routing, antennas, fill and GDS are not finished, so no sign-off
+  check after `--early` has run. The clock-tree and global-route trial
+  (cts-1) is recorded in `runs/`.
 - The idle-power ratio and the gated-flop share have no script yet. The
   scan shift simulation runs on the placed netlist and the four-state reset
   simulation on the RTL; neither has run on a routed netlist.
