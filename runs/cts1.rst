@@ -56,7 +56,33 @@ again after detailed routing.
 
    Figure 1. Placement after the clock tree and global route.
 
-4. Not checked
+4. Weaknesses found
+===================
+
+These were seen in this run and are still open:
+
+* Hold is -0.044 ns at the fast corner, because no hold repair follows the
+  antenna repair (370 jumpers and 83 diodes cleared 331 violations).
+* lite_clk is matched to core_clk at the slow corner only. At the fast
+  corner it is 0.2 ns early, since the delay cells scale differently.
+* Against the fast corner's mean register arrival the SRAMs lead by only
+  0.12 to 0.31 ns.
+* stall_q is clocked from the root net 1.7 ns ahead of the registers, not
+  the planned 1 ns, and its D input is among the worst setup paths
+  (+0.026 ns).
+* The SRAM clock taps run 260 to 490 um across leaf and delay nets.
+* The clock gates arrive at 1.51 ns on average with two buffer levels below
+  them, so they are not at the first levels of the tree.
+* ``-allow_congestion`` in GLOBAL_ROUTE_ARGS was not needed, and the comment
+  above it is wrong. It was left because a change to the flow settings
+  reruns every stage.
+* The register-only clock spread is 0.67 ns (1.89 to 2.56 ns at slow). The
+  skew figure of the report includes the planned offsets of stall_q and the
+  SRAMs.
+* Detailed routing cleared violations slowly: 45,363 after its first
+  iteration and 20,860 after its second, about 20 minutes each.
+
+5. Not checked
 ==============
 
 Detailed routing, antennas on the routed wires, fill, GDS, extraction and
