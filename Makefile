@@ -212,3 +212,96 @@ reset-xcheck-fault:
 	else \
 	    echo "reset-xcheck-fault: the failure was not the planted one"; exit 1; \
 	fi
+
+# ------------------------------------------------------------------------------
+# Own checks on the routed design
+# ------------------------------------------------------------------------------
+
+.PHONY: check-clocks check-clocks-fault gated-share gated-share-fault power-idle \
+        power-ratio power-ratio-fault signoff
+
+FINAL_ODB  = $(RESULTS)/6_final.odb
+FINAL_SPEF = $(RESULTS)/6_final.spef
+
+CLOCK_RUN = CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(FINAL_SPEF) CLOCK_MAX_INSERTION=2.70 \
+            CLOCK_MAX_MISMATCH=0.10 CLOCK_MAX_SPREAD=1.00 \
+            $(ORFS) run RUN_SCRIPT=scripts/check_clocks.tcl
+
+# Each corner is read in a session of its own.
+check-clocks:
+	mkdir -p build/own/clocks
+	$(CLOCK_RUN) RUN_LOG_NAME_STEM=check_clocks_slow CORNERS=slow \
+	    CLOCK_REPORT=$(abspath build/own/clocks/slow.rpt)
+	$(CLOCK_RUN) RUN_LOG_NAME_STEM=check_clocks_fast CORNERS=fast \
+	    CLOCK_REPORT=$(abspath build/own/clocks/fast.rpt)
+
+# One SRAM clocked from the latest register net must fail.
+check-clocks-fault:
+	mkdir -p build/own/clocks
+	@if $(CLOCK_RUN) RUN_LOG_NAME_STEM=check_clocks_fault CORNERS=slow CLOCK_FAULT=1 \
+	    CLOCK_REPORT=$(abspath build/own/clocks/fault.rpt); then \
+	    echo "check-clocks-fault: the planted fault passed"; exit 1; \
+	fi
+	@if grep -q '^FAIL  slow .*u_sram.u_mem clock' build/own/clocks/fault.rpt; then \
+	    echo "check-clocks-fault: the planted fault was caught"; \
+	else \
+	    echo "check-clocks-fault: the failure was not the planted one"; exit 1; \
+	fi
+
+GATED_RUN = GATED_ODB=$(FINAL_ODB) GATED_MIN_PCT=90 openroad -no_init -no_splash -exit scripts/gated_share.tcl
+
+gated-share:
+	mkdir -p build/own/gated
+	GATED_REPORT=build/own/gated/share.rpt $(GATED_RUN)
+
+# Every clock gate bypassed must fail.
+gated-share-fault:
+	mkdir -p build/own/gated
+	@if GATED_FAULT=1 GATED_REPORT=build/own/gated/fault.rpt $(GATED_RUN); then \
+	    echo "gated-share-fault: the planted fault passed"; exit 1; \
+	else \
+	    echo "gated-share-fault: the planted fault was caught"; \
+	fi
+
+# Power of the idle run of the bench, on the final netlist with its
+# parasitics, by the same sign-off check that gives the workload's power
+POWER_WORKLOAD = build/signoff/full/report.json
+POWER_IDLE     = build/signoff/idle/report.json
+
+power-idle:
+	signoff run signoff/sandspit_yc.toml --only power -D power_run=case=idle --out build/signoff/idle
+
+power-ratio:
+	python3 scripts/power_ratio.py $(POWER_WORKLOAD) $(POWER_IDLE) 15
+
+# The workload's own report given as the idle one must fail.
+power-ratio-fault:
+	@if python3 scripts/power_ratio.py $(POWER_WORKLOAD) $(POWER_WORKLOAD) 15; then \
+	    echo "power-ratio-fault: the planted fault passed"; exit 1; \
+	else \
+	    echo "power-ratio-fault: the planted fault was caught"; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Every check runs to its verdict, and scripts/own_verdict.sh then fails on
+# any miss that signoff/pending does not list.
+OWN_CHECKS = reset-xcheck reset-xcheck-fault scan-shift scan-shift-fault \
+             check-floorplan check-floorplan-fault check-clocks check-clocks-fault \
+             gated-share gated-share-fault power-idle power-ratio power-ratio-fault
+
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
+# figures.
+SIGNOFF_ARGS ?=
+
+signoff: gds
+	mkdir -p build/own
+	signoff run signoff/sandspit_yc.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/full \
+	    > build/own/signoff.log 2>&1; echo $$? > build/own/signoff.status; tail -n 60 build/own/signoff.log
+	@for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check SCAN_ODB=$(FINAL_ODB) CHECK_ODB=$(FINAL_ODB) \
+	        > build/own/$$check.log 2>&1; then echo "$$check pass"; else echo "$$check fail"; fi; \
+	done > build/own/verdicts.txt
+	scripts/own_verdict.sh build/own/signoff.status build/own/verdicts.txt signoff/pending

@@ -98,6 +98,7 @@ export CTS_BUF_DISTANCE     = 400
 export SRAM_CLOCK_LEAD      = 0.80
 export SRAM_CLOCK_LEAD_MIN  = 0.50
 export SRAM_CLOCK_LEAD_MAX  = 1.10
+export STALL_CLOCK_LEAD     = 0.60
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = flow/cts_prepare.tcl
@@ -109,9 +110,7 @@ export HOLD_SLACK_MARGIN = 0.05
 # Routing
 # ------------------------------------------------------------------------------
 
-# A few channel gcells may stay over capacity after global route, and the
-# detailed router clears them.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 export PRE_GLOBAL_ROUTE_TCL  = flow/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/route_antennas.tcl

@@ -37,6 +37,60 @@ proc sram_clock_pins {} {
     return $pins
 }
 
+# Registers that an SRAM reads from or writes to, through at most six
+# cells of logic
+proc sram_registers {sram} {
+    set registers {}
+    set visited {}
+    set front {}
+    foreach iterm [$sram getITerms] {
+        set name [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || $name eq "A_CLK" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set forward [string match A_DOUT* $name]
+        foreach other [$net getITerms] {
+            if {[$other getInst] ne $sram && ($forward ? [$other isInputSignal] : [$other isOutputSignal])} {
+                lappend front [list [$other getInst] $forward 0]
+            }
+        }
+    }
+    while {[llength $front]} {
+        set front [lassign $front item]
+        lassign $item inst forward depth
+        if {[dict exists $visited [$inst getName]]} {
+            continue
+        }
+        dict set visited [$inst getName] 1
+        if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"} {
+            lappend registers [get_pins "[$inst getName]/CLK"]
+            continue
+        }
+        if {$depth >= 6 || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
+                ($forward ? ![$iterm isOutputSignal] : ![$iterm isInputSignal])} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                if {[$other getInst] ne $inst && ($forward ? [$other isInputSignal] : [$other isOutputSignal])} {
+                    lappend front [list [$other getInst] $forward [expr {$depth + 1}]]
+                }
+            }
+        }
+    }
+    return $registers
+}
+
+proc sram_lead {sram registers} {
+    set pin [get_pins "[$sram getName]/A_CLK"]
+    return [expr {[mean [lmap register $registers {clock_arrival $register}]] - [clock_arrival $pin]}]
+}
+
 # Slow setup, fast hold, and the insertion delay and spread of each clock,
 # SRAM clock pins counted with the registers
 proc report_closure {stage} {

@@ -63,10 +63,12 @@ foreach inst [$block getInsts] {
 set gate_arrival [mean $gate_arrivals]
 
 lassign [$stall getLocation] stall_x stall_y
+# The tap lies between STALL_CLOCK_LEAD ahead of the gates and the gates'
+# own arrival, because an earlier tap costs the stall decision its cycle.
 set trunk ""
 foreach branch $branches {
     lassign $branch net arrival x y
-    if {$arrival > $gate_arrival} {
+    if {$arrival > $gate_arrival || $arrival < $gate_arrival - $::env(STALL_CLOCK_LEAD)} {
         continue
     }
     set distance [expr {abs($x - $stall_x) + abs($y - $stall_y)}]
@@ -91,59 +93,7 @@ puts [format "cts: [$stall getName] clocked from [$trunk getName], %.0f um away,
 
 # Each SRAM must lead the mean arrival of its registers by SRAM_CLOCK_LEAD.
 # A buffer at its A_CLK pin taps the ungated core_clk branch nearest to it
-# that is early enough, and delay cells ahead of that buffer trim the lead.
-proc sram_registers {sram} {
-    set registers {}
-    set visited {}
-    set front {}
-    foreach iterm [$sram getITerms] {
-        set name [[$iterm getMTerm] getName]
-        set net [$iterm getNet]
-        if {$net eq "NULL" || $name eq "A_CLK" || [$net getSigType] ne "SIGNAL"} {
-            continue
-        }
-        set forward [string match A_DOUT* $name]
-        foreach other [$net getITerms] {
-            if {[$other getInst] ne $sram && ($forward ? [$other isInputSignal] : [$other isOutputSignal])} {
-                lappend front [list [$other getInst] $forward 0]
-            }
-        }
-    }
-    while {[llength $front]} {
-        set front [lassign $front item]
-        lassign $item inst forward depth
-        if {[dict exists $visited [$inst getName]]} {
-            continue
-        }
-        dict set visited [$inst getName] 1
-        if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"} {
-            lappend registers [get_pins "[$inst getName]/CLK"]
-            continue
-        }
-        if {$depth >= 6 || [[$inst getMaster] isBlock]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
-                ($forward ? ![$iterm isOutputSignal] : ![$iterm isInputSignal])} {
-                continue
-            }
-            foreach other [$net getITerms] {
-                if {[$other getInst] ne $inst && ($forward ? [$other isInputSignal] : [$other isOutputSignal])} {
-                    lappend front [list [$other getInst] $forward [expr {$depth + 1}]]
-                }
-            }
-        }
-    }
-    return $registers
-}
-
-proc sram_lead {sram registers} {
-    set pin [get_pins "[$sram getName]/A_CLK"]
-    return [expr {[mean [lmap register $registers {clock_arrival $register}]] - [clock_arrival $pin]}]
-}
-
+# that is early enough, and buffers ahead of that buffer trim the lead.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set srams {}
 foreach sram [$block getInsts] {
@@ -186,19 +136,18 @@ foreach sram [$block getInsts] {
 global_connect
 estimate_parasitics -placement
 
-# delay cells by the remaining gap
+# Buffers by the remaining gap. Delay cells would scale differently from
+# the tree's buffers and leave too little lead at the fast corner.
 set inserted 0
-for {set round 0} {$round < 8} {incr round} {
+for {set round 0} {$round < 16} {incr round} {
     set changed 0
     dict for {sram entry} $srams {
         lassign $entry registers buffer
         set gap [expr {[sram_lead $sram $registers] - $::env(SRAM_CLOCK_LEAD)}]
-        if {$gap > 0.75} {
-            set cell sg13g2_dlygate4sd3_1
-        } elseif {$gap > 0.35} {
-            set cell sg13g2_dlygate4sd1_1
-        } elseif {$gap > 0.12} {
-            set cell sg13g2_buf_2
+        if {$gap > 0.30} {
+            set cell sg13g2_buf_1
+        } elseif {$gap > 0.08} {
+            set cell sg13g2_buf_4
         } else {
             continue
         }
@@ -228,20 +177,19 @@ dict for {sram entry} $srams {
 # lite_clk matched to core_clk
 # ------------------------------------------------------------------------------
 
-# lite_clk drives a small tree, so delay goes ahead of its root buffer until
-# its registers' mean arrival meets core_clk's.
+# lite_clk drives a small tree, so a buffer chain goes ahead of its root
+# until its registers' mean arrival meets core_clk's. Buffers, not delay
+# cells, keep the two trees matched at the fast corner too.
 set lite_port [$block findBTerm lite_clk]
 lassign [$lite_port getFirstPinLocation] ok port_x port_y
-for {set round 0} {$round < 8} {incr round} {
+for {set round 0} {$round < 32} {incr round} {
     set core_mean [mean [lmap pin [register_clock_pins core_clk] {clock_arrival $pin}]]
     set lite_mean [mean [lmap pin [register_clock_pins lite_clk] {clock_arrival $pin}]]
     set gap [expr {$core_mean - $lite_mean}]
-    if {$gap > 0.75} {
-        set cell sg13g2_dlygate4sd3_1
-    } elseif {$gap > 0.35} {
-        set cell sg13g2_dlygate4sd1_1
-    } elseif {$gap > 0.12} {
-        set cell sg13g2_buf_2
+    if {$gap > 0.30} {
+        set cell sg13g2_buf_1
+    } elseif {$gap > 0.06} {
+        set cell sg13g2_buf_4
     } else {
         break
     }
