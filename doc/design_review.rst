@@ -109,3 +109,47 @@ bench run or flow run that covers it. Bench runs are named by their case
      - Sizes from per-channel formulas in BPF_TAPS, floorplan sized from
        the synthesized area until RTL freeze.
      - The cell counts of the first synthesis in ``runs/``.
+   * - DR-11
+     - serious
+     - A slot whose frame-back word was late because the DRAM controller
+       held ARREADY low would take the 2-D result, so the picture would
+       follow DRAM traffic and no model could predict it.
+     - Already met: the stall decision uses stream facts only (frame
+       validity, setting and word against the centre line's length), and a
+       slot stalls for every such word that is missing (specification 7.7).
+     - Bench run ``settings``: ARREADY held 200 cycles with four channels
+       on the frame comb, every defined result compared bit-exact.
+   * - DR-12
+     - serious
+     - Channels that start at different times were said to need 94 input
+       buffer entries, because each channel's first frame-back reads would
+       stall the pipeline in turn.
+     - Already met: the reader fetches the next centre line's words during
+       the line before it (specification 7.6), so the first frame-comb
+       slots of a channel do not wait a round trip.
+     - Bench run ``settings``: four PAL channels started 55 to 85 cycles
+       apart with unequal line lengths, 80-cycle read latency, no drop and
+       every result bit-exact.
+   * - DR-13
+     - serious
+     - A synchronous reset could miss registers behind closed clock gates.
+       Testing it showed a different fault: the AXI4 master took rst_n a
+       cycle after the DRAM controller, so after a one-cycle rst_n a valid
+       was dropped without a handshake and a read accepted at that edge was
+       lost.
+     - Every reset register's gate is enabled by the reset (specification
+       9). The AXI4 master and ycc_valid now enter reset with the port
+       (specification 2.2). Y and C of the first results of a channel after
+       rst_n precede its first sample and stay undefined (specification
+       5.6).
+     - Bench run ``reset_core``: one-cycle rst_n while stalled, 40-cycle
+       rst_n in mid-traffic, one-cycle rst_n as ARREADY returns.
+   * - DR-14
+     - moderate
+     - A dropped sample with comp_line_start would append the next line to
+       the old one and move every later line to the wrong DRAM row.
+     - Already met: the flags of dropped samples go with the next stored
+       sample under a drop mark, so later lines keep their rows and only
+       the damaged line is shorter (specification 6.2).
+     - Bench run ``overflow``: a dropped line start and a dropped mid-line
+       sample, with every later AXI4 write checked for its row and word.

@@ -104,7 +104,8 @@ The master issues at most four reads of each ID and sixteen in all, and
 expects read data of one ID in request order. Responses of different IDs may
 interleave in any order. Write responses are only counted for errors, and
 bready is high whenever the block is out of reset, that is from the second
-rising edge of clk after rst_n rises. The write address and data of a word
+rising edge of clk after rst_n rises. Every AXI4 valid and ready output is
+low from the first rising edge at which rst_n is low. The write address and data of a word
 are presented together and may be accepted in either order. The DRAM
 controller must accept sixteen outstanding reads.
 

@@ -59,9 +59,13 @@ most 2.7 ns.
 
 Each reset acts on its own domain only, and both are synchronous. Like every
 other input, each reset is registered at the block boundary, so the block
-enters and leaves reset one cycle of its clock after the port. The
-composite port register runs through reset, so a sample in the first cycle
-after rst_n rises is taken.
+enters and leaves reset one cycle of its clock after the port. The AXI4
+master and ycc_valid are reset by the port and the registered reset
+together, so they enter reset at the first rising edge of clk at which
+rst_n is low, with the DRAM controller, and leave it one cycle after the
+port. No AXI4 valid is then high while the controller is in reset, however
+short the reset. The composite port register runs through reset, so a
+sample in the first cycle after rst_n rises is taken.
 
 rst_n clears the pipeline valid bits, the input buffer, the line-buffer and
 frame-store positions, the per-channel shadow settings, the counters and the
@@ -369,7 +373,8 @@ lines stay aligned, and a line that lost samples is shorter by their number.
 
 A line that contains a slot with the drop mark is damaged: as a centre line it
 uses the 2-D result alone (section 4.3), and its frame is not valid
-(section 7.5). When several whole lines are dropped, their starts merge into
+(section 7.5). Samples after a drop in the damaged line sit that many
+columns early, and the lines next to it use them so in their 2-D terms. When several whole lines are dropped, their starts merge into
 one and the line count of the frame falls behind. That frame is damaged, and
 the next frame start realigns the count.
 
@@ -451,6 +456,9 @@ A word lasts 38.9 cycles of a channel at the PAL rate and 24 cycles when the
 pipeline drains a backlog with four channels interleaved, so four words ahead
 (96 cycles or more) cover the round trip of 86 cycles (80 of DRAM latency and
 6 of registers). The DRAM controller must accept sixteen outstanding reads.
+A controller that holds ARREADY low stalls the pipeline but never changes a
+result. At the full PAL load, a hold that goes about 90 cycles past the
+four words' lead fills the input buffer, and further samples are dropped.
 
 The lead runs out at a line start in two cases: when the newest line ends
 well before its centre line, and when two line starts of a channel come

@@ -102,6 +102,13 @@ module sandspit_yc #(
         lite_reset_n <= lite_rst_n;
     end
 
+    // The AXI4 master and ycc_valid also follow the port reset at once, so
+    // that no valid is high in the first cycle of rst_n, when the DRAM
+    // controller is already in reset.
+    logic port_reset_n;
+
+    assign port_reset_n = rst_n & core_reset_n;
+
     // ========================================================================
     // Registers
     // ========================================================================
@@ -306,7 +313,7 @@ module sandspit_yc #(
 
     yc_framestore u_framestore (
         .clk                 (clk),
-        .rst_n               (core_reset_n),
+        .rst_n               (port_reset_n),
         .scan_en             (scan_en),
         .stall_q             (stall_q),
         .ch_standard         (ch_standard),
@@ -543,6 +550,7 @@ module sandspit_yc #(
     ) u_blend (
         .clk                (clk),
         .rst_n              (core_reset_n),
+        .port_rst_n         (port_reset_n),
         .scan_en            (scan_en),
         .stall_q            (stall_q),
         .motion_valid       (motion_valid),

@@ -7,6 +7,7 @@ module yc_blend #(
 ) (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               port_rst_n,
     input  logic               scan_en,
     input  logic               stall_q,
 
@@ -53,7 +54,7 @@ module yc_blend #(
                 demod_valid  <= mix_valid;
                 filter_valid <= demod_valid;
             end
-            ycc_valid <= filter_valid & ~stall_q;
+            ycc_valid <= filter_valid & ~stall_q & port_rst_n;
         end
     end
 
