@@ -517,6 +517,14 @@ standard-cell area plus the SRAM area (eight macros of 784.48 by 191.34 um,
 measured the same way: synthesized standard-cell area plus SRAM area over
 the core area.
 
+The RTL is frozen at this outline. Its synthesis gives 860,097 um^2 of
+standard cells, so the core is 2438.40 by 1629.18 um (3.973 mm^2) at 51.9%,
+because the width and height are rounded up to whole sites and rows. The
+die adds margins of 10.08 um at the sides and 7.56 um at top and bottom,
+which keeps the 3:2 outline, and is 2458.56 by 1644.30 um (4.043 mm^2). An
+RTL change after the freeze needs a reason from a report, a review or a
+failing test.
+
 The SRAMs form four facing pairs in the corners, one pair per channel
 (north-west channel 0, north-east 1, south-west 2, south-east 3). In a north
 pair the outer SRAM is flush with the north core edge in R0 and the inner one
