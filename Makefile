@@ -227,13 +227,15 @@ CLOCK_RUN = CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(FINAL_SPEF) CLOCK_MAX_INSERTION=
             CLOCK_MAX_MISMATCH=0.10 CLOCK_MAX_SPREAD=1.00 \
             $(ORFS) run RUN_SCRIPT=scripts/check_clocks.tcl
 
-# Each corner is read in a session of its own.
+# Each corner is read in a session of its own, and both run to their verdict.
 check-clocks:
 	mkdir -p build/own/clocks
+	@status=0; \
 	$(CLOCK_RUN) RUN_LOG_NAME_STEM=check_clocks_slow CORNERS=slow \
-	    CLOCK_REPORT=$(abspath build/own/clocks/slow.rpt)
+	    CLOCK_REPORT=$(abspath build/own/clocks/slow.rpt) || status=1; \
 	$(CLOCK_RUN) RUN_LOG_NAME_STEM=check_clocks_fast CORNERS=fast \
-	    CLOCK_REPORT=$(abspath build/own/clocks/fast.rpt)
+	    CLOCK_REPORT=$(abspath build/own/clocks/fast.rpt) || status=1; \
+	exit $$status
 
 # One SRAM clocked from the latest register net must fail.
 check-clocks-fault:
