@@ -39,8 +39,9 @@ proc is_scan_flop {inst} {
     return [expr {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"}]
 }
 
+# Hold repair puts delay cells on the scan paths too.
 proc is_buffer {inst} {
-    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+    return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
 }
 
 proc output_net {inst} {
@@ -77,9 +78,10 @@ proc scan_loads {net} {
     return $loads
 }
 
-# Input port behind a net, through buffers
-proc source_port {net} {
-    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+# Input port behind a net, through buffers. Clock trees also hold
+# inverters, in pairs.
+proc source_port {net {cells {^sg13g2_(buf|dlygate)}}} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
                 return [$bterm getName]
@@ -91,7 +93,7 @@ proc source_port {net} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "NULL" || ![is_buffer $driver]} {
+        if {$driver eq "NULL" || ![regexp $cells [[$driver getMaster] getName]]} {
             return ""
         }
         foreach iterm [$driver getITerms] {
@@ -114,21 +116,28 @@ proc clock_port {net} {
 }
 
 proc trace_clock {net} {
-    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-        set port [source_port $net]
-        if {$port ne ""} {
-            return $port
-        }
-        set gate NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm CLK] ne "NULL"} {
-                set gate [$iterm getInst]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
             }
         }
-        if {$gate eq "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
             return ""
         }
-        set net [[$gate findITerm CLK] getNet]
+        if {[$driver findITerm CLK] ne "NULL"} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [[$driver getMaster] getName]]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            return ""
+        }
     }
     return ""
 }
@@ -184,7 +193,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
             puts stderr "chain $chain position $position: [$inst getName] is clocked from '$clock_root'"
             incr ::foreign
         }
-        set clock [source_port [[$inst findITerm CLK] getNet]]
+        set clock [source_port [[$inst findITerm CLK] getNet] {^sg13g2_(buf|inv|dlygate)}]
         set port  [source_port [[$inst findITerm D] getNet]]
         puts $chain_file "$chain $position [$inst getName] [expr {$clock eq "" ? "gated" : $clock}] $port"
         if {$clock ne "" && $port ne ""} {
