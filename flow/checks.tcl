@@ -154,9 +154,10 @@ proc check_supplies {stage {placed 1}} {
 # Clock domains
 # ------------------------------------------------------------------------------
 
-# Follows the clock net back through clock gates and buffers to its port.
+# Follows the clock net back through clock gates, buffers and inverters to
+# its port. A built tree with the lite_clk trim is over 20 cells deep.
 proc clock_port {iterm} {
-    for {set depth 0} {$depth < 16} {incr depth} {
+    for {set depth 0} {$depth < 64} {incr depth} {
         set net [$iterm getNet]
         if {$net eq "NULL"} {
             return ""
@@ -178,7 +179,7 @@ proc clock_port {iterm} {
         set master [[$driver getInst] getMaster]
         if {[$master findMTerm GCLK] ne "NULL"} {
             set iterm [[$driver getInst] findITerm CLK]
-        } elseif {[$master findMTerm A] ne "NULL" && [$master findMTerm X] ne "NULL"} {
+        } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
             set iterm [[$driver getInst] findITerm A]
         } else {
             return ""
