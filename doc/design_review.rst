@@ -102,7 +102,8 @@ bench run or flow run that covers it. Bench runs are named by their case
        of 1.06 ns.
      - SRAM clock 0.5 to 1.1 ns early and delay cells in the pair channel;
        hold budgeted at both corners.
-     - Hold slack at the SRAM pins in the routed runs (not yet run).
+     - Sign-off hold at both corners in the routed run full-1: no SRAM
+       input misses.
    * - DR-10
      - moderate
      - The unit table undercounted per-channel state.

@@ -10,7 +10,10 @@ Every check that the project writes was run once on a planted fault, the
 first two in a clean clone at commit d4b7a8b and the scan and reset checks
 on the working tree of that commit, and each failed as Table 1 shows. The
 floorplan check and the flow's stop checks keep their fault runs as make
-targets, and CI runs them at every landing.
+targets, and CI runs them at every landing. The clock, gated-share and
+power-ratio faults run in ``make signoff``, and were seen in run full-1 at
+daf5f8d; the verdict script was tried by hand on a verdict list with and
+without its pending row.
 
 .. list-table:: Table 1. Fault demonstrations
    :header-rows: 1
@@ -47,3 +50,19 @@ targets, and CI runs them at every landing.
      - signoff's mutants: one bit of an operator, condition, constant or
        register inverted or stuck
      - 28 of 30 and 20 of 20 caught at 7924829
+   * - ``make check-clocks-fault``
+     - one SRAM clock pin moved to the latest register clock net, in the
+       routed database of full-1
+     - that SRAM "clock -0.149 ns ahead of its 359 registers"; the target
+       passes only because that item fails
+   * - ``make gated-share-fault``
+     - every clock gate bypassed, its loads moved to its clock input (the
+       tree database of cts-1 and the routed database of full-1)
+     - "0 of 11768 flops behind a clock gate"
+   * - ``make power-ratio-fault``
+     - the workload's own report given as the idle one
+     - "idle standard-cell power is 100.00% of the workload's"
+   * - ``scripts/own_verdict.sh``
+     - a failed own check with no pending row, and then with one
+     - exit 1 with "FAIL gated-share", then exit 0 with "PENDING
+       gated-share"

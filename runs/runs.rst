@@ -76,3 +76,13 @@ floorplan, then the placed cell area over the core area.
      - not run
      - 2.06
      - First clock tree and global route
+   * - full-1
+     - 8446b4d flow, daf5f8d sign-off
+     - GDS and sign-off, all modes
+     - -1.159
+     - -24.55
+     - -0.015
+     - 0
+     - 0 (router, deck)
+     - 2.50 (51.9% / 63.0%)
+     - First full pass

@@ -8,48 +8,71 @@ Y with Cb/Cr 4:2:2. Frame stores lie in DRAM behind a 64-bit AXI4 master, and
 registers are reached over AXI4-Lite. The block is one flat level in IHP
 SG13G2 with eight RM_IHPSG13_1P_512x64_c2_bm_bist line-buffer SRAMs.
 
-![Placed layout, run place-3](doc/images/placement.png)
+![Routed layout, run full-1](doc/images/layout.png)
 
-The design is not signed off. The RTL, testbench, constraints and flow
-through placement are complete, and timing is met at placement. The clock
-trees and global routing have been run once; detailed routing, GDS and the
-full sign-off have not been run to their end yet.
+The design is not signed off. The RTL is frozen (section 10 of the
+specification). The first full pass, full-1, took it from a clean checkout
+through scan, both clock trees, routing, antenna repair, fill and GDS to a
+whole sign-off run in every mode, and every miss that it found is listed in
+`signoff/pending`.
 
 ## Targets and results
 
-The figures below are from commit 7924829. Bench figures come from
-`signoff run --only lock,design,bench,coverage,mutants` at that commit, and
-layout figures from run place-3 (the record "Placement runs" in `runs/`, section 4).
+Every figure is from run full-1: `make signoff` on a clean checkout, with
+the flow stages at commit 8446b4d (the frozen RTL) and 6fa0993, and the
+sign-off run and own checks at daf5f8d. Its record "First full pass" is in
+`runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.70 ns | WNS +0.191 ns, TNS 0 at placement, slow corner, ideal clocks | place-3 |
-| Setup uncertainty, derates | 0.26 ns, 5% | in the SDC, accepted by `signoff --early` | place-3 |
+| Core clock, setup | 8.70 ns, 0.26 ns uncertainty, 5% derates | WNS -1.159 ns, TNS -24.55 ns (104 endpoints) in func and capture at the slow corner; shift met | full-1 sign-off |
+| Hold | 0 | -0.015 ns (2 endpoints) at the fast corner in every mode | full-1 sign-off |
+| Slew, capacitance, fanout | Liberty and SDC | 127 slew, 13 capacitance and 36 fanout misses at the slow corner | full-1 sign-off |
+| DRC, LVS | clean | DRC clean (862 rules; density not checked); LVS clean | full-1 sign-off |
+| Routing | no violation | 0 after detailed routing, 0 antenna violations | full-1 |
+| Static IR drop | at most 3% | 0.10% on VDD, 0.08% on VSS, fed at every TopMetal1 pin shape | full-1 sign-off |
+| Clock insertion delay | at most 2.7 ns | core_clk mean 2.019 ns, max 2.311 ns; lite_clk mean 2.200 ns (slow) | full-1 check-clocks |
+| Clock trees matched | within 0.1 ns (own limit) | 0.180 ns apart at the slow corner, 0.008 ns at the fast | full-1 check-clocks |
+| SRAM clock lead | 0.5 to 1.1 ns | 0.668 to 0.794 ns (slow), 0.250 to 0.353 ns (fast) | full-1 check-clocks |
+| Idle power | at most 15% of workload, standard cells | 42.2% (18.78 of 44.47 mW) | full-1 power-ratio |
+| Gated flops | at least 90% | 96.51% by structure (11,358 of 11,769) | full-1 gated-share |
+| Power, workload | none | 51.33 mW at the typical corner, 6.86 mW of it in the SRAMs | full-1 sign-off |
 | Dropped samples, PAL workload, 80-cycle read latency | 0 | 0 | bench `workload` |
 | Workload cycles | at most 100,000 | 88,337 | bench `workload` |
 | Input load | at least 61.6% | 61.68% | bench `workload` |
 | Input buffer peak | 64 entries | 1 | bench `workload` |
-| Latency D + P | at most 32 samples | 24 at most, in the eight runs without stalls | bench |
-| Starting utilization | 52% | 52.0% (core 2436.96 x 1625.40 um, die 2457.12 x 1640.52 um) | place-3 |
-| Outline | 3:2 | 3:2 core and die | place-3 |
-| Planned size | about 32,000 cells | 35,662 logic cells (43,307 with buffers, ties and SRAMs), BPF_TAPS = 11 | place-3 synthesis |
-| Mutants caught | 85% of 30, 70% of 20 | 93.3%, 100% | function check |
-| Coverage | 90% lines and branches | 99.46% lines, 98.31% branches | function check |
-| Clock insertion delay | at most 2.7 ns | mean 2.21 ns core_clk, 2.18 ns lite_clk after the tree; largest 2.684 ns after global route | cts-1 |
-| SRAM clock lead | 0.5 to 1.1 ns | 0.77 to 0.87 ns | cts-1 |
-| Hold, both corners | 0 | -0.044 ns after global route, not yet after routing | cts-1 |
-| Static IR drop | at most 3% | not run | |
-| Idle power | at most 15% of workload | not run | |
-| Gated flops | at least 90% | not measured on the netlist | |
+| Latency D + P | at most 32 samples | 24 at most in the runs without stalls | bench |
+| Starting utilization | 52% | 51.9% (rows rounded up) | full-1 floorplan |
+| Outline | 3:2 | core 2438.40 x 1629.18 um (3.973 mm^2), die 2458.56 x 1644.30 um (4.043 mm^2) | full-1 floorplan |
+| Planned size | about 32,000 cells | 35,686 logic cells, 43,411 with buffers, ties and SRAMs; 61,440 after the tree and repair | full-1 |
+| Mutants caught | 85% of 30, 70% of 20 | 93.3%, 100% | full-1 sign-off |
+| Coverage | 90% lines and branches | 99.46% lines, 98.31% branches, no exclusion | full-1 sign-off |
+| Scan | 8 chains, no chain across a clock | chains 0 to 6 of 1,663 to 1,664 core_clk flops, chain 7 of 122 lite_clk flops, each shifts back on the final netlist | full-1 scan-shift |
 
 ## Open items
 
-- Detailed routing, antennas, fill and GDS are not finished, so no sign-off
-  check after `--early` has run. The clock-tree and global-route trial
-  (cts-1) is recorded in `runs/`.
-- The idle-power ratio and the gated-flop share have no script yet. The
-  scan shift simulation runs on the placed netlist and the four-state reset
-  simulation on the RTL; neither has run on a routed netlist.
+Every miss of full-1 stands in `signoff/pending` with its figure. The
+causes and next fixes are in the run record, section 7. In short:
+
+- Setup misses by 1.16 ns at the slow corner on the line buffer's window
+  selects, and hold by 15 ps on two endpoints. Slew, capacitance and fanout
+  miss on weak drivers of long routed nets and on the roots of gated clock
+  trees. The flow has no repair after routing yet; a scripted ECO stage on
+  the routed database is the next fix.
+- Idle standard-cell power is 42% of the workload's against 15%. Half of it
+  is the clock tree above and beside the gates, which sit 5 to 12 buffer
+  levels below the root, not at the first levels. Most of the rest is in
+  flops whose D pins follow the composite port register and the AXI4 read
+  data register, which load in every cycle even with every channel
+  disabled.
+- lite_clk is matched to core_clk on placement estimates, and after routing
+  its mean insertion is 0.18 ns later at the slow corner.
+- The gated-flop share is counted from the netlist's structure. It does not
+  yet use the workload's activity, which shows that the input buffer and
+  read-buffer gates do not stop the D-pin activity of their banks.
+- Y and C of the first results of a channel after rst_n precede its first
+  sample and are not defined (specification 5.6). A block user may prefer a
+  defined value there.
 - AXI4 IDs have no reset and are unknown until the first transfer of their
   channel. The four-state check judges them only while their valid is high,
   since an ID is payload of its address channel.
@@ -95,8 +118,29 @@ and the scan shift simulation through all eight chains of the placed
 netlist. The flow stops on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply.
 
-Other targets: `make synth`, `make floorplan`, `make place`,
-`make check-floorplan`, `make signoff-early`, `make scan-shift`,
-`make reset-xcheck` and their `-fault` demonstrations. `build/` may be a link to a
-folder elsewhere; every stage is redone when the content of its inputs
-changes.
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
+`make route`, `make final`, `make gds`, `make check-floorplan`,
+`make signoff-early`, `make scan-shift` and `make reset-xcheck`. `build/` may
+be a link to a folder elsewhere; every stage is redone when the content of
+its inputs changes.
+
+## Sign-off
+
+    make signoff
+
+It builds the design to GDS, runs `signoff run signoff/sandspit_yc.toml`
+(modes func, shift and capture at the slow and fast corners), runs the
+sign-off power check a second time on the bench's idle run, and then the
+project's own checks, each with its planted fault:
+
+| Check | Target | Limit |
+|---|---|---|
+| Scan shift through every chain of the final netlist | `scan-shift` | every chain shifts back after its length |
+| Four-state reset simulation (Icarus) | `reset-xcheck` | no control output unknown after reset |
+| Starting utilization, keep-outs, pins, macros, chains | `check-floorplan` | 52% and the floorplan rules |
+| Clock insertion, spread and SRAM lead, one corner a session | `check-clocks` | at most 2.7 ns, spread 1.0 ns, means within 0.1 ns, SRAM lead 0.5 to 1.1 ns (slow) |
+| Share of flops behind a clock gate | `gated-share` | at least 90% |
+| Standard-cell idle power against workload power | `power-ratio` | at most 15% |
+
+`scripts/own_verdict.sh` fails the target on any miss that `signoff/pending`
+does not list; rows of the own checks use the target's name as their key.
