@@ -262,8 +262,13 @@ The target's own verdict::
     own-verdict: FAIL
 
 The sign-off run read the pending list at its start, before the list was
-written, so it ended FAIL rather than OPEN. The check-floorplan failure is
-the script's own, as Table 2 says.
+written, so it ended FAIL rather than OPEN. A run of slack and electrical
+alone on the same layout at daf5f8d, with the list, gave::
+
+    OPEN  electrical   4 of 28 items passed, 274 s
+    OPEN  slack        40 of 45 items passed, 277 s
+
+The check-floorplan failure is the script's own, as Table 2 says.
 
 Each planted fault was caught: an SRAM clocked from the latest register net
 ("clock -0.149 ns ahead"), every clock gate bypassed ("0 of 11769 flops"),
