@@ -68,12 +68,13 @@ short the reset. The composite port register runs through reset, so a
 sample in the first cycle after rst_n rises is taken.
 
 rst_n clears the pipeline valid bits, the input buffer, the line-buffer and
-frame-store positions, the per-channel shadow settings, the counters and the
-AXI4 master. It is also the ARESETn of the AXI4 interface, so the DRAM
-controller's port is reset with it. SRAM contents are kept. Filter taps and
-pipeline data registers have no reset, so the first 2D results of each
-channel after rst_n carry samples from before the reset and their Y and C
-values are not defined. Their control outputs are defined.
+frame-store positions, the per-channel shadow settings, the per-channel
+filter banks, the counters and the AXI4 master. It is also the ARESETn of the
+AXI4 interface, so the DRAM controller's port is reset with it. SRAM contents
+are kept. Pipeline data registers have no reset, because no result reads
+them before a valid slot has loaded them. Every result that leaves with
+ycc_valid high is therefore defined, including the first 2D results of each
+channel after rst_n (section 5.6).
 
 lite_rst_n returns every register to its reset value, which disables all
 channels at once. Samples already accepted are still processed with their
@@ -329,11 +330,11 @@ line 0 of its frame.
 
 Every stored slot leaves exactly once, including the first D of a channel.
 Terms at slot indices before a channel's first slot are what its banks hold:
-zero in the reference model, the state before a disable for a channel that
-is started again, and not defined after rst_n. Y and C are therefore defined
-from the channel's slot 2D after rst_n on. The flag banks are cleared by
-rst_n, so the first D results of a channel after rst_n carry line start,
-frame start and c_is_cr of 0.
+zero after rst_n, which is also the reference model's starting state, and
+the state before a disable for a channel that is started again. The first
+D results of a channel after rst_n therefore carry the filter response to
+its first samples against zeros, and line start, frame start and c_is_cr
+of 0.
 
 5.7 Latency
 -----------
@@ -499,14 +500,52 @@ the slow corner. Each SRAM is clocked 0.5 to 1.1 ns ahead of its registers.
 9. Clock gating
 ===============
 
-Every register bank and pipeline data register sits behind a yc_clock_gate,
-enabled by slot valid, tag match and not stall_q, with scan_en as test
-enable. The valid bits are loaded in every cycle that stall_q is low, so an
-empty cycle clears them and a stall holds them, and ycc_valid is loaded every
+core_clk is gated at two levels. A root gate per unit is the first cell of
+that unit's branch of the tree, and the leaf gates of the unit hang below
+it. Every gate is a yc_clock_gate with scan_en as test enable.
+
+Table 5 lists the enables.
+
+=================  ==========================================================
+Gate               Enable
+=================  ==========================================================
+root, per unit     run_q
+leaf, data         slot valid, tag match and not stall_q
+leaf, valid bits   not stall_q
+leaf, settings     the load condition of the register
+=================  ==========================================================
+
+run_q is a register on the free-running clock. It is high while the
+registered rst_n is low, while any channel is enabled in the register domain
+or in a shadow, and while the block still has work: a sample in the port
+register or the input buffer, a valid slot in the pipeline, a word waiting to
+be written, or an AXI4 request not yet answered. It falls in the cycle after
+all of these have ended and rises in the cycle after any of them starts, so a
+channel enable reaches the root gates two cycles after it leaves its
+synchronizer, ahead of the channel's first accepted sample. Only the reset
+boundary register, the synchronizers from the register domain and run_q with
+its inputs stay on the free-running clock.
+
+The valid bits are loaded in every cycle that stall_q is low, so an empty
+cycle clears them and a stall holds them, and ycc_valid is loaded every
 cycle with the last stage's valid and not stall_q, so a held slot leaves
-exactly once. At least 90% of flops are behind a gate. When all channels are
-disabled and AXI4-Lite is alive, only the input port register, the control
-counters and the register domain toggle.
+exactly once. The composite port register loads only a sample of an enabled
+channel that the input buffer accepts, and the frame store's read-data
+register loads only with RVALID. At least 90% of flops are behind a leaf
+gate, counted from the workload run's activity on the final netlist.
+
+When all channels are disabled and the block has drained, run_q is low and
+every tree below a root gate stops. Only the free-running registers, the
+root gates' clock pins and the register domain on lite_clk then toggle.
+
+In the layout the root gates stand beside the clk port, so the free-running
+tree is a few cells long. Each root gate's tree is built and balanced below
+it, and the SRAM clocks tap the line buffer's branch below its root gate.
+No delay cell or buffer is placed between the port and a root gate. The
+enables reach the gates within one cycle: run_q is launched at the
+free-running registers' clock arrival and must meet the root gates' latch,
+which sees the clock about 2 ns earlier, and stall_q must meet the leaf
+gates, which see it up to 1 ns earlier than the registers (section 11).
 
 10. Floorplan
 =============
@@ -543,7 +582,7 @@ Metal1 to Metal5.
 11. Budgets
 ===========
 
-Table 5 gives the paths that set the floorplan and pipeline, at the slow
+Table 6 gives the paths that set the floorplan and pipeline, at the slow
 corner with 5% derates.
 
 ==========================  ==================================================
@@ -555,6 +594,7 @@ SRAM inputs, slow corner    hold 1.06 ns on A_DIN, covered by the early clock
                             and delay cells
 SRAM inputs, fast corner    hold 0.41 ns
 stall_q to farthest enable  about 6 ns after 1 ns of clock skew
+run_q to root gate enable   about 6 ns after 2 ns of clock skew
 Composite in, Y/CbCr out    4.9 ns and 4.5 ns inside the block
 AXI4                        3.7 ns inside, register slices on every input
 ==========================  ==================================================
