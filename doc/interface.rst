@@ -100,14 +100,15 @@ m_axi_rvalid        in     1
 m_axi_rready        out    1
 ==================  =====  =====  ===========================================
 
-The master issues at most four reads of each ID and sixteen in all, and
-expects read data of one ID in request order. Responses of different IDs may
-interleave in any order. Write responses are only counted for errors, and
-bready is high whenever the block is out of reset, that is from the second
-rising edge of clk after rst_n rises. Every AXI4 valid and ready output is
-low from the first rising edge at which rst_n is low. The write address and data of a word
-are presented together and may be accepted in either order. The DRAM
-controller must accept sixteen outstanding reads.
+The master issues at most four reads of each ID and sixteen in all, and at
+most 255 writes without a write response. It expects read data of one ID in
+request order. Responses of different IDs may interleave in any order. Write
+responses are only counted for errors, and bready is high whenever the block
+is out of reset, that is from the second rising edge of clk after rst_n
+rises. Every AXI4 valid and ready output is low from the first rising edge
+at which rst_n is low. The write address and data of a word are presented
+together and may be accepted in either order. The DRAM controller must
+accept sixteen outstanding reads.
 
 The AXI4-Lite slave on lite_clk carries the registers. Its address is 12 bits
 and its data 32 bits. Table 5 lists the ports.

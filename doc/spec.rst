@@ -61,20 +61,25 @@ Each reset acts on its own domain only, and both are synchronous. Like every
 other input, each reset is registered at the block boundary, so the block
 enters and leaves reset one cycle of its clock after the port. The AXI4
 master and ycc_valid are reset by the port and the registered reset
-together, so they enter reset at the first rising edge of clk at which
-rst_n is low, with the DRAM controller, and leave it one cycle after the
-port. No AXI4 valid is then high while the controller is in reset, however
-short the reset. The composite port register runs through reset, so a
-sample in the first cycle after rst_n rises is taken.
+together, so they enter reset at the first rising edge of clk at which rst_n
+is low, with the DRAM controller, and leave it one cycle after the port.
+Their valid and ready output registers are on the free-running clock
+(section 9). No AXI4 valid is then high while the controller is in reset,
+however short the reset. The composite port register has no reset and loads
+every sample of an enabled channel, so a sample in the first cycle after
+rst_n rises is taken. The minimum width of rst_n is one cycle.
 
-rst_n clears the pipeline valid bits, the input buffer, the line-buffer and
-frame-store positions, the per-channel shadow settings, the per-channel
-filter banks, the counters and the AXI4 master. It is also the ARESETn of the
-AXI4 interface, so the DRAM controller's port is reset with it. SRAM contents
-are kept. Pipeline data registers have no reset, because no result reads
-them before a valid slot has loaded them. Every result that leaves with
-ycc_valid high is therefore defined, including the first 2D results of each
-channel after rst_n (section 5.6).
+rst_n clears the pipeline valid bits, stall_q, the channel-active bits, the
+input buffer, the line-buffer and frame-store positions, the reader and
+writer queues, the read buffers, the frame-valid bits, the per-channel
+shadow settings, the per-channel filter banks, the counters and the AXI4
+master. After rst_n a channel restarts only at a frame_start, as at a
+channel start. rst_n is also the ARESETn of the AXI4 interface, so the DRAM
+controller's port is reset with it. SRAM contents are kept. Pipeline data
+registers have no reset, because no result reads them before a valid slot
+has loaded them. Every result that leaves with ycc_valid high is therefore
+defined, including the first 2D results of each channel after rst_n
+(section 5.6).
 
 lite_rst_n returns every register to its reset value, which disables all
 channels at once. Samples already accepted are still processed with their
@@ -363,6 +368,17 @@ The enable bit that decides a sample is the one held in the core cycle
 before the sample reached the port register. One entry leaves as a
 slot in every cycle that the buffer is not empty and stall_q is low.
 
+Edge c is the c-th rising edge of clk, and cycle c follows it. The core copy
+en(n) of channel n's enable bit is taken from the register domain at every
+edge. A sample of channel n on the pins in cycle c-1 is captured by the port
+register at edge c when comp_valid and en(n) are both 1 in cycle c-1, and it
+is accepted in cycle c when
+
+  rst_q(c) = 1  and  (active(n, c) = 1  or  frame_start = 1)
+
+where rst_q is the registered rst_n and active(n, c) is the channel's
+active bit in cycle c.
+
 6.2 Drops
 ---------
 
@@ -412,7 +428,8 @@ frames back).
 Every stored word of the newest line (section 4.2) is also written to the
 frame store at its line and word in the current frame slot, unless the frame
 is overrun. The writer keeps a queue of four words. A word that finds the
-queue full is not written, and its frame is cut short.
+queue full is not written, and its frame is cut short. At most 255 writes
+are issued without a write response, and the writer waits at that count.
 
 7.4 Shadow settings
 -------------------
@@ -475,9 +492,9 @@ stall_q is a single register. It is set when the slot that has just left the
 input buffer needs a frame-back word that the reader will fetch (fbv without
 the lock and response conditions) and that is not yet in the read buffer. It
 clears in the cycle after the word arrives. While it is high the whole
-pipeline, the SRAM enables and the clock-gate enables hold, and the input
-buffer keeps accepting and the AXI4 master keeps running. A slot whose word
-is never fetched uses the 2-D result and never stalls.
+pipeline, the SRAM enables and the pipeline's gate enables hold, and the
+input buffer keeps accepting and the AXI4 master keeps running. A slot whose
+word is never fetched uses the 2-D result and never stalls.
 
 8. Line buffer memories
 =======================
@@ -502,50 +519,88 @@ the slow corner. Each SRAM is clocked 0.5 to 1.1 ns ahead of its registers.
 
 core_clk is gated at two levels. A root gate per unit is the first cell of
 that unit's branch of the tree, and the leaf gates of the unit hang below
-it. Every gate is a yc_clock_gate with scan_en as test enable.
+it. Every gate is a yc_clock_gate with scan_en as test enable. The seven
+root gates stand in the top module as u_root_gate_input,
+u_root_gate_linebuf, u_root_gate_framestore, u_root_gate_comb2d,
+u_root_gate_framecomb, u_root_gate_motion and u_root_gate_blend. Each is
+enabled by run_q and drives the clock input of its unit. lite_clk has no
+root gate.
 
-Table 5 lists the enables.
+Table 5 lists the enables. A leaf gate of a register with a reset has the
+reset in its enable, so that the reset acts while the register's own load
+condition is false.
 
-=================  ==========================================================
-Gate               Enable
-=================  ==========================================================
-root, per unit     run_q
-leaf, data         slot valid, tag match and not stall_q
-leaf, valid bits   not stall_q
-leaf, settings     the load condition of the register
-=================  ==========================================================
+=====================================  ======================================
+Gate                                   Enable
+=====================================  ======================================
+root, per unit                         run_q
+leaf, pipeline data                    slot valid, tag match and not stall_q
+leaf, filter banks and positions       slot valid, tag match and not
+                                       stall_q, or reset
+leaf, valid bits                       not stall_q
+leaf, settings and shadows             the load condition of the register,
+                                       or reset
+leaf, port register                    comp_valid and the core copy of the
+                                       channel's enable
+leaf, input buffer entry               write of an accepted sample to that
+                                       entry
+leaf, reader, writer and AXI4 master   their own handshakes, never stall_q
+leaf, counters                         increment, or reset
+=====================================  ======================================
 
-run_q is a register on the free-running clock. It is high while the
-registered rst_n is low, while any channel is enabled in the register domain
-or in a shadow, and while the block still has work: a sample in the port
-register or the input buffer, a valid slot in the pipeline, a word waiting to
-be written, or an AXI4 request not yet answered. It falls in the cycle after
-all of these have ended and rises in the cycle after any of them starts, so a
-channel enable reaches the root gates two cycles after it leaves its
-synchronizer, ahead of the channel's first accepted sample. Only the reset
-boundary register, the synchronizers from the register domain and run_q with
-its inputs stay on the free-running clock.
+Only these registers are on the free-running clock: the reset boundary
+register, the core copies of the enable bits, run_q with its count of quiet
+cycles, stall_q, the AXI4 valid and ready output registers of the master,
+and ycc_valid. Every other core_clk register is behind a root gate.
+
+run_q is set in every cycle in which any of these work terms holds, and it
+falls after four consecutive cycles, counted on the free-running clock, in
+which none holds:
+
+* rst_n is low at the port, or the registered rst_n is low;
+* a channel's enable bit is set in the register domain;
+* the port register holds a sample, or the input buffer is not empty;
+* a pipeline valid bit is set;
+* the writer queue holds a word, or a write or read is issued and not yet
+  answered;
+* a drop, bad-frame or AXI4 error event is still held for the register
+  domain.
+
+A response is answered once it has passed the AXI4 input register. The
+enable term is taken from the register domain on lite_clk, which is the
+core copy one cycle early, so the root gates pass the edge that captures a
+channel's first sample (section 6.1). The port term opens the root gates for
+the edge at which the registered reset acts, so a one-cycle rst_n resets
+every register. A shadow setting is never a work term. A channel that is
+disabled in mid-line leaves its partial word and the moves listed for it
+unstored, as a channel start does, and they are not work.
 
 The valid bits are loaded in every cycle that stall_q is low, so an empty
 cycle clears them and a stall holds them, and ycc_valid is loaded every
 cycle with the last stage's valid and not stall_q, so a held slot leaves
-exactly once. The composite port register loads only a sample of an enabled
-channel that the input buffer accepts, and the frame store's read-data
-register loads only with RVALID. At least 90% of flops are behind a leaf
-gate, counted from the workload run's activity on the final netlist.
+exactly once. The composite port register loads every sample of an enabled
+channel, with no reset term, and acceptance is decided at its output
+(section 6.1). The frame store's read-data register loads only with RVALID.
+At least 90% of flops are behind a leaf gate, counted from the workload
+run's activity on the final netlist.
 
 When all channels are disabled and the block has drained, run_q is low and
 every tree below a root gate stops. Only the free-running registers, the
 root gates' clock pins and the register domain on lite_clk then toggle.
 
-In the layout the root gates stand beside the clk port, so the free-running
-tree is a few cells long. Each root gate's tree is built and balanced below
-it, and the SRAM clocks tap the line buffer's branch below its root gate.
-No delay cell or buffer is placed between the port and a root gate. The
-enables reach the gates within one cycle: run_q is launched at the
-free-running registers' clock arrival and must meet the root gates' latch,
-which sees the clock about 2 ns earlier, and stall_q must meet the leaf
-gates, which see it up to 1 ns earlier than the registers (section 11).
+In the layout the root gates stand beside the clk port, so the part of the
+tree above them (the port, one port buffer and the root gates) is a few
+cells long. The port buffer drives the seven root gates and the free-running
+tree, eight loads at most, and no delay cell or other buffer is placed
+between it and a root gate. Each root gate's tree is built and balanced
+below it, and the SRAM clocks tap the line buffer's branch below its root
+gate. The free-running registers have their own tree, balanced to the gated
+registers' mean arrival like every other tree, so reset and scan paths see
+no extra skew. The enables reach the gates within one cycle: run_q is
+launched at the free-running registers' clock arrival and must meet the
+root gates' latch, which sees the clock about 2 ns earlier, and stall_q must
+meet the leaf gates, which see it up to 1 ns earlier than the registers
+(section 11).
 
 10. Floorplan
 =============
@@ -596,5 +651,9 @@ SRAM inputs, fast corner    hold 0.41 ns
 stall_q to farthest enable  about 6 ns after 1 ns of clock skew
 run_q to root gate enable   about 6 ns after 2 ns of clock skew
 Composite in, Y/CbCr out    4.9 ns and 4.5 ns inside the block
+Composite to port gate      about 3.7 ns to the port register's gate enable
+RVALID to read-data gate    about 2.5 ns to the gate enable
+rst_n to free-running       about 4.1 ns to run_q and the free-running AXI4
+                            registers, half the period less uncertainty
 AXI4                        3.7 ns inside, register slices on every input
 ==========================  ==================================================

@@ -110,10 +110,103 @@ module sandspit_yc #(
     assign port_reset_n = rst_n & core_reset_n;
 
     // ========================================================================
+    // Root clock gates
+    // ========================================================================
+
+    logic [3:0] ch_enable;
+    logic       input_busy;
+    logic       linebuf_busy;
+    logic       framestore_busy;
+    logic       comb2d_busy;
+    logic       framecomb_busy;
+    logic       motion_busy;
+    logic       blend_busy;
+    logic       run_work;
+    logic [1:0] run_quiet;
+    logic       run_q;
+
+    // The enable term is taken from the register domain, one cycle ahead of
+    // the core copies, so that the root gates pass the edge that loads a
+    // channel's first sample. The port reset opens them for the edge at which
+    // the registered reset acts.
+    assign run_work = !rst_n || !core_reset_n || (|ch_enable)
+                      || input_busy || linebuf_busy || framestore_busy || comb2d_busy
+                      || framecomb_busy || motion_busy || blend_busy;
+
+    // run_q falls after four quiet cycles, which lets the last response and
+    // the event holds behind it finish.
+    always_ff @(posedge clk) begin
+        if (run_work) begin
+            run_quiet <= 2'd0;
+            run_q     <= 1'b1;
+        end else if (run_quiet != 2'd3) begin
+            run_quiet <= run_quiet + 2'd1;
+        end else begin
+            run_q     <= 1'b0;
+        end
+    end
+
+    logic input_clk;
+    logic linebuf_clk;
+    logic framestore_clk;
+    logic comb2d_clk;
+    logic framecomb_clk;
+    logic motion_clk;
+    logic blend_clk;
+
+    yc_clock_gate u_root_gate_input (
+        .clk     (clk),
+        .enable  (run_q),
+        .scan_en (scan_en),
+        .gclk    (input_clk)
+    );
+
+    yc_clock_gate u_root_gate_linebuf (
+        .clk     (clk),
+        .enable  (run_q),
+        .scan_en (scan_en),
+        .gclk    (linebuf_clk)
+    );
+
+    yc_clock_gate u_root_gate_framestore (
+        .clk     (clk),
+        .enable  (run_q),
+        .scan_en (scan_en),
+        .gclk    (framestore_clk)
+    );
+
+    yc_clock_gate u_root_gate_comb2d (
+        .clk     (clk),
+        .enable  (run_q),
+        .scan_en (scan_en),
+        .gclk    (comb2d_clk)
+    );
+
+    yc_clock_gate u_root_gate_framecomb (
+        .clk     (clk),
+        .enable  (run_q),
+        .scan_en (scan_en),
+        .gclk    (framecomb_clk)
+    );
+
+    yc_clock_gate u_root_gate_motion (
+        .clk     (clk),
+        .enable  (run_q),
+        .scan_en (scan_en),
+        .gclk    (motion_clk)
+    );
+
+    yc_clock_gate u_root_gate_blend (
+        .clk     (clk),
+        .enable  (run_q),
+        .scan_en (scan_en),
+        .gclk    (blend_clk)
+    );
+
+    // ========================================================================
     // Registers
     // ========================================================================
 
-    logic [3:0]  ch_enable;
     logic [7:0]  base_high;
     logic [3:0]  ch_standard;
     logic [3:0]  ch_mode;
@@ -231,7 +324,8 @@ module sandspit_yc #(
     logic [2:0]  slot_shift;
 
     yc_input u_input (
-        .clk               (clk),
+        .clk               (input_clk),
+        .free_clk          (clk),
         .rst_n             (core_reset_n),
         .scan_en           (scan_en),
         .stall_q           (stall_q),
@@ -257,11 +351,12 @@ module sandspit_yc #(
         .ch_active         (ch_active),
         .buffer_peak       (buffer_peak),
         .drop_count        (drop_count),
-        .event_drop        (event_drop)
+        .event_drop        (event_drop),
+        .busy              (input_busy)
     );
 
     yc_linebuf u_linebuf (
-        .clk                 (clk),
+        .clk                 (linebuf_clk),
         .rst_n               (core_reset_n),
         .scan_en             (scan_en),
         .stall_q             (stall_q),
@@ -308,11 +403,13 @@ module sandspit_yc #(
         .slot_phase          (slot_phase),
         .slot_vswitch        (slot_vswitch),
         .slot_line_start     (slot_line_start),
-        .slot_frame_start    (slot_frame_start)
+        .slot_frame_start    (slot_frame_start),
+        .busy                (linebuf_busy)
     );
 
     yc_framestore u_framestore (
-        .clk                 (clk),
+        .clk                 (framestore_clk),
+        .free_clk            (clk),
         .rst_n               (port_reset_n),
         .scan_en             (scan_en),
         .stall_q             (stall_q),
@@ -387,7 +484,8 @@ module sandspit_yc #(
         .m_axi_rready        (m_axi_rready),
         .bad_frame_count     (bad_frame_count),
         .event_bad_frame     (event_bad_frame),
-        .event_axi_error     (event_axi_error)
+        .event_axi_error     (event_axi_error),
+        .busy                (framestore_busy)
     );
 
     // Placed near the die centre, it reaches every enable within a cycle.
@@ -445,7 +543,7 @@ module sandspit_yc #(
     yc_comb2d #(
         .BPF_TAPS (BPF_TAPS)
     ) u_comb2d (
-        .clk              (clk),
+        .clk              (comb2d_clk),
         .rst_n            (core_reset_n),
         .scan_en          (scan_en),
         .stall_q          (stall_q),
@@ -477,13 +575,14 @@ module sandspit_yc #(
         .comb_line_start  (comb_line_start),
         .comb_frame_start (comb_frame_start),
         .comb_threshold   (comb_threshold),
-        .comb_shift       (comb_shift)
+        .comb_shift       (comb_shift),
+        .busy             (comb2d_busy)
     );
 
     yc_framecomb #(
         .BPF_TAPS (BPF_TAPS)
     ) u_framecomb (
-        .clk                   (clk),
+        .clk                   (framecomb_clk),
         .rst_n                 (core_reset_n),
         .scan_en               (scan_en),
         .stall_q               (stall_q),
@@ -512,11 +611,12 @@ module sandspit_yc #(
         .framecomb_line_start  (framecomb_line_start),
         .framecomb_frame_start (framecomb_frame_start),
         .framecomb_threshold   (framecomb_threshold),
-        .framecomb_shift       (framecomb_shift)
+        .framecomb_shift       (framecomb_shift),
+        .busy                  (framecomb_busy)
     );
 
     yc_motion u_motion (
-        .clk                   (clk),
+        .clk                   (motion_clk),
         .rst_n                 (core_reset_n),
         .scan_en               (scan_en),
         .stall_q               (stall_q),
@@ -542,13 +642,15 @@ module sandspit_yc #(
         .motion_phase          (motion_phase),
         .motion_vswitch        (motion_vswitch),
         .motion_line_start     (motion_line_start),
-        .motion_frame_start    (motion_frame_start)
+        .motion_frame_start    (motion_frame_start),
+        .busy                  (motion_busy)
     );
 
     yc_blend #(
         .BPF_TAPS (BPF_TAPS)
     ) u_blend (
-        .clk                (clk),
+        .clk                (blend_clk),
+        .free_clk           (clk),
         .rst_n              (core_reset_n),
         .port_rst_n         (port_reset_n),
         .scan_en            (scan_en),
@@ -569,7 +671,8 @@ module sandspit_yc #(
         .ycc_c_is_cr        (ycc_c_is_cr),
         .ycc_channel        (ycc_channel),
         .ycc_line_start     (ycc_line_start),
-        .ycc_frame_start    (ycc_frame_start)
+        .ycc_frame_start    (ycc_frame_start),
+        .busy               (blend_busy)
     );
 
 endmodule

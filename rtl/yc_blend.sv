@@ -6,6 +6,7 @@ module yc_blend #(
     parameter int BPF_TAPS = 11
 ) (
     input  logic               clk,
+    input  logic               free_clk,
     input  logic               rst_n,
     input  logic               port_rst_n,
     input  logic               scan_en,
@@ -28,7 +29,9 @@ module yc_blend #(
     output logic               ycc_c_is_cr,
     output logic [1:0]         ycc_channel,
     output logic               ycc_line_start,
-    output logic               ycc_frame_start
+    output logic               ycc_frame_start,
+
+    output logic               busy
 );
 
     localparam int H = (BPF_TAPS - 1) / 2;
@@ -47,13 +50,19 @@ module yc_blend #(
             mix_valid    <= 1'b0;
             demod_valid  <= 1'b0;
             filter_valid <= 1'b0;
-            ycc_valid    <= 1'b0;
+        end else if (!stall_q) begin
+            mix_valid    <= motion_valid;
+            demod_valid  <= mix_valid;
+            filter_valid <= demod_valid;
+        end
+    end
+
+    // On the free clock, so that it falls at the first edge of rst_n while
+    // the root gates are still shut.
+    always_ff @(posedge free_clk) begin
+        if (!rst_n) begin
+            ycc_valid <= 1'b0;
         end else begin
-            if (!stall_q) begin
-                mix_valid    <= motion_valid;
-                demod_valid  <= mix_valid;
-                filter_valid <= demod_valid;
-            end
             ycc_valid <= filter_valid & ~stall_q & port_rst_n;
         end
     end
@@ -62,8 +71,6 @@ module yc_blend #(
     // Flag history banks
     // ------------------------------------------------------------------------
 
-    // Flags reach control outputs. Their banks are cleared by rst_n, and the
-    // first D results of a channel after reset carry zero flags.
     logic [D-1:0][2:0] flag_history [4];
     logic [H-1:0]      negate_history [4];
     logic [2:0]        flags;
@@ -94,7 +101,11 @@ module yc_blend #(
         end
 
         always_ff @(posedge flag_clk) begin
-            channel_negate <= {channel_negate[H-2:0], negate};
+            if (!rst_n) begin
+                channel_negate <= '0;
+            end else begin
+                channel_negate <= {channel_negate[H-2:0], negate};
+            end
         end
 
         assign flag_history[c]   = channel_flags;
@@ -194,14 +205,19 @@ module yc_blend #(
 
         yc_clock_gate u_gate (
             .clk     (clk),
-            .enable  (demod_valid & (demod_channel == 2'(c)) & ~stall_q),
+            .enable  ((demod_valid & (demod_channel == 2'(c)) & ~stall_q) | ~rst_n),
             .scan_en (scan_en),
             .gclk    (history_clk)
         );
 
         always_ff @(posedge history_clk) begin
-            channel_chroma <= {channel_chroma[6:0], demod_chroma};
-            channel_luma   <= {channel_luma[2:0], demod_luma};
+            if (!rst_n) begin
+                channel_chroma <= '0;
+                channel_luma   <= '0;
+            end else begin
+                channel_chroma <= {channel_chroma[6:0], demod_chroma};
+                channel_luma   <= {channel_luma[2:0], demod_luma};
+            end
         end
 
         assign chroma_history[c] = channel_chroma;
@@ -290,5 +306,11 @@ module yc_blend #(
             ycc_c_is_cr     <= filter_flags[0];
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Work for the root gates
+    // ------------------------------------------------------------------------
+
+    assign busy = mix_valid || demod_valid || filter_valid || ycc_valid;
 
 endmodule

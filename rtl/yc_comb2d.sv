@@ -39,7 +39,9 @@ module yc_comb2d #(
     output logic               comb_line_start,
     output logic               comb_frame_start,
     output logic [7:0]         comb_threshold,
-    output logic [2:0]         comb_shift
+    output logic [2:0]         comb_shift,
+
+    output logic               busy
 );
 
     localparam int H      = (BPF_TAPS - 1) / 2;
@@ -100,7 +102,7 @@ module yc_comb2d #(
 
         yc_clock_gate u_gate (
             .clk     (clk),
-            .enable  (slot_valid & (slot_channel == 2'(c)) & ~stall_q),
+            .enable  ((slot_valid & (slot_channel == 2'(c)) & ~stall_q) | ~rst_n),
             .scan_en (scan_en),
             .gclk    (bank_clk)
         );
@@ -109,7 +111,11 @@ module yc_comb2d #(
             logic [DEPTH-1:0][9:0] delay_line;
 
             always_ff @(posedge bank_clk) begin
-                delay_line <= {delay_line[DEPTH-2:0], sample[j]};
+                if (!rst_n) begin
+                    delay_line <= '0;
+                end else begin
+                    delay_line <= {delay_line[DEPTH-2:0], sample[j]};
+                end
             end
 
             assign history[c][j] = delay_line;
@@ -384,5 +390,11 @@ module yc_comb2d #(
 
     assign {comb_sample, comb_frame_back, comb_fbv, comb_phase, comb_vswitch,
             comb_line_start, comb_frame_start, comb_threshold, comb_shift} = comb_fields;
+
+    // ------------------------------------------------------------------------
+    // Work for the root gates
+    // ------------------------------------------------------------------------
+
+    assign busy = tap_valid || weight_valid || error_valid || select_valid || comb_valid;
 
 endmodule

@@ -36,7 +36,9 @@ module yc_framecomb #(
     output logic               framecomb_line_start,
     output logic               framecomb_frame_start,
     output logic [7:0]         framecomb_threshold,
-    output logic [2:0]         framecomb_shift
+    output logic [2:0]         framecomb_shift,
+
+    output logic               busy
 );
 
     localparam int H = (BPF_TAPS - 1) / 2;
@@ -73,14 +75,19 @@ module yc_framecomb #(
 
         yc_clock_gate u_gate (
             .clk     (clk),
-            .enable  (comb_valid & (comb_channel == 2'(c)) & ~stall_q),
+            .enable  ((comb_valid & (comb_channel == 2'(c)) & ~stall_q) | ~rst_n),
             .scan_en (scan_en),
             .gclk    (bank_clk)
         );
 
         always_ff @(posedge bank_clk) begin
-            channel_differences <= {channel_differences[H:0], difference};
-            channel_fbv         <= {channel_fbv[H-2:0], comb_fbv};
+            if (!rst_n) begin
+                channel_differences <= '0;
+                channel_fbv         <= '0;
+            end else begin
+                channel_differences <= {channel_differences[H:0], difference};
+                channel_fbv         <= {channel_fbv[H-2:0], comb_fbv};
+            end
         end
 
         assign difference_history[c] = channel_differences;
@@ -123,5 +130,11 @@ module yc_framecomb #(
         framecomb_threshold   <= comb_threshold;
         framecomb_shift       <= comb_shift;
     end
+
+    // ------------------------------------------------------------------------
+    // Work for the root gates
+    // ------------------------------------------------------------------------
+
+    assign busy = framecomb_valid;
 
 endmodule

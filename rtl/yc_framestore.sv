@@ -4,6 +4,7 @@
 
 module yc_framestore (
     input  logic        clk,
+    input  logic        free_clk,
     input  logic        rst_n,
     input  logic        scan_en,
     input  logic        stall_q,
@@ -86,7 +87,9 @@ module yc_framestore (
 
     output logic [63:0] bad_frame_count,
     output logic [3:0]  event_bad_frame,
-    output logic [3:0]  event_axi_error
+    output logic [3:0]  event_axi_error,
+
+    output logic        busy
 );
 
     localparam int ENTRIES = 5;
@@ -132,18 +135,23 @@ module yc_framestore (
     // AXI4 input slices
     // ========================================================================
 
-    // Input slices sit on the ungated clock, like the composite port
-    // register, so that a testbench driving the ports at the edge cannot
-    // race a gated clock in simulation.
     logic        response_valid;
     logic [1:0]  response_id;
     logic [59:0] response_data;
     logic        response_error;
+    logic        response_clk;
     logic        write_response_valid;
     logic [1:0]  write_response_id;
     logic        write_response_error;
 
-    always_ff @(posedge clk) begin
+    yc_clock_gate u_gate_response (
+        .clk     (clk),
+        .enable  (m_axi_rvalid && m_axi_rready),
+        .scan_en (scan_en),
+        .gclk    (response_clk)
+    );
+
+    always_ff @(posedge response_clk) begin
         response_id    <= m_axi_rid;
         response_data  <= m_axi_rdata[59:0];
         response_error <= m_axi_rresp != 2'b00;
@@ -153,13 +161,21 @@ module yc_framestore (
         if (!rst_n) begin
             response_valid       <= 1'b0;
             write_response_valid <= 1'b0;
-            m_axi_rready         <= 1'b0;
-            m_axi_bready         <= 1'b0;
         end else begin
             response_valid       <= m_axi_rvalid && m_axi_rready;
             write_response_valid <= m_axi_bvalid && m_axi_bready;
-            m_axi_rready         <= 1'b1;
-            m_axi_bready         <= 1'b1;
+        end
+    end
+
+    // Ready outputs run on the free clock, so that they fall at the first
+    // edge of rst_n while the root gates are still shut.
+    always_ff @(posedge free_clk) begin
+        if (!rst_n) begin
+            m_axi_rready <= 1'b0;
+            m_axi_bready <= 1'b0;
+        end else begin
+            m_axi_rready <= 1'b1;
+            m_axi_bready <= 1'b1;
         end
     end
 
@@ -556,17 +572,21 @@ module yc_framestore (
         if (!rst_n) begin
             turn          <= 2'd0;
             request_valid <= 1'b0;
-            m_axi_arvalid <= 1'b0;
         end else begin
             if (issue) begin
                 turn <= issue_channel + 2'd1;
             end
             request_valid <= issue || (request_valid && !ar_load);
-            if (ar_load) begin
-                m_axi_arvalid <= 1'b1;
-            end else if (m_axi_arready) begin
-                m_axi_arvalid <= 1'b0;
-            end
+        end
+    end
+
+    always_ff @(posedge free_clk) begin
+        if (!rst_n) begin
+            m_axi_arvalid <= 1'b0;
+        end else if (ar_load) begin
+            m_axi_arvalid <= 1'b1;
+        end else if (m_axi_arready) begin
+            m_axi_arvalid <= 1'b0;
         end
     end
 
@@ -836,11 +856,26 @@ module yc_framestore (
     logic [1:0] queue_head;
     logic       aw_free;
     logic       w_free;
+    logic       writes_full;
     logic       pop;
 
     assign aw_free = !m_axi_awvalid || m_axi_awready;
     assign w_free  = !m_axi_wvalid || m_axi_wready;
-    assign pop     = queue_ready[queue_head] && aw_free && w_free;
+    assign pop     = queue_ready[queue_head] && aw_free && w_free && !writes_full;
+
+    // Writes issued and not yet answered, for the root gates. The writer
+    // waits at the count's limit rather than lose track of a response.
+    logic [7:0] writes_open;
+
+    assign writes_full = writes_open == 8'd255;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            writes_open <= 8'd0;
+        end else begin
+            writes_open <= writes_open + 8'(pop) - 8'(write_response_valid);
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -901,7 +936,7 @@ module yc_framestore (
 
     logic write_clk;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge free_clk) begin
         if (!rst_n) begin
             m_axi_awvalid <= 1'b0;
             m_axi_wvalid  <= 1'b0;
@@ -1003,5 +1038,22 @@ module yc_framestore (
 
         assign bad_frame_count[16*c +: 16] = count_q;
     end
+
+    // ------------------------------------------------------------------------
+    // Work for the root gates
+    // ------------------------------------------------------------------------
+
+    logic reads_open;
+
+    always_comb begin
+        reads_open = request_valid || m_axi_arvalid || response_valid;
+        for (int c = 0; c < 4; c++) begin
+            reads_open = reads_open || outstanding[c] != 3'd0;
+        end
+    end
+
+    assign busy = fetch_valid || reserve_count != 3'd0 || m_axi_awvalid || m_axi_wvalid
+                  || writes_open != 8'd0 || write_response_valid || reads_open
+                  || (|{bad_seen, event_bad_frame, bad_owed, bad_hold, error_seen, event_axi_error});
 
 endmodule

@@ -4,6 +4,7 @@
 
 module yc_input (
     input  logic        clk,
+    input  logic        free_clk,
     input  logic        rst_n,
     input  logic        scan_en,
     input  logic        stall_q,
@@ -33,7 +34,9 @@ module yc_input (
     output logic [3:0]  ch_active,
     output logic [6:0]  buffer_peak,
     output logic [63:0] drop_count,
-    output logic [3:0]  event_drop
+    output logic [3:0]  event_drop,
+
+    output logic        busy
 );
 
     localparam int DEPTH = 64;
@@ -54,8 +57,6 @@ module yc_input (
     // Port register
     // ------------------------------------------------------------------------
 
-    // Kept off the clock gates so that a testbench coroutine driving the
-    // ports at the clock edge cannot race a gated clock in simulation.
     logic       port_valid;
     logic [9:0] port_data;
     logic [1:0] port_channel;
@@ -64,8 +65,23 @@ module yc_input (
     logic [1:0] port_phase;
     logic       port_vswitch;
     logic       port_lock;
+    logic       port_take;
+    logic       port_clk;
+    logic [3:0] enable_q;
 
-    always_ff @(posedge clk) begin
+    // A sample of an enabled channel is loaded, with no reset term, so that
+    // the sample in the first cycle after rst_n rises is still taken. The
+    // filter below decides acceptance at the register's output.
+    assign port_take = comp_valid && enable_q[comp_channel];
+
+    yc_clock_gate u_gate_port (
+        .clk     (clk),
+        .enable  (port_take),
+        .scan_en (scan_en),
+        .gclk    (port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
         port_data        <= comp_data;
         port_channel     <= comp_channel;
         port_line_start  <= comp_line_start;
@@ -75,11 +91,8 @@ module yc_input (
         port_lock        <= comp_lock;
     end
 
-    // The valid bit runs through reset, because rst_n is registered ahead of
-    // this unit and a sample in the first cycle after the port's reset must
-    // still be taken.
     always_ff @(posedge clk) begin
-        port_valid <= comp_valid;
+        port_valid <= port_take;
     end
 
     // ------------------------------------------------------------------------
@@ -89,7 +102,6 @@ module yc_input (
     // The port register delays a sample by a cycle, so the enables are
     // registered twice to judge each sample by the enables of the cycle
     // before it reached the pins.
-    logic [3:0] enable_q;
     logic [3:0] enable_qq;
     logic [3:0] active_q;
     logic [3:0] port_match;
@@ -106,9 +118,10 @@ module yc_input (
         end
     end
 
-    // Copies of a register-domain value, so rst_n leaves them running and a
-    // frame start in the first cycle after it is judged normally.
-    always_ff @(posedge clk) begin
+    // Copies of a register-domain value on the free-running clock, so rst_n
+    // leaves them running and a frame start in the first cycle after it is
+    // judged normally.
+    always_ff @(posedge free_clk) begin
         enable_q  <= ch_enable;
         enable_qq <= enable_q;
     end
@@ -334,5 +347,12 @@ module yc_input (
 
         assign drop_count[16*c +: 16] = count_q;
     end
+
+    // ------------------------------------------------------------------------
+    // Work for the root gates
+    // ------------------------------------------------------------------------
+
+    assign busy = port_valid || fill != 7'd0 || count_valid
+                  || (|{drop_seen, event_drop, drop_owed, drop_hold});
 
 endmodule

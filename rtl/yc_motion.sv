@@ -31,7 +31,9 @@ module yc_motion (
     output logic [1:0]         motion_phase,
     output logic               motion_vswitch,
     output logic               motion_line_start,
-    output logic               motion_frame_start
+    output logic               motion_frame_start,
+
+    output logic               busy
 );
 
     // ------------------------------------------------------------------------
@@ -139,5 +141,11 @@ module yc_motion (
         motion_line_start  <= measure_line_start;
         motion_frame_start <= measure_frame_start;
     end
+
+    // ------------------------------------------------------------------------
+    // Work for the root gates
+    // ------------------------------------------------------------------------
+
+    assign busy = measure_valid || motion_valid;
 
 endmodule
