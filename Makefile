@@ -147,10 +147,14 @@ signoff-early: place
 model:
 	python3 model/selftest.py
 
-# The committed cases must be exactly what the generator writes.
+# The committed cases must be exactly what the generator writes, with no
+# file left out.
 cases-check:
 	python3 tests/cases/gen_cases.py > build/cases.log
 	git diff --exit-code --stat -- tests/cases
+	@test -z "$$(git status --porcelain --untracked-files=all -- tests/cases)" || \
+	    { git status --short --untracked-files=all -- tests/cases; \
+	      echo "cases-check: the generator wrote files that are not committed"; exit 1; }
 
 function:
 	signoff run signoff/sandspit_yc.toml --only lock,design,bench,coverage,mutants \
@@ -202,15 +206,28 @@ reset-xcheck:
 	scripts/reset_xcheck.sh
 
 # The flag banks of yc_blend without their reset must leave ycc_line_start
-# unknown.
+# unknown. A window that passes lines not yet written must leave Y or C
+# unknown in results past the pre-roll, with every control output known.
+XCHECK_FAULTS = build/own/xcheck_fault
+
 reset-xcheck-fault:
 	@if scripts/reset_xcheck.sh --fault tests/faults/blend_flag_reset.patch; then \
-	    echo "reset-xcheck-fault: the planted fault passed"; exit 1; \
+	    echo "reset-xcheck-fault: the flag-bank fault passed"; exit 1; \
 	fi
-	@if grep -q '^X on ycc_line_start ' build/own/xcheck_fault/sim.log; then \
-	    echo "reset-xcheck-fault: the planted fault was caught"; \
+	@if grep -q '^X on ycc_line_start ' $(XCHECK_FAULTS)/blend_flag_reset/sim.log; then \
+	    echo "reset-xcheck-fault: the flag-bank fault was caught"; \
 	else \
-	    echo "reset-xcheck-fault: the failure was not the planted one"; exit 1; \
+	    echo "reset-xcheck-fault: the flag-bank failure was not the planted one"; exit 1; \
+	fi
+	@if scripts/reset_xcheck.sh --fault tests/faults/window_blank.patch; then \
+	    echo "reset-xcheck-fault: the window fault passed"; exit 1; \
+	fi
+	@log=$(XCHECK_FAULTS)/window_blank/sim.log; \
+	if grep -q '^X on ycc_y or ycc_c with ycc_valid high after the first 2D' $$log && \
+	   ! grep -q '^X on [a-z_]* from cycle' $$log; then \
+	    echo "reset-xcheck-fault: the window fault was caught"; \
+	else \
+	    echo "reset-xcheck-fault: the window failure was not the planted one"; exit 1; \
 	fi
 
 # ------------------------------------------------------------------------------

@@ -60,7 +60,7 @@
       "+case=flags",
       "+case=errors",
       "+case=reset_core +reset_probe",
-      "+case=reset_lite",
+      "+case=reset_lite +gating",
       "+case=idle",
       "+case=lock +registers +lite_delay +backpressure +seed=2"
     ]

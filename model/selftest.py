@@ -21,11 +21,19 @@ TAPS = (11, 13, 15, 17, 19)
 def run(taps, standard, lines, length, picture, frame_lines=5, mode=0):
     """Feeds one channel back to back and returns the model."""
     model = Separator(taps)
+    configure(model, standard, mode)
+    feed(model, standard, lines, length, picture, frame_lines)
+    return model
+
+
+def configure(model, standard, mode=0):
     model.write(REG_CTRL, 1)
     model.write(REG_BASE, 0x01000000)
     model.write(REG_CFG[0], standard | (mode << 1) | (0x10 << 8) | (2 << 16))
+
+
+def feed(model, standard, lines, length, picture, frame_lines=5, cycle=0):
     phase = 0
-    cycle = 0
     for serial in range(lines):
         frame, number = divmod(serial, frame_lines)
         vswitch = serial & 1 if standard == PAL else 0
@@ -36,7 +44,7 @@ def run(taps, standard, lines, length, picture, frame_lines=5, mode=0):
                          vswitch, 1)
             phase = (phase + 1) & 3
             cycle += 1
-    return model
+    return cycle
 
 
 def flat(level):
@@ -124,9 +132,35 @@ def check_address_map():
     assert slots == {0, 1, 2}
 
 
+def check_core_reset():
+    # rst_n clears the filter banks, so every result after it, the first D
+    # included, equals that of a model that starts afresh.
+    def fields(results):
+        return [(r.line_start, r.frame_start, r.c_is_cr, r.y, r.c) for r in results]
+
+    before = colour(650, -120, 90)
+    after  = colour(380, 100, -140)
+    for taps in TAPS:
+        for standard, length in ((NTSC, 182), (PAL, 227)):
+            model = Separator(taps)
+            configure(model, standard)
+            cycle = feed(model, standard, 7, length, before)
+            model.core_reset()
+            first = len(model.results)
+            feed(model, standard, 12, length, after, cycle=cycle)
+
+            fresh = run(taps, standard, 12, length, after)
+            assert fields(model.results[first:]) == fields(fresh.results), (taps, standard)
+            assert all(result.check for result in model.results)
+            # The channel restarts with blank lines, so its first D results
+            # carry Y 0 and C 512.
+            preroll = fields(model.results[first:first + model.delay])
+            assert preroll == [(False, False, False, 0, 512)] * model.delay, (taps, standard)
+
+
 def main():
     checks = (check_weights, check_grey, check_subcarrier, check_colour,
-              check_still, check_address_map)
+              check_still, check_address_map, check_core_reset)
     for check in checks:
         check()
         print(f"{check.__name__:<20} passed")

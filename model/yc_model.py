@@ -322,6 +322,9 @@ class Motion:
     def __init__(self):
         self.difference = {}
 
+    def clear(self):
+        self.difference.clear()
+
     def step(self, track, tau, chroma_2d, threshold, shift):
         slot = track(tau)
         difference = slot.window[2] - slot.frame_back if slot.fbv else 0
@@ -347,6 +350,10 @@ class Blend:
     def __init__(self):
         self.luma  = {}
         self.demod = {}
+
+    def clear(self):
+        self.luma.clear()
+        self.demod.clear()
 
     def step(self, track, tau, chroma_2d, chroma_frame, blend):
         slot = track(tau)
@@ -545,8 +552,7 @@ class Channel:
         p = t - self.delay
         origin = self.track(p)
         y, c = self.blend.output(p)
-        check = t >= self.epoch + 2 * self.delay
-        return Result(self.index, check, origin.line_start, origin.frame_flag,
+        return Result(self.index, True, origin.line_start, origin.frame_flag,
                       origin.phase & 1 == 1, y, c, p)
 
 
@@ -593,12 +599,14 @@ class Separator:
     # core reset
 
     def core_reset(self):
-        # Bank contents are kept here but are undefined in the block, so the
-        # first results after a reset are not checked.
+        # Slots before the epoch read as blank, which with the cleared
+        # histories is the zero state of the filter banks.
         for channel in self.channels:
             channel.stop()
-            channel.epoch  = len(channel.slots)
+            channel.epoch = len(channel.slots)
             channel.frames.invalidate()
+            channel.motion.clear()
+            channel.blend.clear()
 
     # knowledge of damage that the model cannot see
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ==============================================================================
-# reset_xcheck.sh  Four-state check of control outputs after reset
+# reset_xcheck.sh  Four-state check of outputs after reset
 # ==============================================================================
 
 set -euo pipefail
@@ -12,7 +12,10 @@ fi
 
 pdk_root=${PDK_ROOT:-/opt/pdk}
 sram=$pdk_root/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-out=build/own/$([[ -n $patch_file ]] && echo xcheck_fault || echo xcheck)
+out=build/own/xcheck
+if [[ -n $patch_file ]]; then
+    out=build/own/xcheck_fault/$(basename "$patch_file" .patch)
+fi
 bench=tests/xcheck/reset_xcheck_tb.sv
 
 rm -rf "$out"

@@ -1,5 +1,5 @@
 // ============================================================================
-// reset_xcheck_tb.sv  Unknown control outputs after reset, four-state
+// reset_xcheck_tb.sv  Unknown outputs after reset, four-state
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -159,7 +159,13 @@ module reset_xcheck_tb;
     int          r_count  = 0;
 
     always @(posedge clk) begin
-        if (rst_n === 1'b1) begin
+        if (rst_n !== 1'b1) begin
+            reads.delete();
+            read_due.delete();
+            write_ids.delete();
+            aw_count = b_count;
+            w_count  = b_count;
+        end else begin
             if (m_axi_awvalid && m_axi_awready) begin
                 write_ids.push_back(m_axi_awid);
                 aw_count++;
@@ -296,8 +302,9 @@ module reset_xcheck_tb;
         "ycc_y", "ycc_c", "m_axi_awaddr", "m_axi_araddr", "m_axi_awid", "m_axi_arid"
     };
 
-    // The last six are data and only counted. An AXI4 ID is payload of its
-    // address channel, so it is judged only while its valid is high.
+    // The last six are data and only counted here. Y and C are judged while
+    // ycc_valid is high, and an AXI4 ID, which is payload of its address
+    // channel, while its valid is high.
     localparam int CONTROL = WATCHED - 6;
 
     assign unknown = {
@@ -322,11 +329,17 @@ module reset_xcheck_tb;
     realtime  first_time  [WATCHED];
     int       id_x_valid  = 0;
     int       results     = 0;
-    int       data_x_last = -1;
+    int       data_x      = 0;
     int       data_x_late = 0;
     int       channel_results [4] = '{0, 0, 0, 0};
+    int       channel_x [4]       = '{0, 0, 0, 0};
+    int       channel_total [4]   = '{0, 0, 0, 0};
+    bit       early_seen [4]      = '{0, 0, 0, 0};
+    bit       late_seen [4]       = '{0, 0, 0, 0};
 
-    // Y and C are undefined only for the first 2D results of a channel.
+    // The first 2D results of a channel hold its pre-roll, which rst_n
+    // defines by clearing the filter banks. X there and X later are told
+    // apart in the log.
     localparam int D = (BPF_TAPS - 1) / 2 + 4;
 
     initial begin
@@ -356,17 +369,27 @@ module reset_xcheck_tb;
                 results++;
                 if (!$isunknown(ycc_channel)) begin
                     if ($isunknown({ycc_y, ycc_c})) begin
-                        data_x_last = results;
-                        if (channel_results[ycc_channel] >= 2 * D) begin
-                            data_x_late++;
-                            if (data_x_late == 1)
-                                $display("X on ycc_y or ycc_c at result %0d of channel %0d, cycle %0d",
-                                         channel_results[ycc_channel], ycc_channel, cycle);
+                        data_x++;
+                        data_x_late += channel_results[ycc_channel] >= 2 * D;
+                        channel_x[ycc_channel] = channel_x[ycc_channel] + 1;
+                        if (channel_results[ycc_channel] < 2 * D) begin
+                            if (!early_seen[ycc_channel])
+                                $display("X on ycc_y or ycc_c with ycc_valid high in the first 2D results of channel %0d after rst_n, at result %0d, cycle %0d: y %h c %h",
+                                         ycc_channel, channel_results[ycc_channel], cycle, ycc_y, ycc_c);
+                            early_seen[ycc_channel] = 1;
+                        end else begin
+                            if (!late_seen[ycc_channel])
+                                $display("X on ycc_y or ycc_c with ycc_valid high after the first 2D results of channel %0d after rst_n, at result %0d, cycle %0d: y %h c %h",
+                                         ycc_channel, channel_results[ycc_channel], cycle, ycc_y, ycc_c);
+                            late_seen[ycc_channel] = 1;
                         end
                     end
                     channel_results[ycc_channel]++;
+                    channel_total[ycc_channel]++;
                 end
             end
+            if (rst_n !== 1'b1)
+                channel_results = '{0, 0, 0, 0};
         end
     end
 
@@ -403,11 +426,31 @@ module reset_xcheck_tb;
         end
         repeat (200) @(negedge clk);
 
+        // every channel disabled and drained, then rst_n alone
+        lite_write(12'h004, 32'h0000_0000);
+        repeat (300) @(negedge clk);
+        for (int width = 1; width <= 3; width++) begin
+            rst_n = 0;
+            repeat (width) @(negedge clk);
+            rst_n = 1;
+            repeat (60) @(negedge clk);
+        end
+
+        // channel 0 alone from its first frame
+        lite_write(12'h004, 32'h0000_0001);
+        repeat (4) @(negedge clk);
+        column[0] = 0;
+        line[0]   = 0;
+        frame[0]  = 0;
+        while (frame[0] < FRAMES)
+            lite_read(12'h014, value);
+        repeat (200) @(negedge clk);
+
         $display("traffic: %0d samples, %0d results, %0d DRAM writes, %0d DRAM reads, %0d register writes, %0d register reads",
                  samples, results, b_count, r_count, lite_writes, lite_reads);
-        if (data_x_last >= 0)
-            $display("ycc_y or ycc_c unknown up to result %0d in all, and %0d times after the first %0d of a channel",
-                     data_x_last, data_x_late, 2 * D);
+        for (int c = 0; c < 4; c++)
+            if (channel_x[c] > 0)
+                $display("ycc_y or ycc_c unknown in %0d of %0d results of channel %0d", channel_x[c], channel_total[c], c);
         for (int i = 0; i < CONTROL; i++) begin
             if (first_cycle[i] >= 0) begin
                 bad++;
@@ -421,12 +464,13 @@ module reset_xcheck_tb;
         if (results == 0 || r_count == 0 || b_count == 0) begin
             $display("reset-xcheck: FAIL, the traffic did not reach every interface");
             $fatal(1);
-        end else if (bad > 0 || data_x_late > 0 || id_x_valid > 0) begin
-            $display("reset-xcheck: FAIL, %0d control outputs unknown after reset, %0d late unknown results",
-                     bad, data_x_late);
+        end else if (bad > 0 || data_x > 0 || id_x_valid > 0) begin
+            $display("reset-xcheck: FAIL, %0d control outputs unknown after reset, %0d results with unknown Y or C (%0d after the first 2D of a channel)",
+                     bad, data_x, data_x_late);
             $fatal(1);
         end else begin
-            $display("reset-xcheck: PASS, no control output unknown from cycle %0d to %0d", CHECK_CYCLE, cycle);
+            $display("reset-xcheck: PASS, no control output unknown from cycle %0d to %0d, and Y and C known in all %0d results",
+                     CHECK_CYCLE, cycle, results);
             $finish;
         end
     end

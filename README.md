@@ -70,17 +70,53 @@ causes and next fixes are in the run record, section 7. In short:
 - The gated-flop share is counted from the netlist's structure. It does not
   yet use the workload's activity, which shows that the input buffer and
   read-buffer gates do not stop the D-pin activity of their banks.
-- Y and C of the first results of a channel after rst_n precede its first
-  sample and are not defined (specification 5.6). A block user may prefer a
-  defined value there.
+- rst_n now clears every filter bank (specification 2.2 and 5.6), so the
+  first results of a channel after rst_n are defined, and the bench compares
+  every result bit-exact. The frozen RTL does not clear its banks yet. Until
+  it does, the bench runs `reset_core` and `reset_lite` fail in the first 18
+  results of a channel after each rst_n (304 and 68 mismatches, none
+  elsewhere), `make reset-xcheck` finds Y or C unknown in 68 results, 17 of
+  the first 18 of each channel, and `make function` and `make ci` fail with
+  them. The planted faults of `make reset-xcheck-fault` are a flag bank
+  without its reset and a window that passes lines not yet written. A fault
+  that removes the reset of one filter bank is to join them once the RTL has
+  those resets.
 - AXI4 IDs have no reset and are unknown until the first transfer of their
   channel. The four-state check judges them only while their valid is high,
   since an ID is payload of its address channel.
-- Two mutants survive. The stall register's lost reset changes no output,
-  because every valid bit that it would hold is cleared by the same reset.
-  The line buffer's `fetch_start` stuck at 0 leaves stale moves listed after
-  a restart, but every word that they write is rewritten by the restarted
-  line's own stores before any read. Neither has a test.
+- Two mutants survive, and no port sequence tells either from the design.
+  The stall register without its reset (`core_reset_n` stuck at 1 in
+  u_stall) loads the frame store's waiting and request terms instead of 0.
+  Whenever the registered reset is low, the frame store has been in reset
+  since the edge before, so its fetch-stage valid bit and frame-valid bits
+  are clear and both terms are 0. The register takes 0 in every reset cycle
+  either way, also in a one-cycle rst_n during a stall. Traced in every
+  cycle of the `reset_core`, `stalls`, `overflow` and `reset_lite` runs,
+  stall_q is the same in both.
+- The line buffer's `fetch_start` stuck at 0 keeps the moves that a disable
+  or lite_rst_n left listed, and runs them after the restart. They write
+  only word W, the old line's last word, in lines n-2 to n-4, and they end
+  within the first word of the first restarted line of seven samples or
+  more, before any stored word 1 or later. After a restart a line is read
+  at word W only if it stored word W itself, and that store rewrites word W
+  of every older line with data or blanks from after the restart. The
+  `settings` case and the lite_rst_n restart of the gating sequence, with
+  lines of one and seven samples after it, run stale moves, and every
+  result stays exact.
+- The clock-gating sequence of the `reset_lite` run covers section 9 with
+  idle register traffic, each reset alone while idle, a frame start swept
+  across an enable, a disable and an enable while a stall drains, and error
+  responses to the last read and write. It passes on the current RTL apart
+  from its first results after rst_n. Its sweep takes the first accepted
+  frame start to reach the port register two edges after the edge that
+  takes the CTRL write, as the current design does, and section 6.1 is
+  still to state that timing. run_q is not seen at the ports, so its fall
+  after a disable is left to a check on the RTL that has it.
+- A channel restarted while reads for its old lines are still out can write
+  a frame-store word that one of those reads fetches, when its first lines
+  are short (20 samples). Table 8 of the sandspit_yc interface does not
+  cover this, and the gating sequence restarts with lines of 60 samples
+  there.
 - The cell count is 11% over the planned 32,000 at the smallest tap count.
 
 ## Layout of the repository
@@ -136,7 +172,7 @@ project's own checks, each with its planted fault:
 | Check | Target | Limit |
 |---|---|---|
 | Scan shift through every chain of the final netlist | `scan-shift` | every chain shifts back after its length |
-| Four-state reset simulation (Icarus) | `reset-xcheck` | no control output unknown after reset |
+| Four-state reset simulation (Icarus) | `reset-xcheck` | no control output unknown after reset, Y and C known in every result |
 | Starting utilization, keep-outs, pins, macros, chains | `check-floorplan` | 52% and the floorplan rules |
 | Clock insertion, spread and SRAM lead, one corner a session | `check-clocks` | at most 2.7 ns, spread 1.0 ns, means within 0.1 ns, SRAM lead 0.5 to 1.1 ns (slow) |
 | Share of flops behind a clock gate | `gated-share` | at least 90% |
