@@ -617,7 +617,10 @@ because the width and height are rounded up to whole sites and rows. The
 die adds margins of 10.08 um at the sides and 7.56 um at top and bottom,
 which keeps the 3:2 outline, and is 2458.56 by 1644.30 um (4.043 mm^2). An
 RTL change after the freeze needs a reason from a report, a review or a
-failing test.
+failing test, and keeps the outline. The changes for idle power, the reset
+of the filter banks and the window selects (sections 2.2, 5.6 and 9) bring
+the standard cells to 922,065 um^2, so the starting utilization at the
+frozen outline is 53.4%.
 
 The SRAMs form four facing pairs in the corners, one pair per channel
 (north-west channel 0, north-east 1, south-west 2, south-east 3). In a north

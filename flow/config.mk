@@ -48,10 +48,11 @@ export REMOVE_ABC_BUFFERS     = 1
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# outline from the synthesized area
-export START_UTILIZATION = 0.52
-export CORE_ASPECT       = 1.5
-export DIE_MARGIN        = 10
+# outline frozen with the RTL
+export CORE_WIDTH_UM  = 2438.40
+export CORE_HEIGHT_UM = 1629.18
+export CORE_ASPECT    = 1.5
+export DIE_MARGIN     = 10
 
 # SRAM pairs
 export SRAM_MASTER       = $(SRAM)

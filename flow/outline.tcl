@@ -1,5 +1,5 @@
 # ==============================================================================
-# outline.tcl  Core and die from the synthesized area
+# outline.tcl  Frozen core and die, utilization against them
 # ==============================================================================
 
 # synthesized area, SRAMs included
@@ -26,13 +26,12 @@ foreach inst [$block getInsts] {
 }
 set cell_area [expr {$chip_area - $macro_area}]
 
-# 3:2 core, whole sites and rows
+# The outline was frozen with the RTL at a 3:2 core sized for 52%
+# utilization. Later RTL changes keep it and only move the utilization.
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($cell_area + $macro_area) / $::env(START_UTILIZATION)}]
-set core_width [expr {sqrt($core_area * $::env(CORE_ASPECT))}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $::env(CORE_ASPECT) / $row_height) * $row_height}]
+set core_width $::env(CORE_WIDTH_UM)
+set core_height $::env(CORE_HEIGHT_UM)
 
 # Margins of whole sites and rows keep the rows on the routing grid, since
 # a row is nine Metal1 tracks tall. The margin along y is the smaller one,

@@ -32,7 +32,8 @@ proc near {value target tolerance} {
 # ------------------------------------------------------------------------------
 
 set targets {
-    START_UTILIZATION 0.52
+    CORE_WIDTH_UM     2438.40
+    CORE_HEIGHT_UM    1629.18
     CORE_ASPECT       1.5
     SRAM_CHANNEL      150
     SRAM_HALO_PIN     10
@@ -70,7 +71,9 @@ foreach line [split [read $report] "\n"] {
 }
 close $report
 set utilization [expr {$chip_area / ($core_width * $core_height)}]
-result "start utilization" [near $utilization 0.52 0.01] [format "%.1f%%" [expr {100 * $utilization}]]
+result "outline frozen" [expr {[near $core_width 2438.40 0.005] && [near $core_height 1629.18 0.005]}] \
+    [format "core %.2f x %.2f um" $core_width $core_height]
+result "start utilization" [expr {$utilization <= 0.56}] [format "%.1f%% (at most 56%%)" [expr {100 * $utilization}]]
 
 # ------------------------------------------------------------------------------
 # SRAM pairs
