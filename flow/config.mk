@@ -99,6 +99,7 @@ export SRAM_CLOCK_LEAD      = 0.80
 export SRAM_CLOCK_LEAD_MIN  = 0.50
 export SRAM_CLOCK_LEAD_MAX  = 1.10
 export STALL_CLOCK_LEAD     = 0.60
+export SRAM_ROOT_GATE       = u_root_gate_linebuf.u_cell
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = flow/cts_prepare.tcl

@@ -11,31 +11,267 @@ estimate_parasitics -placement
 report_closure 4_1_tree
 
 # ------------------------------------------------------------------------------
+# Clock drivers within the fanout limit
+# ------------------------------------------------------------------------------
+
+# The tree builder leaves the root buffer of some gated trees with up to 32
+# sinks, against the Liberty fanout limit of 8. Such loads are split by
+# location into groups of eight at most, each behind a buffer of its own.
+proc split_loads {loads} {
+    if {[llength $loads] <= 8} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $index $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]]] \
+                   [split_loads [lrange $sorted $half end]]]
+}
+
+set split 0
+for {set round 0} {$round < 4} {incr round} {
+    set wide {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] ok x y
+                lappend loads [list [$iterm getInst] $x $y [[$iterm getMTerm] getName]]
+            }
+        }
+        if {[llength $loads] > 8} {
+            lappend wide [list $net $loads]
+        }
+    }
+    if {[llength $wide] == 0} {
+        break
+    }
+    foreach entry $wide {
+        lassign $entry net loads
+        foreach group [split_loads $loads] {
+            set pins [lmap load $group {get_pins "[[lindex $load 0] getName]/[lindex $load 3]"}]
+            set x [mean [lmap load $group {lindex $load 1}]]
+            set y [mean [lmap load $group {lindex $load 2}]]
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name clock_split_$split -net_name clock_split_$split
+            [[[$block findInst clock_split_$split] findITerm X] getNet] setSigType CLOCK
+            incr split
+        }
+    }
+}
+puts "cts: $split buffers split clock nets to eight loads at most"
+
+# ------------------------------------------------------------------------------
+# Root gates on the port
+# ------------------------------------------------------------------------------
+
+# The tree builder balances the root gates against the free-running
+# registers with delay buffers above the gates, which would keep running
+# when the gates close. Those buffers are removed, the gates hang on one
+# buffer at the port, and each gated tree is delayed below its gate.
+proc is_root_gate {inst} {
+    return [expr {[string match {*u_root_gate*} [$inst getName]] &&
+                  [string match {sg13g2_*lgcp*} [[$inst getMaster] getName]]}]
+}
+
+proc is_clock_buffer {inst} {
+    return [regexp {^sg13g2_(buf|clkbuf|dlygate|inv)} [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+    foreach pin {X Y GCLK} {
+        if {[$inst findITerm $pin] ne "NULL"} {
+            return [[$inst findITerm $pin] getNet]
+        }
+    }
+    return NULL
+}
+
+# Register clock pins below a clock net, through buffers and gates
+proc tree_registers {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[is_clock_buffer $inst] || [string match {sg13g2_*lgcp*} $master]} {
+            set output [output_net $inst]
+            if {$output ne "NULL"} {
+                lappend pins {*}[tree_registers $output]
+            }
+        } elseif {$master ne $::env(SRAM_MASTER) && [$iterm getMTerm] ne "NULL" &&
+                  [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend pins [get_pins "[$inst getName]/CLK"]
+        }
+    }
+    return $pins
+}
+
+set port_net [[$block findBTerm clk] getNet]
+set root_gates [lmap inst [$block getInsts] {expr {[is_root_gate $inst] ? $inst : [continue]}}]
+if {[llength $root_gates] == 0} {
+    utl::error FLW 935 "no root clock gates"
+}
+
+set port_loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+lassign [[$block findBTerm clk] getFirstPinLocation] ok port_x port_y
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_root_buffer]
+$root_buffer setLocation $port_x [expr {[[$block getCoreArea] yMin] + [ord::microns_to_dbu 4]}]
+$root_buffer setPlacementStatus PLACED
+set root_net [odb::dbNet_create $block clock_root]
+$root_net setSigType CLOCK
+[$root_buffer findITerm A] connect $port_net
+[$root_buffer findITerm X] connect $root_net
+foreach iterm $port_loads {
+    $iterm disconnect
+    $iterm connect $root_net
+}
+foreach gate $root_gates {
+    set clock_iterm [$gate findITerm CLK]
+    $clock_iterm disconnect
+    $clock_iterm connect $root_net
+}
+
+# Buffers left without loads go, with the dummy loads (buffers with an
+# open output) that the tree builder hung on their nets.
+proc is_dummy {inst} {
+    return [expr {[is_clock_buffer $inst] && [output_net $inst] eq "NULL"}]
+}
+
+set removed 0
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+        if {![is_clock_buffer $inst]} {
+            continue
+        }
+        set net [output_net $inst]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set dummies {}
+        set real 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                if {[is_dummy [$iterm getInst]]} {
+                    lappend dummies [$iterm getInst]
+                } else {
+                    incr real
+                }
+            }
+        }
+        if {$real > 0} {
+            continue
+        }
+        foreach dummy $dummies {
+            odb::dbInst_destroy $dummy
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set changed 1
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+global_connect
+estimate_parasitics -placement
+puts "cts: [llength $root_gates] root gates on clock_root, $removed buffers above them removed"
+
+# Each tree is delayed at its top until its registers' mean arrival meets
+# the latest tree's.
+set tops {}
+foreach iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal]} {
+        dict set tops [$inst getName] $inst
+    }
+}
+set delays 0
+for {set round 0} {$round < 40} {incr round} {
+    set means {}
+    dict for {name inst} $tops {
+        set pins [tree_registers [output_net $inst]]
+        if {[llength $pins]} {
+            dict set means $name [mean [lmap pin $pins {clock_arrival $pin}]]
+        }
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set changed 0
+    dict for {name mean} $means {
+        set gap [expr {$latest - $mean}]
+        if {$gap > 0.30} {
+            set cell sg13g2_buf_1
+        } elseif {$gap > 0.05} {
+            set cell sg13g2_buf_4
+        } else {
+            continue
+        }
+        set inst [dict get $tops $name]
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell $cell -net [[output_net $inst] getName] \
+            -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 4}]] \
+            -buffer_name root_delay_$delays -net_name root_delay_$delays
+        foreach buffer_pin {A X} {
+            [[[$block findInst root_delay_$delays] findITerm $buffer_pin] getNet] setSigType CLOCK
+        }
+        incr delays
+        set changed 1
+    }
+    if {!$changed} {
+        break
+    }
+    estimate_parasitics -placement
+}
+dict for {name mean} $means {
+    puts [format "cts: tree %s mean insertion %.3f ns" $name $mean]
+}
+puts "cts: $delays delay buffers below the root gates"
+
+# ------------------------------------------------------------------------------
 # Ungated branches
 # ------------------------------------------------------------------------------
 
-# core_clk branches ahead of the clock gates, with the arrival at their driver
-set branches {}
-set front [list [[$block findBTerm clk] getNet]]
-while {[llength $front]} {
-    set front [lassign $front net]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            continue
-        }
+# Buffered branches below a clock net, with the arrival at their driver
+proc branches_below {net} {
+    set branches {}
+    set front [list $net]
+    while {[llength $front]} {
+        set front [lassign $front net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                continue
+            }
 
-        # the tree builder leaves dummy loads with an open output
-        set output [[$inst findITerm X] getNet]
-        if {$output eq "NULL"} {
-            continue
+            # the tree builder leaves dummy loads with an open output
+            set output [[$inst findITerm X] getNet]
+            if {$output eq "NULL"} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            lappend branches [list $output [clock_arrival [get_pins "[$inst getName]/X"]] $x $y]
+            lappend front $output
         }
-        lassign [$inst getLocation] x y
-        lappend branches [list $output [clock_arrival [get_pins "[$inst getName]/X"]] $x $y]
-        lappend front $output
     }
+    return $branches
 }
-puts "cts: [llength $branches] ungated core_clk branches"
+
+set branches [branches_below $port_net]
+puts "cts: [llength $branches] free-running core_clk branches"
 
 # ------------------------------------------------------------------------------
 # Stall register on the trunk
@@ -56,7 +292,7 @@ if {$stall eq ""} {
 
 set gate_arrivals {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && ![is_root_gate $inst]} {
         lappend gate_arrivals [clock_arrival [get_pins "[$inst getName]/CLK"]]
     }
 }
@@ -78,7 +314,7 @@ foreach branch $branches {
     }
 }
 if {$trunk eq ""} {
-    utl::error FLW 931 "no core_clk branch ahead of the clock gates"
+    utl::error FLW 931 "no free-running core_clk branch ahead of the clock gates"
 }
 
 set stall_clock [$stall findITerm CLK]
@@ -92,8 +328,14 @@ puts [format "cts: [$stall getName] clocked from [$trunk getName], %.0f um away,
 # ------------------------------------------------------------------------------
 
 # Each SRAM must lead the mean arrival of its registers by SRAM_CLOCK_LEAD.
-# A buffer at its A_CLK pin taps the ungated core_clk branch nearest to it
-# that is early enough, and buffers ahead of that buffer trim the lead.
+# A buffer at its A_CLK pin taps the branch below the line buffer's root
+# gate nearest to it that is early enough, and buffers ahead of that buffer
+# trim the lead.
+set sram_gate [$block findInst $::env(SRAM_ROOT_GATE)]
+if {$sram_gate eq "NULL"} {
+    utl::error FLW 936 "no root gate $::env(SRAM_ROOT_GATE)"
+}
+set sram_branches [branches_below [output_net $sram_gate]]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set srams {}
 foreach sram [$block getInsts] {
@@ -106,7 +348,7 @@ foreach sram [$block getInsts] {
     lassign [$clock_iterm getAvgXY] ok pin_x pin_y
 
     set tap ""
-    foreach branch $branches {
+    foreach branch $sram_branches {
         lassign $branch net arrival x y
         if {$arrival > $target - 0.15 || $arrival < $target - 0.80} {
             continue
