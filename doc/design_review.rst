@@ -15,6 +15,10 @@ could show. Table 1 keeps each finding with the change that followed and the
 bench run or flow run that covers it. Bench runs are named by their case
 (``+case=NAME``), and flow runs by their record in ``runs/``.
 
+DR-15 to DR-24 come from a later review of the two-level clock gating
+(specification 9), before its RTL, by a reviewer who had no part in it and
+read only the requirements and the specification.
+
 .. list-table:: Table 1. Findings, fixes and coverage
    :header-rows: 1
    :widths: 6 9 35 30 20
@@ -154,3 +158,92 @@ bench run or flow run that covers it. Bench runs are named by their case
        the damaged line is shorter (specification 6.2).
      - Bench run ``overflow``: a dropped line start and a dropped mid-line
        sample, with every later AXI4 write checked for its row and word.
+   * - DR-15
+     - serious
+     - Root gates: with run_q taken from the core copies of the enables,
+       the first edge through the root gates came one cycle after a
+       frame-start sample of a newly enabled channel should have been
+       taken, so the channel would start a frame late.
+     - run_q takes the register-domain enables directly, one cycle ahead
+       of the core copies (specification 9).
+     - Bench run ``reset_lite`` (gating sequence): a frame start swept from
+       three cycles before to two cycles after the first accepted one,
+       every result bit-exact.
+   * - DR-16
+     - serious
+     - Root gates: a one-cycle rst_n while idle ended before the first
+       gated edge, so nothing behind the root gates was reset, and the AXI4
+       ready outputs stayed high while the controller was in reset.
+     - run_q is also set by the port rst_n. The AXI4 valid and ready
+       output registers and ycc_valid are on the free-running clock
+       (specification 2.2, 9).
+     - Bench run ``reset_lite`` (gating sequence): rst_n of 1, 2 and 3
+       cycles while idle and 20 cycles with channel 0 enabled, counters
+       read back as zero, the restarted channel's results bit-exact from
+       zero.
+   * - DR-17
+     - serious
+     - Leaf gates of reset registers without the reset in their enable
+       would keep filter banks, shadows and counters from clearing.
+     - Already met in the RTL: every leaf gate of a register with a reset
+       has the reset in its enable. Table 5 of the specification now says
+       so.
+     - Four-state reset simulation (``make reset-xcheck``): no unknown Y or
+       C while ycc_valid is high; bench run ``reset_core``.
+   * - DR-18
+     - serious
+     - The list of what rst_n clears left out stall_q and the channel
+       active bits, so a reset during a stall could hold the pipeline.
+     - Already met in the RTL; the list in specification 2.2 now names
+       them.
+     - Bench run ``reset_core``: one-cycle rst_n while stalled, every
+       later result bit-exact.
+   * - DR-19
+     - serious
+     - run_q held high by a shadow enable would never fall after a
+       disable in mid-frame, since a disabled channel loads no shadow.
+     - run_q uses the register-domain enables and named work terms of each
+       unit, never a shadow (specification 9).
+     - Bench run ``reset_lite`` (gating sequence): disable with slots in
+       the buffer and enable while they drain. In the idle run run_q is
+       low in 21,283 of 21,296 cycles. run_q is not seen at the ports; its
+       fall after a disable is shown by the idle power (``make
+       power-ratio``).
+   * - DR-20
+     - moderate
+     - run_q could fall before the last AXI4 response and the event held
+       behind it were processed.
+     - run_q falls only after four cycles with no work term
+       (specification 9).
+     - Bench run ``reset_lite`` (gating sequence): SLVERR on the last read
+       and last write before the drain, interrupt raised and cleared while
+       idle.
+   * - DR-21
+     - moderate
+     - The enables of the input buffer, read buffer, AXI4 master and
+       counters were not stated, and specification 7.7 read as if every
+       gate held during a stall.
+     - Table 5 lists them; 7.7 says that the pipeline's gate enables hold.
+     - Bench runs ``workload`` and ``settings`` (ARREADY held low), no drop.
+   * - DR-22
+     - moderate
+     - A port register that loads only accepted samples would lose the
+       sample in the first cycle after rst_n rises, if acceptance used the
+       registered reset.
+     - The port register loads on comp_valid and the channel's enable,
+       with no reset term; acceptance is decided at its output.
+     - Bench run ``reset_core``: a sample in the first cycle after each
+       rst_n.
+   * - DR-23
+     - moderate
+     - The arrival of the free-running registers was stated two ways.
+     - The part above the root gates is a port buffer and the gates; the
+       free-running registers have a tree balanced to the gated registers
+       (specification 9).
+     - Clock figures of each tree in the run record of the next full run.
+   * - DR-24
+     - minor
+     - The composite input now feeds a leaf gate enable, with about 3.7 ns
+       where 4.9 ns were budgeted.
+     - Table 6 of the specification gives the row.
+     - Sign-off setup at the slow corner, func mode.
