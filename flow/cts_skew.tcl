@@ -56,8 +56,8 @@ for {set round 0} {$round < 4} {incr round} {
         lassign $entry net loads
         foreach group [split_loads $loads] {
             set pins [lmap load $group {get_pins "[[lindex $load 0] getName]/[lindex $load 3]"}]
-            set x [mean [lmap load $group {lindex $load 1}]]
-            set y [mean [lmap load $group {lindex $load 2}]]
+            set x [expr {round([mean [lmap load $group {lindex $load 1}]])}]
+            set y [expr {round([mean [lmap load $group {lindex $load 2}]])}]
             insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
                 -buffer_name clock_split_$split -net_name clock_split_$split
