@@ -61,7 +61,8 @@ for {set round 0} {$round < 4} {incr round} {
             insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
                 -buffer_name clock_split_$split -net_name clock_split_$split
-            [[[$block findInst clock_split_$split] findITerm X] getNet] setSigType CLOCK
+            lassign [lindex $group 0] load_inst x y load_pin
+            [[$load_inst findITerm $load_pin] getNet] setSigType CLOCK
             incr split
         }
     }
@@ -225,8 +226,12 @@ for {set round 0} {$round < 40} {incr round} {
         insert_buffer -buffer_cell $cell -net [[output_net $inst] getName] \
             -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 4}]] \
             -buffer_name root_delay_$delays -net_name root_delay_$delays
-        foreach buffer_pin {A X} {
-            [[[$block findInst root_delay_$delays] findITerm $buffer_pin] getNet] setSigType CLOCK
+        set top_net [output_net $inst]
+        $top_net setSigType CLOCK
+        foreach iterm [$top_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                [output_net [$iterm getInst]] setSigType CLOCK
+            }
         }
         incr delays
         set changed 1
