@@ -201,8 +201,7 @@ foreach iterm [$root_net getITerms] {
         dict set tops [$inst getName] $inst
     }
 }
-set delays 0
-for {set round 0} {$round < 40} {incr round} {
+proc tree_means {tops} {
     set means {}
     dict for {name inst} $tops {
         set pins [tree_registers [output_net $inst]]
@@ -210,15 +209,62 @@ for {set round 0} {$round < 40} {incr round} {
             dict set means $name [mean [lmap pin $pins {clock_arrival $pin}]]
         }
     }
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    return $means
+}
+
+set means [tree_means $tops]
+dict for {name mean} $means {
+    puts [format "cts: tree %s mean insertion %.3f ns before balancing" $name $mean]
+}
+
+# The free-running tree was padded by the tree builder to the gates'
+# former arrival. Its delay buffers in a chain at the top go first.
+set target [tcl::mathfunc::max {*}[lmap gate $root_gates {dict get $means [$gate getName]}]]
+set stripped 0
+dict for {name inst} $tops {
+    if {[is_root_gate $inst]} {
+        continue
+    }
+    while {[dict get $means $name] > $target + 0.05 && [string match delaybuf_* [$inst getName]]} {
+        set net [output_net $inst]
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] != 1} {
+            break
+        }
+        set load [lindex $loads 0]
+        set next [$load getInst]
+        $load disconnect
+        $load connect $root_net
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set tops [dict remove $tops $name]
+        set name [$next getName]
+        set inst $next
+        dict set tops $name $inst
+        estimate_parasitics -placement
+        set means [tree_means $tops]
+        incr stripped
+    }
+}
+puts "cts: $stripped delay buffers stripped from the top of the free-running tree"
+
+# Then every tree is delayed at its top toward the latest one. The target
+# stays fixed, so that no tree chases another.
+set target [tcl::mathfunc::max {*}[dict values $means]]
+set delays 0
+set done {}
+for {set round 0} {$round < 40} {incr round} {
     set changed 0
     dict for {name mean} $means {
-        set gap [expr {$latest - $mean}]
-        if {$gap > 0.30} {
+        set gap [expr {$target - $mean}]
+        if {[dict exists $done $name]} {
+            continue
+        } elseif {$gap > 0.35} {
             set cell sg13g2_buf_1
-        } elseif {$gap > 0.05} {
+        } elseif {$gap > 0.08} {
             set cell sg13g2_buf_4
         } else {
+            dict set done $name 1
             continue
         }
         set inst [dict get $tops $name]
@@ -240,6 +286,7 @@ for {set round 0} {$round < 40} {incr round} {
         break
     }
     estimate_parasitics -placement
+    set means [tree_means $tops]
 }
 dict for {name mean} $means {
     puts [format "cts: tree %s mean insertion %.3f ns" $name $mean]
