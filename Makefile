@@ -267,13 +267,17 @@ check-clocks-fault:
 	    echo "check-clocks-fault: the failure was not the planted one"; exit 1; \
 	fi
 
-GATED_RUN = GATED_ODB=$(FINAL_ODB) GATED_MIN_PCT=90 openroad -no_init -no_splash -exit scripts/gated_share.tcl
+# The share is counted from the workload's activity in the sign-off power
+# run, with the structural count beside it.
+GATED_ACTIVITY ?= build/signoff/full/activity/activity.tcl
+GATED_RUN = GATED_ODB=$(FINAL_ODB) GATED_MIN_PCT=90 GATED_ACTIVITY=$(GATED_ACTIVITY) \
+            openroad -no_init -no_splash -exit scripts/gated_share.tcl
 
 gated-share:
 	mkdir -p build/own/gated
 	GATED_REPORT=build/own/gated/share.rpt $(GATED_RUN)
 
-# Every clock gate bypassed must fail.
+# Every clock gate bypassed, and every flop clocked in every cycle, must fail.
 gated-share-fault:
 	mkdir -p build/own/gated
 	@if GATED_FAULT=1 GATED_REPORT=build/own/gated/fault.rpt $(GATED_RUN); then \
