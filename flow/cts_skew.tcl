@@ -188,9 +188,35 @@ foreach net [$block getNets] {
         odb::dbNet_destroy $net
     }
 }
+
+# The tree builder moves each root gate to the middle of its loads. The gates
+# go back beside the port, and a buf_16 after each drives the way to its
+# tree, so that the way stops with the gate.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set pitch [ord::microns_to_dbu 8]
+set x [expr {$port_x - ([llength $root_gates] - 1) * $pitch / 2}]
+set y [expr {[[$block getCoreArea] yMin] + 2 * $row_height}]
+set heads {}
+foreach gate $root_gates {
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [[output_net $gate] getName] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y + $row_height}]]] \
+        -buffer_name root_drive -net_name root_drive
+    set gate_net [output_net $gate]
+    $gate_net setSigType CLOCK
+    foreach iterm [$gate_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set head [$iterm getInst]
+            [output_net $head] setSigType CLOCK
+        }
+    }
+    dict set heads [$gate getName] $head
+    incr x $pitch
+}
 global_connect
 estimate_parasitics -placement
-puts "cts: [llength $root_gates] root gates on clock_root, $removed buffers above them removed"
+puts "cts: [llength $root_gates] root gates beside the port on clock_root, $removed buffers above them removed"
 
 # Each tree is delayed at its top until its registers' mean arrival meets
 # the latest tree's.
@@ -198,7 +224,11 @@ set tops {}
 foreach iterm [$root_net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal]} {
-        dict set tops [$inst getName] $inst
+        if {[dict exists $heads [$inst getName]]} {
+            dict set tops [$inst getName] [dict get $heads [$inst getName]]
+        } else {
+            dict set tops [$inst getName] $inst
+        }
     }
 }
 proc tree_means {tops} {
@@ -269,14 +299,15 @@ for {set round 0} {$round < 40} {incr round} {
         }
         set inst [dict get $tops $name]
         lassign [$inst getLocation] x y
-        insert_buffer -buffer_cell $cell -net [[output_net $inst] getName] \
+        insert_buffer -buffer_cell $cell -load_pins [get_pins "[$inst getName]/A"] \
             -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 4}]] \
-            -buffer_name root_delay_$delays -net_name root_delay_$delays
-        set top_net [output_net $inst]
-        $top_net setSigType CLOCK
-        foreach iterm [$top_net getITerms] {
-            if {[$iterm isInputSignal]} {
-                [output_net [$iterm getInst]] setSigType CLOCK
+            -buffer_name root_delay -net_name root_delay
+        set input_net [[$inst findITerm A] getNet]
+        $input_net setSigType CLOCK
+        foreach iterm [$input_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set delay [$iterm getInst]
+                [[$delay findITerm A] getNet] setSigType CLOCK
             }
         }
         incr delays
@@ -291,7 +322,7 @@ for {set round 0} {$round < 40} {incr round} {
 dict for {name mean} $means {
     puts [format "cts: tree %s mean insertion %.3f ns" $name $mean]
 }
-puts "cts: $delays delay buffers below the root gates"
+puts "cts: $delays delay buffers at the tops of the trees"
 
 # ------------------------------------------------------------------------------
 # Ungated branches
