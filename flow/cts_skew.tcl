@@ -195,7 +195,7 @@ foreach net [$block getNets] {
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set pitch [ord::microns_to_dbu 8]
 set x [expr {$port_x - ([llength $root_gates] - 1) * $pitch / 2}]
-set y [expr {[[$block getCoreArea] yMin] + 2 * $row_height}]
+set y [expr {[[$block getCoreArea] yMin] + 8 * $row_height}]
 set heads {}
 foreach gate $root_gates {
     $gate setLocation $x $y
