@@ -80,7 +80,7 @@ proc scan_loads {net} {
 
 # Input port behind a net, through buffers. Clock trees also hold
 # inverters, in pairs.
-proc source_port {net {cells {^sg13g2_(buf|dlygate)}}} {
+proc source_port {net {cells {^sg13g2_(buf|dlygate)}} {root_gates 0}} {
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
@@ -92,6 +92,11 @@ proc source_port {net {cells {^sg13g2_(buf|dlygate)}}} {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
             }
+        }
+        # A root gate passes the capture edge once run_q is loaded with 1.
+        if {$root_gates && $driver ne "NULL" && [string match {*u_root_gate*} [$driver getName]]} {
+            set net [[$driver findITerm CLK] getNet]
+            continue
         }
         if {$driver eq "NULL" || ![regexp $cells [[$driver getMaster] getName]]} {
             return ""
@@ -154,6 +159,7 @@ foreach inst [$block getInsts] {
 
 set lengths {}
 set probes {}
+set forced {}
 set chain_file [open $out/chains.txt w]
 set traced 0
 set foreign 0
@@ -193,7 +199,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
             puts stderr "chain $chain position $position: [$inst getName] is clocked from '$clock_root'"
             incr ::foreign
         }
-        set clock [source_port [[$inst findITerm CLK] getNet] {^sg13g2_(buf|inv|dlygate)}]
+        set clock [source_port [[$inst findITerm CLK] getNet] {^sg13g2_(buf|inv|dlygate)} 1]
+        if {[regexp {^run_q([^a-z_]|$)} [$inst getName]]} {
+            lappend forced [list $chain $position]
+        }
         set port  [source_port [[$inst findITerm D] getNet]]
         puts $chain_file "$chain $position [$inst getName] [expr {$clock eq "" ? "gated" : $clock}] $port"
         if {$clock ne "" && $port ne ""} {
@@ -229,6 +238,18 @@ for {set chain 0} {$chain < 8} {incr chain} {
 puts $include "        default: return 0;"
 puts $include "    endcase"
 puts $include "endfunction"
+close $include
+
+# run_q is loaded with 1, so that the root gates pass the capture edge
+if {[llength $forced] == 0} {
+    puts stderr "no run_q flop in the chains"
+    exit 1
+}
+set include [open $out/force.svh w]
+foreach entry $forced {
+    lassign $entry chain position
+    puts $include "forced\[$chain\]\[$position\] = 1'b1;"
+}
 close $include
 
 set include [open $out/capture.svh w]

@@ -126,6 +126,7 @@ module scan_shift_tb;
     localparam int CYCLES = LONGEST_CHAIN + EXTRA;
 
     logic [31:0] lfsr [CHAINS];
+    bit          forced   [CHAINS][CYCLES];
     bit          sent     [CHAINS][CYCLES];
     bit          received [CHAINS][CYCLES];
     bit          unloaded [CHAINS][CYCLES];
@@ -208,6 +209,7 @@ module scan_shift_tb;
     initial begin
         for (int chain = 0; chain < CHAINS; chain++)
             lfsr[chain] = 32'h1234_5678 + 32'h0101_0097 * chain;
+        `include "force.svh"
         drive_inputs(0);
         scan_en = 1;
         scan_in = '0;
@@ -215,7 +217,7 @@ module scan_shift_tb;
         // Load
         for (int cycle = 0; cycle < CYCLES; cycle++) begin
             for (int chain = 0; chain < CHAINS; chain++) begin
-                sent[chain][cycle]     = next_bit(chain);
+                sent[chain][cycle]     = forced[chain][CYCLES - 1 - cycle] ? 1'b1 : next_bit(chain);
                 scan_in[chain]         = sent[chain][cycle];
                 received[chain][cycle] = scan_out[chain];
             end
