@@ -229,6 +229,14 @@ reset-xcheck-fault:
 	else \
 	    echo "reset-xcheck-fault: the window failure was not the planted one"; exit 1; \
 	fi
+	@if scripts/reset_xcheck.sh --fault tests/faults/bank_reset.patch; then \
+	    echo "reset-xcheck-fault: the bank-reset fault passed"; exit 1; \
+	fi
+	@if grep -q '^X on ycc_y or ycc_c with ycc_valid high in the first 2D' $(XCHECK_FAULTS)/bank_reset/sim.log; then \
+	    echo "reset-xcheck-fault: the bank-reset fault was caught"; \
+	else \
+	    echo "reset-xcheck-fault: the bank-reset failure was not the planted one"; exit 1; \
+	fi
 
 # ------------------------------------------------------------------------------
 # Own checks on the routed design
