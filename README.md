@@ -173,9 +173,9 @@ project's own checks, each with its planted fault:
 |---|---|---|
 | Scan shift through every chain of the final netlist | `scan-shift` | every chain shifts back after its length |
 | Four-state reset simulation (Icarus) | `reset-xcheck` | no control output unknown after reset, Y and C known in every result |
-| Starting utilization, keep-outs, pins, macros, chains | `check-floorplan` | 52% and the floorplan rules |
+| Frozen outline, starting utilization, keep-outs, pins, macros, chains | `check-floorplan` | the frozen core, at most 56% starting utilization, the floorplan rules |
 | Clock insertion, spread and SRAM lead, one corner a session | `check-clocks` | at most 2.7 ns, spread 1.0 ns, means within 0.1 ns, SRAM lead 0.5 to 1.1 ns (slow) |
-| Share of flops behind a clock gate | `gated-share` | at least 90% |
+| Share of flops whose clock stopped in the workload's activity, structural share beside it | `gated-share` | at least 90% |
 | Standard-cell idle power against workload power | `power-ratio` | at most 15% |
 
 `scripts/own_verdict.sh` fails the target on any miss that `signoff/pending`
