@@ -52,17 +52,20 @@ CTS_INPUTS       = flow/config.mk flow/checks.tcl flow/cts_prepare.tcl flow/cts_
                    flow/cts_report.tcl
 
 ROUTE_INPUTS     = flow/config.mk flow/checks.tcl flow/cts_report.tcl flow/route_prepare.tcl \
-                   flow/route_antennas.tcl flow/route_check.tcl
+                   flow/route_layers.tcl flow/route_antennas.tcl flow/route_check.tcl
 
-FINAL_INPUTS     = flow/config.mk flow/cts_report.tcl flow/final_timing.tcl
+FINAL_INPUTS     = flow/config.mk flow/cts_report.tcl flow/final_timing.tcl flow/extract.tcl
 
 GDS_INPUTS       = flow/config.mk
+
+ECO_INPUTS       = flow/config.mk flow/layer_rc.tcl flow/extract.tcl flow/eco.tcl flow/eco_steps.tcl \
+                   flow/route_layers.tcl scripts/eco_rounds.sh flow/cts_report.tcl flow/final_timing.tcl
 
 # ------------------------------------------------------------------------------
 # Flow stages
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts route final gds
+.PHONY: synth floorplan place cts route final gds eco
 
 synth: $(SRAM_LIBS)
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files, design.json lists none"; exit 1; }
@@ -97,6 +100,16 @@ gds: final
 	@$(STAGE) gds final $(RESULTS)/6_final.gds $(GDS_INPUTS) -- \
 	    $(LATE_ORFS) do-gds
 
+# Repair rounds on the routed database, as a variant of its own that the
+# stock final report and GDS steps then finish
+ECO_VARIANT    = eco
+ECO_RESULTS    = $(WORK_HOME)/results/ihp-sg13g2/sandspit_yc/$(ECO_VARIANT)
+ECO_MAX_ROUNDS = 4
+
+eco: gds
+	@$(STAGE) eco gds $(ECO_RESULTS)/6_final.gds $(ECO_INPUTS) -- \
+	    $(MAKE) --no-print-directory eco-steps FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE=$(RESULTS)/6_final.odb
+
 # The final report saves layout images through the GUI, which needs a
 # display platform on a headless machine.
 .PHONY: final-steps
@@ -104,6 +117,14 @@ final-steps:
 	QT_QPA_PLATFORM=offscreen $(LATE_ORFS) do-final
 	$(LATE_ORFS) run RUN_SCRIPT=flow/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_slow CORNERS=slow
 	$(LATE_ORFS) run RUN_SCRIPT=flow/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_fast CORNERS=fast
+
+.PHONY: eco-steps
+eco-steps:
+	ECO_MAX_ROUNDS=$(ECO_MAX_ROUNDS) scripts/eco_rounds.sh $(ECO_SOURCE) $(RESULTS) -- $(LATE_ORFS)
+	QT_QPA_PLATFORM=offscreen $(LATE_ORFS) do-6_report
+	$(LATE_ORFS) run RUN_SCRIPT=flow/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_slow CORNERS=slow
+	$(LATE_ORFS) run RUN_SCRIPT=flow/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_fast CORNERS=fast
+	$(LATE_ORFS) do-gds
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -245,8 +266,8 @@ reset-xcheck-fault:
 .PHONY: check-clocks check-clocks-fault gated-share gated-share-fault power-idle \
         power-ratio power-ratio-fault signoff
 
-FINAL_ODB  = $(RESULTS)/6_final.odb
-FINAL_SPEF = $(RESULTS)/6_final.spef
+FINAL_ODB  = $(ECO_RESULTS)/6_final.odb
+FINAL_SPEF = $(ECO_RESULTS)/6_final.spef
 
 CLOCK_RUN = CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(FINAL_SPEF) CLOCK_MAX_INSERTION=2.70 \
             CLOCK_MAX_MISMATCH=0.10 CLOCK_MAX_SPREAD=1.00 \
@@ -327,7 +348,7 @@ OWN_CHECKS = reset-xcheck reset-xcheck-fault scan-shift scan-shift-fault \
 # figures.
 SIGNOFF_ARGS ?=
 
-signoff: gds
+signoff: eco
 	mkdir -p build/own
 	signoff run signoff/sandspit_yc.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/full \
 	    > build/own/signoff.log 2>&1; echo $$? > build/own/signoff.status; tail -n 60 build/own/signoff.log

@@ -73,6 +73,9 @@ export POST_PDN_TCL        = flow/pdn_check.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# Wire parasitics of each corner, fitted to the sign-off's extraction
+export LAYER_PARASITICS_FILE = flow/layer_rc.tcl
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
@@ -128,3 +131,11 @@ export ANTENNA_RATIO_MARGIN = 20
 
 # Decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ------------------------------------------------------------------------------
+# Post-route ECO
+# ------------------------------------------------------------------------------
+
+export ECO_SETUP_MARGIN = 0.05
+export ECO_SLEW_MARGIN  = 10
+export ECO_CAP_MARGIN   = 10

@@ -9,13 +9,16 @@ design  = "design.json"
 # every lite_clk edge meets a core_clk edge at the boundary.
 related_clocks = [["core_clk", "lite_clk"]]
 
+# The ECO stage's database is signed off. -D flow_variant=base judges the
+# routed database ahead of it.
 [vars]
-power_run = "case=workload"
+power_run    = "case=workload"
+flow_variant = "eco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/sandspit_yc/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/sandspit_yc/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/sandspit_yc/base/6_final.gds"
+odb   = "build/flow/results/ihp-sg13g2/sandspit_yc/$flow_variant/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/sandspit_yc/$flow_variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

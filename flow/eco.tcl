@@ -1,0 +1,153 @@
+# ==============================================================================
+# eco.tcl  One round of repair on the routed database
+# ==============================================================================
+
+# Round 0 only extracts and measures ECO_INPUT. A later round repairs
+# ECO_INPUT against the parasitics that the previous round left in ECO_DIR,
+# routes the changes, writes ECO_OUTPUT, and then extracts and measures it.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] extract.tcl]
+source [file join [file dirname [info script]] eco_steps.tcl]
+
+set round    $::env(ECO_ROUND)
+set work_dir $::env(ECO_DIR)
+set stem     $work_dir/round_$round
+
+read_db $::env(ECO_INPUT)
+set ::clock_tree_built 1
+set ::eco_start [clock seconds]
+
+# Timed in the sign-off's func mode. The flow's own mode leaves scan_en free
+# at 8.7 ns, and its enable tree then misses setup by 1.8 ns on paths that
+# no sign-off mode has.
+set ::SIGNOFF_MODE func
+
+if {$round > 0} {
+    # Fillers go before any parasitics are read; removed later, they leave
+    # the estimator inconsistent (EST-0104).
+    remove_fillers
+    source $::env(LAYER_PARASITICS_FILE)
+    set_dont_use $::env(DONT_USE_CELLS)
+
+    # Nets that the repair changes fall back to placement estimates; every
+    # other net keeps its extracted parasitics.
+    estimate_parasitics -placement
+    set previous $work_dir/round_[expr {$round - 1}]
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner ${previous}_$corner.spef
+    }
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    eco_step input
+
+    # --------------------------------------------------------------------------
+    # Repair
+    # --------------------------------------------------------------------------
+
+    set before [eco_snapshot]
+
+    # Global routing follows every edit from here on, so that it reroutes
+    # exactly the changed nets.
+    source [file join [file dirname [info script]] route_layers.tcl]
+    global_route -start_incremental
+
+    # The clock gates' root buffers were built with up to 32 sinks, and the
+    # kit's fanout limit of 8 binds clocks too. Split first, since it moves
+    # clock arrivals that setup and hold repair then see.
+    split_clock_fanout 8
+    eco_step clock_split
+
+    set footprint {}
+    if {$::env(MATCH_CELL_FOOTPRINT)} {
+        lappend footprint -match_cell_footprint
+    }
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) {*}$footprint
+    eco_step repair_design
+
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 {*}$footprint
+    eco_step repair_setup
+
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$footprint
+    eco_step repair_hold
+
+    # --------------------------------------------------------------------------
+    # Placement
+    # --------------------------------------------------------------------------
+
+    # Only new and resized cells may move.
+    set locked [lock_unchanged $before]
+    set_placement_padding -global \
+        -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+        -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    eco_step detailed_placement
+
+    # --------------------------------------------------------------------------
+    # Routing
+    # --------------------------------------------------------------------------
+
+    set touched [touched_nets $before]
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: wires of [llength $touched] touched nets removed"
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_${round}_congestion.rpt
+
+    set route_args [list -output_drc $::env(REPORTS_DIR)/eco_${round}_drc.rpt -verbose 1]
+    detailed_route {*}$route_args
+    set ::route_violations [drt::detailed_route_num_drvs]
+    eco_step detailed_route
+
+    # Rerouted long nets can break the antenna rules again.
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set violations [check_antennas -report_file $::env(REPORTS_DIR)/eco_${round}_antennas_$pass.log]
+        puts "eco: antenna pass $pass, $violations nets in violation"
+        if {$violations == 0 || ![repair_antennas]} {
+            break
+        }
+        detailed_route {*}$route_args
+        set ::route_violations [drt::detailed_route_num_drvs]
+    }
+    eco_step antennas
+
+    filler_placement $::env(FILL_CELLS)
+    check_placement -verbose
+    global_connect
+    if {![design_is_routed]} {
+        utl::error FLW 951 "eco round $round: the design has unrouted nets"
+    }
+
+    write_db $::env(ECO_OUTPUT)
+    write_sdc -no_timestamp [file rootname $::env(ECO_OUTPUT)].sdc
+}
+
+# ------------------------------------------------------------------------------
+# Extraction and figures
+# ------------------------------------------------------------------------------
+
+# The database is written, so the extraction may drop the router's patches.
+foreach spef [write_corner_spefs $stem $::env(CORNERS)] corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+}
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set figures [eco_step extracted]
+write_figures $stem.fig $figures
+
+if {$round > 0} {
+    set verdict [converged [read_figures $previous.fig] $figures]
+} else {
+    set verdict [expr {[met [misses $figures]] ? "met" : "open"}]
+}
+puts "eco round $round: $verdict"
+set output [open $stem.fig a]
+puts $output "verdict $verdict"
+close $output

@@ -1,0 +1,344 @@
+# ==============================================================================
+# eco_steps.tcl  Figures, clock split and change tracking of the ECO
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Figures
+# ------------------------------------------------------------------------------
+
+# router markers after the last detailed route of the round
+set ::route_violations 0
+
+# Worst slack, total negative slack and failing endpoints of one corner.
+# The worst slack is taken first, since that search frees the path ends.
+proc corner_slack {corner side} {
+    set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
+    set ends [sta::find_timing_paths -path_delay $side -scenes $corner \
+        -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0]
+    set total 0.0
+    foreach end $ends {
+        set total [expr {$total + [sta::time_sta_ui [$end slack]]}]
+    }
+    return [list $worst $total [llength $ends]]
+}
+
+# Nets with more sinks than the limit, counted by odb, because the timer's
+# fanout violation count crashes in this version
+proc fanout_over {limit nets} {
+    set over 0
+    foreach net $nets {
+        if {[$net getSigType] ni {POWER GROUND} && [llength [net_sinks $net]] > $limit} {
+            incr over
+        }
+    }
+    return $over
+}
+
+proc closure_figures {} {
+    set figures {}
+    foreach corner $::env(CORNERS) {
+        foreach side {max min} check {setup hold} {
+            lassign [corner_slack $corner $side] worst total count
+            dict set figures ${check}_${corner}_wns [format %.3f $worst]
+            dict set figures ${check}_${corner}_tns [format %.3f $total]
+            dict set figures ${check}_${corner}_endpoints $count
+        }
+    }
+    dict set figures slew_pins   [sta::max_slew_violation_count]
+    dict set figures cap_pins    [sta::max_capacitance_violation_count]
+    dict set figures fanout_nets [fanout_over 8 [[ord::get_db_block] getNets]]
+    dict set figures clock_fanout_nets [fanout_over 8 [clock_nets]]
+    dict set figures route_violations $::route_violations
+    dict set figures cells [llength [[ord::get_db_block] getInsts]]
+    return $figures
+}
+
+# Logs the figures after a step with the time since the round started.
+proc eco_step {step} {
+    set figures [closure_figures]
+    set line [format "eco %-18s %5d s" $step [expr {[clock seconds] - $::eco_start}]]
+    foreach corner $::env(CORNERS) {
+        append line [format "  %s setup %s (%s, %d)  hold %s (%s, %d)" $corner \
+            [dict get $figures setup_${corner}_wns] [dict get $figures setup_${corner}_tns] \
+            [dict get $figures setup_${corner}_endpoints] \
+            [dict get $figures hold_${corner}_wns] [dict get $figures hold_${corner}_tns] \
+            [dict get $figures hold_${corner}_endpoints]]
+    }
+    append line [format "  slew %d  cap %d  fanout %d  clock fanout %d  route %d  cells %d" \
+        [dict get $figures slew_pins] [dict get $figures cap_pins] [dict get $figures fanout_nets] \
+        [dict get $figures clock_fanout_nets] [dict get $figures route_violations] [dict get $figures cells]]
+    puts $line
+    return $figures
+}
+
+proc write_figures {path figures} {
+    set output [open $path w]
+    dict for {key value} $figures {
+        puts $output "$key $value"
+    }
+    close $output
+}
+
+proc read_figures {path} {
+    set input [open $path]
+    set figures {}
+    foreach line [split [string trim [read $input]] \n] {
+        dict set figures {*}$line
+    }
+    close $input
+    return $figures
+}
+
+# What each figure misses its limit by: negative slack in ns, otherwise the
+# pins, nets or router markers over their limit
+proc misses {figures} {
+    set setup 0.0
+    set hold 0.0
+    foreach corner $::env(CORNERS) {
+        set setup [expr {max($setup, -[dict get $figures setup_${corner}_wns])}]
+        set hold  [expr {max($hold,  -[dict get $figures hold_${corner}_wns])}]
+    }
+    return [dict create setup $setup hold $hold \
+        slew [dict get $figures slew_pins] cap [dict get $figures cap_pins] \
+        fanout [dict get $figures fanout_nets] route [dict get $figures route_violations]]
+}
+
+# A round converges when no miss grows and at least one shrinks, both by
+# more than a picosecond or a pin. It is met when nothing misses.
+proc converged {before after} {
+    set before [misses $before]
+    set after [misses $after]
+    set better 0
+    dict for {name miss} $after {
+        set was [dict get $before $name]
+        if {$miss > $was + 0.001} {
+            return "not converged, $name miss grew from $was to $miss"
+        }
+        if {$miss < $was - 0.001} {
+            set better 1
+        }
+    }
+    if {[met $after]} {
+        return "met"
+    }
+    return [expr {$better ? "converged" : "not converged, no miss shrank"}]
+}
+
+proc met {misses} {
+    return [expr {[tcl::mathop::+ {*}[dict values $misses]] <= 0.0005}]
+}
+
+# ------------------------------------------------------------------------------
+# Clock nets
+# ------------------------------------------------------------------------------
+
+proc clock_cell {inst} {
+    set master [$inst getMaster]
+    expr {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]] || [$master findMTerm GCLK] ne "NULL"}
+}
+
+# Every net from the clock ports down through buffers, inverters and the
+# clock pins of clock gates
+proc clock_nets {} {
+    set block [ord::get_db_block]
+    set front {}
+    foreach port {clk lite_clk} {
+        lappend front [[$block findBTerm $port] getNet]
+    }
+    set nets {}
+    while {[llength $front]} {
+        set front [lassign $front net]
+        if {[dict exists $nets $net]} {
+            continue
+        }
+        dict set nets $net 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![clock_cell $inst]} {
+                continue
+            }
+            if {[[$inst getMaster] findMTerm GCLK] ne "NULL" && [[$iterm getMTerm] getName] ne "CLK"} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend front [$output getNet]
+                }
+            }
+        }
+    }
+    return [dict keys $nets]
+}
+
+# Input pins and output ports of a net. Antenna diodes load a net but are
+# no fanout, as at sign-off.
+proc net_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+            lappend sinks $iterm
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend sinks $bterm
+        }
+    }
+    return $sinks
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc sink_location {sink} {
+    if {[string match *ITerm* $sink]} {
+        set box [[$sink getInst] getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    lassign [$sink getFirstPinLocation] ok x y
+    return [list $x $y]
+}
+
+# Halves the sinks across their wider extent until each group holds at most
+# limit sinks.
+proc sink_groups {sinks limit} {
+    if {[llength $sinks] <= $limit} {
+        return [list $sinks]
+    }
+    set placed [lmap sink $sinks {concat [list $sink] [sink_location $sink]}]
+    set xs [lmap item $placed {lindex $item 1}]
+    set ys [lmap item $placed {lindex $item 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lmap item [lsort -integer -index [expr {$wide ? 1 : 2}] $placed] {lindex $item 0}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                   [sink_groups [lrange $sorted $half end] $limit]]
+}
+
+proc sta_pin {sink} {
+    if {[string match *ITerm* $sink]} {
+        return [sta::find_pin "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+    }
+    return [sta::find_pin [$sink getName]]
+}
+
+proc centroid {sinks} {
+    set x 0
+    set y 0
+    foreach sink $sinks {
+        lassign [sink_location $sink] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+    }
+    return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+}
+
+# Splits every clock net with more than limit sinks by a buffer ahead of
+# each group of sinks. Clones of the driver would keep a level out, but
+# they made the split branches earlier and gave more hold misses.
+proc split_clock_fanout {limit} {
+    set index 0
+    set drivers {}
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set split 0
+        foreach net [clock_nets] {
+            set sinks [net_sinks $net]
+            set driver [net_driver $net]
+            if {[llength $sinks] <= $limit || $driver eq ""} {
+                continue
+            }
+            dict incr drivers [[[$driver getInst] getMaster] getName]
+            foreach group [sink_groups $sinks $limit] {
+                lassign [centroid $group] x y
+                set pins [lmap sink $group {sta_pin $sink}]
+                insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                    -buffer_name eco_clock_[incr index] -net_name eco_clock_net_$index
+            }
+            incr split
+        }
+        if {$split == 0} {
+            break
+        }
+    }
+    puts "eco: $index clock buffers ahead of the sinks of nets driven by $drivers"
+}
+
+# ------------------------------------------------------------------------------
+# Change tracking
+# ------------------------------------------------------------------------------
+
+# Master and location of every instance, and the pins of every net
+proc eco_snapshot {} {
+    set block [ord::get_db_block]
+    set cells {}
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        dict set nets [$net getName] [net_pins $net]
+    }
+    return [list $cells $nets]
+}
+
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] {
+        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
+    return [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
+}
+
+proc unchanged {cells inst} {
+    set name [$inst getName]
+    return [expr {[dict exists $cells $name] &&
+        [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]}]
+}
+
+# Locks every placed cell that is as it was, and returns them.
+proc lock_unchanged {snapshot} {
+    lassign $snapshot cells
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $cells $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    puts "eco: [llength $locked] unchanged cells locked"
+    return $locked
+}
+
+# Nets that are new, whose pins changed, or that reach a new, resized or
+# moved cell
+proc touched_nets {snapshot} {
+    lassign $snapshot cells nets
+    set touched {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]} {
+            dict set touched $net 1
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![unchanged $cells [$iterm getInst]]} {
+                dict set touched $net 1
+                break
+            }
+        }
+    }
+    return [dict keys $touched]
+}

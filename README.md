@@ -155,17 +155,40 @@ netlist. The flow stops on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make final`, `make gds`, `make check-floorplan`,
+`make route`, `make final`, `make gds`, `make eco`, `make check-floorplan`,
 `make signoff-early`, `make scan-shift` and `make reset-xcheck`. `build/` may
 be a link to a folder elsewhere; every stage is redone when the content of
 its inputs changes.
+
+## Repair after routing
+
+    make eco
+
+The ECO stage takes the routed database (`6_final.odb` of the base
+variant) into a flow variant of its own, `eco`, and repairs it in rounds.
+Each round reads the parasitics of the sign-off's extraction at the slow
+and fast corners, splits every clock net of more than 8 sinks, repairs
+slew, capacitance and fanout, then setup and hold, legalizes only the new
+and resized cells, and routes the changed nets again. A round is kept when
+it converges, that is when none of the setup, hold, slew, capacitance,
+fanout and router misses grows and at least one shrinks. The kept database
+is finished by the stock final report and GDS steps of the `eco` variant,
+and it is the one that `make signoff` judges. `-D flow_variant=base` on a
+sign-off run judges the routed database ahead of the repair.
+
+The flow's estimates of wire parasitics (`flow/layer_rc.tcl`) are fitted to
+the sign-off's extraction of a routed database by
+`scripts/fit_layer_rc.py`, with the corner's capacitance scale (1.12 at the
+slow corner, 0.88 at the fast one). The final timing of each corner reads
+the sign-off's extraction as well.
 
 ## Sign-off
 
     make signoff
 
-It builds the design to GDS, runs `signoff run signoff/sandspit_yc.toml`
-(modes func, shift and capture at the slow and fast corners), runs the
+It builds the design to GDS, repairs it after routing (`make eco`), runs
+`signoff run signoff/sandspit_yc.toml` on the repaired database (modes
+func, shift and capture at the slow and fast corners), runs the
 sign-off power check a second time on the bench's idle run, and then the
 project's own checks, each with its planted fault:
 
