@@ -56,10 +56,11 @@ ROUTE_INPUTS     = flow/config.mk flow/checks.tcl flow/cts_report.tcl flow/route
 
 FINAL_INPUTS     = flow/config.mk flow/cts_report.tcl flow/final_timing.tcl flow/extract.tcl
 
-GDS_INPUTS       = flow/config.mk
+GDS_INPUTS       = flow/config.mk scripts/metal_fill.py
 
 ECO_INPUTS       = flow/config.mk flow/layer_rc.tcl flow/extract.tcl flow/eco.tcl flow/eco_steps.tcl \
-                   flow/route_layers.tcl scripts/eco_rounds.sh flow/cts_report.tcl flow/final_timing.tcl
+                   flow/route_layers.tcl scripts/eco_rounds.sh flow/cts_report.tcl flow/final_timing.tcl \
+                   scripts/metal_fill.py
 
 # ------------------------------------------------------------------------------
 # Flow stages
@@ -98,7 +99,7 @@ final: route
 
 gds: final
 	@$(STAGE) gds final $(RESULTS)/6_final.gds $(GDS_INPUTS) -- \
-	    $(LATE_ORFS) do-gds
+	    $(MAKE) --no-print-directory gds-steps
 
 # Repair rounds on the routed database, as a variant of its own that the
 # stock final report and GDS steps then finish
@@ -112,11 +113,21 @@ eco: gds
 
 # The final report saves layout images through the GUI, which needs a
 # display platform on a headless machine.
-.PHONY: final-steps
+.PHONY: final-steps gds-steps fill
 final-steps:
 	QT_QPA_PLATFORM=offscreen $(LATE_ORFS) do-final
 	$(LATE_ORFS) run RUN_SCRIPT=flow/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_slow CORNERS=slow
 	$(LATE_ORFS) run RUN_SCRIPT=flow/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_fast CORNERS=fast
+
+# The flow streams 6_1_merged.gds, and 6_final.gds is that layout with metal
+# fill. A variant streamed by the flow alone is filled by make fill.
+gds-steps:
+	$(LATE_ORFS) do-gds
+	$(MAKE) --no-print-directory fill
+
+fill:
+	python3 scripts/metal_fill.py $(RESULTS)/6_1_merged.gds $(RESULTS)/6_final.gds \
+	    --work $(WORK_HOME)/fill/$(FLOW_VARIANT)
 
 .PHONY: eco-steps
 eco-steps:
@@ -124,7 +135,7 @@ eco-steps:
 	QT_QPA_PLATFORM=offscreen $(LATE_ORFS) do-6_report
 	$(LATE_ORFS) run RUN_SCRIPT=flow/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_slow CORNERS=slow
 	$(LATE_ORFS) run RUN_SCRIPT=flow/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_fast CORNERS=fast
-	$(LATE_ORFS) do-gds
+	$(MAKE) --no-print-directory gds-steps
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -260,6 +271,113 @@ reset-xcheck-fault:
 	fi
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+.PHONY: views views-steps density read-back read-back-fault
+
+# Any routed database, an ECO variant's too, with its filled GDS beside it
+VIEWS_ODB ?= $(FINAL_ODB)
+VIEWS_GDS ?= $(dir $(VIEWS_ODB))6_final.gds
+VIEWS     ?= build/views
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SLOW_CORNER  = slow_1p08V_125C
+FAST_CORNER  = fast_1p32V_m40C
+SLOW_LIBS    = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(SLOW_CORNER).lib $(WORK_HOME)/lib/$(SRAM)_slow_1p08V_125C.lib
+FAST_LIBS    = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(FAST_CORNER).lib $(WORK_HOME)/lib/$(SRAM)_fast_1p32V_m55C.lib
+
+VIEWS_INPUTS = scripts/views.tcl scripts/views_lef.py scripts/views_ports.tcl scripts/views_timing.tcl \
+               scripts/views_lib.py scripts/views_sdc.py \
+               scripts/metal_fill.py constraints/sandspit_yc.sdc $(SRAM_LIBS)
+
+OPENROAD = openroad -no_init -no_splash -exit
+
+# The inputs are only checked for, so that a views run never starts the flow.
+views: $(SRAM_LIBS)
+	@test -f $(VIEWS_ODB) || { echo "views: $(VIEWS_ODB) is missing"; exit 1; }
+	@test -f $(VIEWS_GDS) || { echo "views: $(VIEWS_GDS) is missing"; exit 1; }
+	@STAMPS=$(WORK_HOME)/stamps/views $(STAGE) views "" $(VIEWS)/sandspit_yc.lef \
+	    $(VIEWS_ODB) $(VIEWS_GDS) $(VIEWS_INPUTS) -- $(MAKE) --no-print-directory views-steps
+
+# Capacitance is scaled by 1.12 for max RC and 0.88 for min RC, the spread of
+# the kit's other extraction sets, as at sign-off.
+views-steps:
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/work $(VIEWS)/logs
+	python3 scripts/metal_fill.py --check $(VIEWS_GDS)
+	cp $(VIEWS_GDS) $(VIEWS)/sandspit_yc.gds
+
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS)/work \
+	VIEWS_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef VIEWS_RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules \
+	    $(OPENROAD) -log $(VIEWS)/logs/views.log scripts/views.tcl > /dev/null
+	python3 scripts/views_lef.py $(VIEWS)/work/sandspit_yc.tool.lef $(VIEWS)/work/sandspit_yc.antenna \
+	    $(VIEWS)/sandspit_yc.lef --cells $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM).lef
+
+	sed '1,/^\*C_UNIT/s/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(VIEWS)/work/sandspit_yc.spef > $(VIEWS)/sandspit_yc_rcmax.spef
+	sed '1,/^\*C_UNIT/s/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(VIEWS)/work/sandspit_yc.spef > $(VIEWS)/sandspit_yc_rcmin.spef
+	grep -q '^\*C_UNIT 1.12 PF$$' $(VIEWS)/sandspit_yc_rcmax.spef
+	grep -q '^\*C_UNIT 0.88 PF$$' $(VIEWS)/sandspit_yc_rcmin.spef
+
+	for script in views_ports views_timing; do \
+	    VIEWS_CORNER=$(SLOW_CORNER) VIEWS_LIBS="$(SLOW_LIBS)" VIEWS_SPEF=$(VIEWS)/sandspit_yc_rcmax.spef \
+	    VIEWS_ODB=$(VIEWS_ODB) VIEWS_SDC=constraints/sandspit_yc.sdc VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS)/work \
+	        $(OPENROAD) -log $(VIEWS)/logs/$${script}_slow.log scripts/$$script.tcl > /dev/null || exit 1; \
+	    VIEWS_CORNER=$(FAST_CORNER) VIEWS_LIBS="$(FAST_LIBS)" VIEWS_SPEF=$(VIEWS)/sandspit_yc_rcmin.spef \
+	    VIEWS_ODB=$(VIEWS_ODB) VIEWS_SDC=constraints/sandspit_yc.sdc VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS)/work \
+	        $(OPENROAD) -log $(VIEWS)/logs/$${script}_fast.log scripts/$$script.tcl > /dev/null || exit 1; \
+	done
+	for corner in $(SLOW_CORNER) $(FAST_CORNER); do \
+	    python3 scripts/views_lib.py $(VIEWS)/work/sandspit_yc_$$corner.model.lib $(VIEWS)/work/$$corner.derates \
+	        $(VIEWS)/work/$$corner.ports $(VIEWS)/sandspit_yc_$$corner.lib || exit 1; \
+	done
+
+	python3 scripts/views_sdc.py --slow $(VIEWS)/work/$(SLOW_CORNER).sdc $(VIEWS)/work/$(SLOW_CORNER).ports \
+	    --fast $(VIEWS)/work/$(FAST_CORNER).sdc $(VIEWS)/work/$(FAST_CORNER).ports \
+	    --slow-output $(VIEWS)/work/sandspit_yc_$(SLOW_CORNER).sdc \
+	    --fast-output $(VIEWS)/work/sandspit_yc_$(FAST_CORNER).sdc $(VIEWS)/sandspit_yc.sdc
+	@echo "views: from $(VIEWS_ODB)"
+	@ls -l $(VIEWS) | tail -n +2
+
+# The sign-off decks with the kit's density rules, on the filled GDS
+density:
+	signoff run signoff/sandspit_yc_density.toml --only drc -j $(NUM_CORES) --out build/signoff/density
+
+# Port slacks of the model within 50 ps of the block's own. The 50 ps cover
+# each pin's driver, which sees the pin's capacitance as one load at the top
+# level and as a routed net in the block.
+READBACK_TOLERANCE ?= 0.050
+
+READ_BACK = READBACK_VIEWS=$(VIEWS) READBACK_WORK=$(VIEWS)/read_back READBACK_TOLERANCE=$(READBACK_TOLERANCE) \
+            READBACK_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef READBACK_CELL_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+            $(OPENROAD) scripts/read_back.tcl
+
+# Each corner is read in a session of its own, and both run to their verdict.
+read-back:
+	@status=0; \
+	READBACK_CORNER=$(SLOW_CORNER) READBACK_CELL_LIB=$(word 1,$(SLOW_LIBS)) \
+	    READBACK_REPORT=$(VIEWS)/read_back_slow.rpt $(READ_BACK) || status=1; \
+	READBACK_CORNER=$(FAST_CORNER) READBACK_CELL_LIB=$(word 1,$(FAST_LIBS)) \
+	    READBACK_REPORT=$(VIEWS)/read_back_fast.rpt $(READ_BACK) || status=1; \
+	exit $$status
+
+# comp_data[0] moved to the east edge and ycc_valid made 1 ns later must
+# fail, and nothing else. The moved pin also lies under an obstruction.
+read-back-fault:
+	@if READBACK_FAULT=1 READBACK_CORNER=$(SLOW_CORNER) READBACK_CELL_LIB=$(word 1,$(SLOW_LIBS)) \
+	    READBACK_REPORT=$(VIEWS)/read_back_fault.rpt $(READ_BACK); then \
+	    echo "read-back-fault: the planted faults passed"; exit 1; \
+	fi
+	@report=$(VIEWS)/read_back_fault.rpt; \
+	if grep -q '^FAIL .* comp_data\[0\] on the east side' $$report && \
+	   grep -q '^FAIL .* ycc_valid setup' $$report && \
+	   ! grep '^FAIL' $$report | grep -v -e 'comp_data\[0\]' -e 'under an obstruction' -e ' ycc_valid ' -e 'port slacks'; then \
+	    echo "read-back-fault: both planted faults were caught"; \
+	else \
+	    echo "read-back-fault: the failure was not the planted one"; exit 1; \
+	fi
+
+# ------------------------------------------------------------------------------
 # Own checks on the routed design
 # ------------------------------------------------------------------------------
 
@@ -342,7 +460,8 @@ power-ratio-fault:
 # any miss that signoff/pending does not list.
 OWN_CHECKS = reset-xcheck reset-xcheck-fault scan-shift scan-shift-fault \
              check-floorplan check-floorplan-fault check-clocks check-clocks-fault \
-             gated-share gated-share-fault power-idle power-ratio power-ratio-fault
+             gated-share gated-share-fault power-idle power-ratio power-ratio-fault \
+             views read-back read-back-fault
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
 # figures.

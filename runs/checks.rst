@@ -13,7 +13,8 @@ floorplan check and the flow's stop checks keep their fault runs as make
 targets, and CI runs them at every landing. The clock, gated-share and
 power-ratio faults run in ``make signoff``, and were seen in run full-1 at
 daf5f8d; the verdict script was tried by hand on a verdict list with and
-without its pending row.
+without its pending row. The read-back and fill checks failed as planted in
+run views-1.
 
 .. list-table:: Table 1. Fault demonstrations
    :header-rows: 1
@@ -66,3 +67,14 @@ without its pending row.
      - a failed own check with no pending row, and then with one
      - exit 1 with "FAIL gated-share", then exit 0 with "PENDING
        gated-share"
+   * - ``make read-back-fault``
+     - comp_data[0] moved to the east edge of a copy of the abstract, and
+       ycc_valid's clock to output 1 ns later in a copy of the slow model
+       (views-1)
+     - "comp_data[0] on the east side, west given" and "ycc_valid setup:
+       model 2.145, block 3.223 ns"; the moved pin also lies under an
+       obstruction; the target passes only because exactly these fail
+   * - ``scripts/metal_fill.py --check``
+     - the unfilled stream of views-1
+     - exit 1, "no fill on Metal1, Metal2, Metal3, Metal4, Metal5,
+       TopMetal1"

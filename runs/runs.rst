@@ -86,3 +86,14 @@ floorplan, then the placed cell area over the core area.
      - 0 (router, deck)
      - 2.50 (51.9% / 63.0%)
      - First full pass
+   * - views-1
+     - full-1's layout rebuilt at 55e3ded, views and fill committed with
+       the record
+     - fill, hand-off views, read-back, density
+     - as full-1
+     -
+     -
+     -
+     - 0 (862 rules); density misses 11 rules
+     - 2.50
+     - First hand-off views

@@ -21,7 +21,8 @@ whole sign-off run in every mode, and every miss that it found is listed in
 Every figure is from run full-1: `make signoff` on a clean checkout, with
 the flow stages at commit 8446b4d (the frozen RTL) and 6fa0993, and the
 sign-off run and own checks at daf5f8d. Its record "First full pass" is in
-`runs/`.
+`runs/`. Density is from run views-1 on the same layout, whose record is
+"First hand-off views".
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -29,6 +30,7 @@ sign-off run and own checks at daf5f8d. Its record "First full pass" is in
 | Hold | 0 | -0.015 ns (2 endpoints) at the fast corner in every mode | full-1 sign-off |
 | Slew, capacitance, fanout | Liberty and SDC | 127 slew, 13 capacitance and 36 fanout misses at the slow corner | full-1 sign-off |
 | DRC, LVS | clean | DRC clean (862 rules; density not checked); LVS clean | full-1 sign-off |
+| Density | kit's rules, after fill | Metal1 to Metal5 25.0 to 31.1% against 35%, 24 windows under 25%; TopMetal2 left to the chip | views-1 |
 | Routing | no violation | 0 after detailed routing, 0 antenna violations | full-1 |
 | Static IR drop | at most 3% | 0.10% on VDD, 0.08% on VSS, fed at every TopMetal1 pin shape | full-1 sign-off |
 | Clock insertion delay | at most 2.7 ns | core_clk mean 2.019 ns, max 2.311 ns; lite_clk mean 2.200 ns (slow) | full-1 check-clocks |
@@ -118,12 +120,16 @@ causes and next fixes are in the run record, section 7. In short:
   cover this, and the gating sequence restarts with lines of 60 samples
   there.
 - The cell count is 11% over the planned 32,000 at the smallest tap count.
+- The kit's filler at its batch settings leaves Metal1 to Metal5 at 25 to
+  31% against the kit's 35% minimum, and 24 windows of 800 um under 25%.
+  Activ is not filled (32.7% against 35%). A denser metal fill is the next
+  step.
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model and its self-test |
 | `tests/cases/` | cases that `tests/cases/gen_cases.py` writes (generated, committed with the generator) |
@@ -155,7 +161,7 @@ netlist. The flow stops on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make final`, `make gds`, `make eco`, `make check-floorplan`,
+`make route`, `make final`, `make gds` (with metal fill), `make eco`, `make check-floorplan`,
 `make signoff-early`, `make scan-shift` and `make reset-xcheck`. `build/` may
 be a link to a folder elsewhere; every stage is redone when the content of
 its inputs changes.
@@ -181,6 +187,18 @@ the sign-off's extraction of a routed database by
 `scripts/fit_layer_rc.py`, with the corner's capacitance scale (1.12 at the
 slow corner, 0.88 at the fast one). The final timing of each corner reads
 the sign-off's extraction as well.
+
+## Hand-off views
+
+    make views read-back
+
+`make views` writes GDS, LEF, Liberty at the slow and fast corners,
+netlists, SPEF and the macro's SDC into `build/views/` from the routed
+database that `VIEWS_ODB` names (the base variant's by default). `make
+read-back` places the macro from its views in a small die and checks its
+pins, obstructions, antenna data and port timing. `make density` runs the
+kit's density rules on the filled GDS. The notes for the chip are the
+document "sandspit_yc integration" in `doc/`.
 
 ## Sign-off
 
