@@ -183,12 +183,14 @@ on its idle run (every channel disabled, the block drained).
 ===================  ==========  ========  ===========
 Run of the bench     Total       SRAMs     Run
 ===================  ==========  ========  ===========
-workload             51.33 mW    6.86 mW   full-1
-idle                 19.29 mW    0.51 mW   full-1
+workload             47.998 mW   6.840 mW  full-2
+idle                 1.639 mW    0.003 mW  full-2
 ===================  ==========  ========  ===========
 
-The idle power misses the block's own limit of 15% of the workload's, and
-stands among the open items of the README.
+In full-2 the root clock gates stop every tree below them when all channels
+are disabled, and idle standard-cell power is 3.97% of the workload's,
+against the block's limit of 15% (full-1, before the root gates: 42.2%).
+The views of this document are still those of full-1's layout.
 
 5. Clocks
 =========

@@ -59,6 +59,9 @@ if {$round > 0} {
     split_clock_fanout 8
     eco_step clock_split
 
+    trim_lite_chain 0.05
+    eco_step lite_trim
+
     set footprint {}
     if {$::env(MATCH_CELL_FOOTPRINT)} {
         lappend footprint -match_cell_footprint

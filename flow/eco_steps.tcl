@@ -342,3 +342,58 @@ proc touched_nets {snapshot} {
     }
     return [dict keys $touched]
 }
+
+# ------------------------------------------------------------------------------
+# lite_clk match
+# ------------------------------------------------------------------------------
+
+# Mean late arrival at the registers of a clock, clock gates and SRAMs apart
+proc register_mean {clock} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        if {![string match *lgcp* $cell] && $cell ne $::env(SRAM_MASTER)} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+}
+
+# The lite_clk delay chain was matched to core_clk on placement estimates,
+# and the core_clk tree is faster once routed. Buffers of the chain leave
+# from the port end while lite_clk stays later than core_clk by more than
+# the tolerance and no removal overshoots by more than it.
+proc trim_lite_chain {tolerance} {
+    set block [ord::get_db_block]
+    set port_net [[$block findBTerm lite_clk] getNet]
+    set removed 0
+    while 1 {
+        set gap [expr {[register_mean lite_clk] - [register_mean core_clk]}]
+        set buffer ""
+        foreach iterm [$port_net getITerms] {
+            if {[$iterm isInputSignal] && [string match lite_clock_delay* [[$iterm getInst] getName]]} {
+                set buffer [$iterm getInst]
+            }
+        }
+        if {$gap <= $tolerance || $buffer eq ""} {
+            break
+        }
+        set name [$buffer getName]
+        set delay [expr {[get_property [get_pins $name/X] arrival_max_rise] -
+                         [get_property [get_pins $name/A] arrival_max_rise]}]
+        if {$gap - $delay < -$tolerance} {
+            break
+        }
+        set output [[$buffer findITerm X] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] ne $buffer} {
+                $iterm disconnect
+                $iterm connect $port_net
+            }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        incr removed
+    }
+    puts [format "eco: %d lite_clk chain buffers removed, lite_clk %.3f ns after core_clk" $removed $gap]
+}
