@@ -121,25 +121,25 @@ reads the bank of the slot's channel and writes back only that bank.
 
 Table 3 lists the units in data-flow order.
 
-================  ===========================================================
-Module            Function
-================  ===========================================================
-``yc_input``      port register, channel filter, 64-entry input buffer,
-                  drop counts
-``yc_linebuf``    eight SRAMs, word assembly, current, next and line-head
-                  words of every line, five-line window
-``yc_framestore`` AXI4 writer, reader four words ahead, read buffers,
-                  frame validity, shadow settings
-``yc_stall``      the registered stall
-``yc_comb2d``     band-pass on five lines, correlations, C of the 2-D comb
-``yc_framecomb``  C of the frame comb and the frame difference
-``yc_motion``     low-passed frame difference, chroma mismatch, blend factor
-``yc_blend``      blend, Y, demodulation, Cb/Cr low-pass, rounding,
-                  saturation, output register
-``yc_csr``        AXI4-Lite slave and registers, on lite_clk
-``yc_sram``       wrapper of RM_IHPSG13_1P_512x64_c2_bm_bist
-``yc_clock_gate`` wrapper of sg13g2_slgcp_1
-================  ===========================================================
+=================  ===========================================================
+Module             Function
+=================  ===========================================================
+``yc_input``       port register, channel filter, 64-entry input buffer,
+                   drop counts
+``yc_linebuf``     eight SRAMs, word assembly, current, next and line-head
+                   words of every line, five-line window
+``yc_framestore``  AXI4 writer, reader four words ahead, read buffers,
+                   frame validity, shadow settings
+``yc_stall``       the registered stall
+``yc_comb2d``      band-pass on five lines, correlations, C of the 2-D comb
+``yc_framecomb``   C of the frame comb and the frame difference
+``yc_motion``      low-passed frame difference, chroma mismatch, blend factor
+``yc_blend``       blend, Y, demodulation, Cb/Cr low-pass, rounding,
+                   saturation, output register
+``yc_csr``         AXI4-Lite slave and registers, on lite_clk
+``yc_sram``        wrapper of RM_IHPSG13_1P_512x64_c2_bm_bist
+``yc_clock_gate``  wrapper of sg13g2_slgcp_1
+=================  ===========================================================
 
 4. Channel stream
 =================
@@ -185,15 +185,15 @@ The line buffer keeps, per channel, four stored lines L1 to L4 (lines n-1 to
 n-4), each as up to 256 words with a length in words. A word holds six
 samples and the context of its first sample, as Table 4 gives.
 
-=========  ==================================================
-Bits       Content
-=========  ==================================================
+===========  ==================================================
+Bits         Content
+===========  ==================================================
 [10i+9:10i]  sample 6w+i, i = 0 to 5
-[60]       phase of sample 6w, bit 0
-[61]       phase of sample 6w, bit 1
-[62]       vswitch of sample 6w
-[63]       lock of sample 6w
-=========  ==================================================
+[60]         phase of sample 6w, bit 0
+[61]         phase of sample 6w, bit 1
+[62]         vswitch of sample 6w
+[63]         lock of sample 6w
+===========  ==================================================
 
 The fields of samples that a partial last word did not receive are 0. A blank
 word is all zeros.
@@ -252,7 +252,7 @@ For a slot t of a channel, xj(t) is its window sample vj, f(t) and fbv(t) its
 frame-back sample and flag, and ph(t), vs(t), lk(t) its centre phase,
 vswitch and lock. Slot indices count the channel's own slots. Division is
 written as an arithmetic right shift, which rounds toward minus infinity.
-|a| is the absolute value and sat10(a) clamps a to 0..1023.
+abs(a) is the absolute value and sat10(a) clamps a to 0..1023.
 
 The results for slot tau = t - H are computed when slot t arrives, and the
 output that leaves with slot t is for slot t - D. The standard, threshold and
@@ -289,7 +289,7 @@ The vertical chroma Cv is:
 The horizontal chroma is Ch = (B2 + 2^(2M-3)) >> (2M - 2).
 
 The vertical error is ev = min(e_up, e_dn) >> 2M, and the horizontal error is
-eh = | x2(tau - 2) - x2(tau + 2) |. The vertical weight wv is 4 when
+eh = abs(x2(tau - 2) - x2(tau + 2)). The vertical weight wv is 4 when
 2 * ev <= eh, else 3 when ev <= eh, else 1 when ev <= 2 * eh, else 0.
 
   C2d = (wv * Cv + (4 - wv) * Ch + 2) >> 2
@@ -347,7 +347,7 @@ of 0.
 The result for centre-line position p leaves with the channel's slot p + D,
 where D = H + 4: the band-pass half-width plus the Cb/Cr low-pass half-width,
 in both standards. For T = 15, D = 11. The pipeline adds P cycles from the
-input buffer to the ycc_ register, and D + P is at most 32 samples in the
+input buffer to the ``ycc_`` register, and D + P is at most 32 samples in the
 worst case of back-to-back slots of one channel (P at most 19 at T = 19).
 
 6. Input buffer

@@ -33,7 +33,7 @@ run views-1.
      - three items fail (orientation, keep-outs, A_DOUT distance); the
        target passes only because they fail
    * - ``make check-flow-faults``
-     - a stale port name, missing ycc_ output delays, overlapping SRAMs, an
+     - a stale port name, missing ``ycc_`` output delays, overlapping SRAMs, an
        SRAM off the grid or outside the core, a disconnected VDDARRAY! pin
      - each stops with its own message (FLW-0901 to FLW-0904)
    * - ``make scan-shift-fault``
@@ -43,10 +43,13 @@ run views-1.
        instead of 1664, capture of chain 7 wrong; the target passes only
        because exactly these fail
    * - ``make reset-xcheck-fault``
-     - the reset of yc_blend's flag banks removed by a patch under
-       ``tests/faults/``
+     - three patches under ``tests/faults/``: the reset of yc_blend's flag
+       banks removed, the line-buffer window no longer blanking lines not
+       yet written, and the reset of the Cb/Cr history banks removed
      - ycc_line_start, ycc_frame_start and ycc_c_is_cr unknown from cycle
-       90 to 131
+       90 to 131; 438 results with Y or C unknown, 370 after the first 2D
+       of a channel; Y or C unknown in the first 2D results of a channel
+       (at 485506e)
    * - testbench
      - signoff's mutants: one bit of an operator, condition, constant or
        register inverted or stuck
@@ -57,9 +60,11 @@ run views-1.
      - that SRAM "clock -0.149 ns ahead of its 359 registers"; the target
        passes only because that item fails
    * - ``make gated-share-fault``
-     - every clock gate bypassed, its loads moved to its clock input (the
-       tree database of cts-1 and the routed database of full-1)
-     - "0 of 11768 flops behind a clock gate"
+     - every clock gate bypassed, its loads moved to its clock input, and
+       every flop's clock taken as toggling with its port in the workload's
+       activity (the routed database of full-1 with the activity of its
+       sign-off power run)
+     - "0 of 11769 flops stopped in the workload, 0.00%"
    * - ``make power-ratio-fault``
      - the workload's own report given as the idle one
      - "idle standard-cell power is 100.00% of the workload's"

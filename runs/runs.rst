@@ -97,3 +97,24 @@ floorplan, then the placed cell area over the core area.
      - 0 (862 rules); density misses 11 rules
      - 2.50
      - First hand-off views
+   * - cts-2
+     - 6f1779f RTL, clock-tree hook of da45302 to 6ee1e71
+     - clock tree (trial)
+     - -1.380
+     - -84.3
+     - -2.828
+     - 59 (trial full-2a, global route)
+     - not run
+     - 2.12
+     - Second full pass, section 2
+   * - full-2
+     - ff7302b flow (RTL of 6f1779f), sign-off at ff7302b's
+       configuration, ECO round at 8002f38
+     - GDS and sign-off before the ECO; one ECO round
+     - -1.999
+     - -56.41
+     - -0.220
+     - 0
+     - 0 (router, deck)
+     - 2.12 (53.4% / 64%)
+     - Second full pass

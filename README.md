@@ -8,122 +8,118 @@ Y with Cb/Cr 4:2:2. Frame stores lie in DRAM behind a 64-bit AXI4 master, and
 registers are reached over AXI4-Lite. The block is one flat level in IHP
 SG13G2 with eight RM_IHPSG13_1P_512x64_c2_bm_bist line-buffer SRAMs.
 
-![Routed layout, run full-1](doc/images/layout.png)
+![Routed layout, run full-2](doc/images/layout.png)
 
-The design is not signed off. The RTL is frozen (section 10 of the
-specification). The first full pass, full-1, took it from a clean checkout
-through scan, both clock trees, routing, antenna repair, fill and GDS to a
-whole sign-off run in every mode, and every miss that it found is listed in
-`signoff/pending`.
+The design is not signed off. After the RTL freeze, changes with a written
+reason added root clock gates on a free-running run_q register, made the
+port and AXI4 read-data registers load only for data, cleared the filter
+banks with rst_n and gave each window lane its own selects (specification
+2.2, 5.6 and 9, design review DR-15 to DR-24). The outline stayed at its
+frozen size. Run full-2 took that RTL through both clock trees, routing and
+GDS, and a whole sign-off run judged its routed database before any repair;
+the post-route ECO stage then ran one round on it. The idle power, gating,
+fanout and clock insertion targets are met; setup, hold, slew,
+capacitance, the lite_clk match and metal density are not, and every miss
+stands in `signoff/pending`.
 
 ## Targets and results
 
-Every figure is from run full-1: `make signoff` on a clean checkout, with
-the flow stages at commit 8446b4d (the frozen RTL) and 6fa0993, and the
-sign-off run and own checks at daf5f8d. Its record "First full pass" is in
-`runs/`. Density is from run views-1 on the same layout, whose record is
-"First hand-off views".
+Figures are from run full-2 unless a row names another. Its flow stages ran
+at commit ff7302b (RTL of 6f1779f), its sign-off run at ff7302b's
+configuration, its ECO round at 8002f38 and its own checks at 6b486a0. The
+record "Second full pass" is in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 8.70 ns, 0.26 ns uncertainty, 5% derates | WNS -1.159 ns, TNS -24.55 ns (104 endpoints) in func and capture at the slow corner; shift met | full-1 sign-off |
-| Hold | 0 | -0.015 ns (2 endpoints) at the fast corner in every mode | full-1 sign-off |
-| Slew, capacitance, fanout | Liberty and SDC | 127 slew, 13 capacitance and 36 fanout misses at the slow corner | full-1 sign-off |
-| DRC, LVS | clean | DRC clean (862 rules; density not checked); LVS clean | full-1 sign-off |
-| Density | kit's rules, after fill | Metal1 to Metal5 25.0 to 31.1% against 35%, 24 windows under 25%; TopMetal2 left to the chip | views-1 |
-| Routing | no violation | 0 after detailed routing, 0 antenna violations | full-1 |
-| Static IR drop | at most 3% | 0.10% on VDD, 0.08% on VSS, fed at every TopMetal1 pin shape | full-1 sign-off |
-| Clock insertion delay | at most 2.7 ns | core_clk mean 2.019 ns, max 2.311 ns; lite_clk mean 2.200 ns (slow) | full-1 check-clocks |
-| Clock trees matched | within 0.1 ns (own limit) | 0.180 ns apart at the slow corner, 0.008 ns at the fast | full-1 check-clocks |
-| SRAM clock lead | 0.5 to 1.1 ns | 0.668 to 0.794 ns (slow), 0.250 to 0.353 ns (fast) | full-1 check-clocks |
-| Idle power | at most 15% of workload, standard cells | 42.2% (18.78 of 44.47 mW) | full-1 power-ratio |
-| Gated flops | at least 90% | 96.51% by structure (11,358 of 11,769) | full-1 gated-share |
-| Power, workload | none | 51.33 mW at the typical corner, 6.86 mW of it in the SRAMs | full-1 sign-off |
+| Core clock, setup | 8.70 ns, 0.26 ns uncertainty, 5% derates | before the ECO: WNS -1.999 ns, TNS -56.41 ns (167 endpoints) in func and capture at the slow corner; after one ECO round: WNS -2.164 ns, TNS -11.16 ns (21 endpoints), on stall_q to a line-buffer gate enable | full-2 sign-off; full-2 ECO round 1 (sign-off slack and electrical) |
+| Hold | 0 | before the ECO: -0.220 ns (16 endpoints) slow, -0.126 ns (45 endpoints) fast; after one ECO round: met at every corner, worst +0.040 ns | full-2 sign-off; full-2 ECO round 1 (sign-off slack and electrical) |
+| Slew, capacitance, fanout | Liberty and SDC | before the ECO: 115 slew and 21 capacitance misses at the slow corner, no fanout miss; after one ECO round: 23 slew and 16 capacitance misses | full-2 sign-off; full-2 ECO round 1 (sign-off slack and electrical) |
+| DRC, LVS | clean | DRC clean (no marker; density not checked); LVS clean | full-2 sign-off |
+| Routing | no violation | 0 after detailed routing, 0 antenna violations | full-2 |
+| Static IR drop | at most 3% | 0.154% on the worse supply | full-2 sign-off |
+| Clock insertion delay | at most 2.7 ns | core_clk mean 2.303 ns, max 2.630 ns; lite_clk mean 2.694 ns, max 2.727 ns (slow) | full-2 check-clocks |
+| Clock trees matched | within 0.1 ns (own limit) | 0.391 ns apart at the slow corner; the fast corner passes | full-2 check-clocks |
+| SRAM clock lead | 0.5 to 1.1 ns | 0.735 to 0.794 ns (slow), at most 0.353 ns at the fast corner | full-2 check-clocks |
+| Idle power | at most 15% of workload, standard cells | 3.97% (1.636 of 41.157 mW) | full-2 power-ratio |
+| Gated flops | at least 90%, from activity | 97.13% of 11,888 flops stopped in the workload; 99.80% behind a gate by structure | full-2 gated-share |
+| Power, workload | none | 47.998 mW at the typical corner, 6.840 mW of it in the SRAMs | full-2 |
+| Metal density | the kit's rules | below the kit's minima on Metal1 to Metal5 with the kit's filler at its batch settings; TopMetal2 left to the chip | views-1 (full-1's layout) |
 | Dropped samples, PAL workload, 80-cycle read latency | 0 | 0 | bench `workload` |
 | Workload cycles | at most 100,000 | 88,337 | bench `workload` |
 | Input load | at least 61.6% | 61.68% | bench `workload` |
 | Input buffer peak | 64 entries | 1 | bench `workload` |
 | Latency D + P | at most 32 samples | 24 at most in the runs without stalls | bench |
-| Starting utilization | 52% | 51.9% (rows rounded up) | full-1 floorplan |
-| Outline | 3:2 | core 2438.40 x 1629.18 um (3.973 mm^2), die 2458.56 x 1644.30 um (4.043 mm^2) | full-1 floorplan |
-| Planned size | about 32,000 cells | 35,686 logic cells, 43,411 with buffers, ties and SRAMs; 61,440 after the tree and repair | full-1 |
-| Mutants caught | 85% of 30, 70% of 20 | 93.3%, 100% | full-1 sign-off |
-| Coverage | 90% lines and branches | 99.46% lines, 98.31% branches, no exclusion | full-1 sign-off |
-| Scan | 8 chains, no chain across a clock | chains 0 to 6 of 1,663 to 1,664 core_clk flops, chain 7 of 122 lite_clk flops, each shifts back on the final netlist | full-1 scan-shift |
+| Outline | frozen, 3:2 | core 2438.40 x 1629.18 um (3.973 mm^2), die 2458.56 x 1644.30 um (4.043 mm^2) | full-2 floorplan |
+| Starting utilization | at most 56% at the frozen outline | 53.4% (922,065 um^2 of cells, 1,200,819 um^2 of SRAMs) | full-2 floorplan |
+| Planned size | about 32,000 cells | 41,418 logic cells and 11,888 flops after synthesis; about 62,000 cells placed | full-2 |
+| Mutants caught | 85% of 30, 70% of 20 | 93.3%, 90.0% (four survivors, see open items) | full-2 sign-off |
+| Coverage | 90% lines and branches | 99.65% lines, 98.93% branches, no exclusion | full-2 sign-off |
+| Scan | 8 chains, no chain across a clock | 8 chains shift back on the placed netlist, 4 boundary flops capture | CI |
 
 ## Open items
 
-Every miss of full-1 stands in `signoff/pending` with its figure. The
-causes and next fixes are in the run record, section 7. In short:
-
-- Setup misses by 1.16 ns at the slow corner on the line buffer's window
-  selects, and hold by 15 ps on two endpoints. Slew, capacitance and fanout
-  miss on weak drivers of long routed nets and on the roots of gated clock
-  trees. The flow has no repair after routing yet; a scripted ECO stage on
-  the routed database is the next fix.
-- Idle standard-cell power is 42% of the workload's against 15%. Half of it
-  is the clock tree above and beside the gates, which sit 5 to 12 buffer
-  levels below the root, not at the first levels. Most of the rest is in
-  flops whose D pins follow the composite port register and the AXI4 read
-  data register, which load in every cycle even with every channel
-  disabled.
-- lite_clk is matched to core_clk on placement estimates, and after routing
-  its mean insertion is 0.18 ns later at the slow corner.
-- The gated-flop share is counted from the netlist's structure. It does not
-  yet use the workload's activity, which shows that the input buffer and
-  read-buffer gates do not stop the D-pin activity of their banks.
-- rst_n now clears every filter bank (specification 2.2 and 5.6), so the
-  first results of a channel after rst_n are defined, and the bench compares
-  every result bit-exact. The frozen RTL does not clear its banks yet. Until
-  it does, the bench runs `reset_core` and `reset_lite` fail in the first 18
-  results of a channel after each rst_n (304 and 68 mismatches, none
-  elsewhere), `make reset-xcheck` finds Y or C unknown in 68 results, 17 of
-  the first 18 of each channel, and `make function` and `make ci` fail with
-  them. The planted faults of `make reset-xcheck-fault` are a flag bank
-  without its reset and a window that passes lines not yet written. A fault
-  that removes the reset of one filter bank is to join them once the RTL has
-  those resets.
+- Setup misses at the slow corner on the line buffer's window muxes, whose
+  outputs cross the die to the shared slot_x registers on the smallest
+  cells: the repair before routing saw shorter wires than the router made.
+  One ECO round closed hold at every corner and cut the setup misses from
+  167 endpoints to 21, but its worst path grew to -2.164 ns, so the stage
+  kept the database before it. That path is the stall_q enable of a
+  line-buffer clock gate in a corner, whose last gate drives a 2 mm route.
+  The next full run carries wire parasitics fitted to the sign-off's
+  extraction into the repair before routing.
+- Slew and capacitance miss on weak drivers of long routes (115 and 21
+  pins before the ECO, 23 and 16 after one round).
+- The lite_clk tree is matched to core_clk on placement estimates and ends
+  0.39 ns late after routing, 0.027 ns over the 2.7 ns insertion limit. The
+  ECO now trims the lite_clk chain on extracted figures; that step has run
+  in a session of its own (0.386 to 0.029 ns) but not yet in a round.
+- `runs/signoff.csv` holds full-1's figures, so the sign-off's record check
+  fails until a run with `SIGNOFF_ARGS=--record` renews it.
+- Metal fill with the kit's filler at its batch settings leaves Metal1 to
+  Metal5 under the kit's 35% minimum; only the chip can fill TopMetal2.
+  The sign-off configuration runs without density, and
+  `signoff/sandspit_yc_density.toml` runs it.
+- The hand-off views and the integration notes are built from full-1's
+  layout; the release views wait for the closure run.
+- The scan capture probe reaches 4 boundary flops, down from 85, because
+  the port and AXI4 input registers now sit behind leaf gates that it does
+  not open. Shift is checked on every chain.
+- The four-state simulation clocks every gate with an unknown enable at
+  power-up, so it cannot see a bank whose gate lacks its reset term; bench
+  run `reset_core` covers that with rst_n in mid-traffic.
 - AXI4 IDs have no reset and are unknown until the first transfer of their
   channel. The four-state check judges them only while their valid is high,
   since an ID is payload of its address channel.
-- Two mutants survive, and no port sequence tells either from the design.
-  The stall register without its reset (`core_reset_n` stuck at 1 in
-  u_stall) loads the frame store's waiting and request terms instead of 0.
-  Whenever the registered reset is low, the frame store has been in reset
-  since the edge before, so its fetch-stage valid bit and frame-valid bits
-  are clear and both terms are 0. The register takes 0 in every reset cycle
-  either way, also in a one-cycle rst_n during a stall. Traced in every
-  cycle of the `reset_core`, `stalls`, `overflow` and `reset_lite` runs,
-  stall_q is the same in both.
-- The line buffer's `fetch_start` stuck at 0 keeps the moves that a disable
-  or lite_rst_n left listed, and runs them after the restart. They write
-  only word W, the old line's last word, in lines n-2 to n-4, and they end
-  within the first word of the first restarted line of seven samples or
-  more, before any stored word 1 or later. After a restart a line is read
-  at word W only if it stored word W itself, and that store rewrites word W
-  of every older line with data or blanks from after the restart. The
-  `settings` case and the lite_rst_n restart of the gating sequence, with
-  lines of one and seven samples after it, run stale moves, and every
-  result stays exact.
-- The clock-gating sequence of the `reset_lite` run covers section 9 with
-  idle register traffic, each reset alone while idle, a frame start swept
-  across an enable, a disable and an enable while a stall drains, and error
-  responses to the last read and write. It passes on the current RTL apart
-  from its first results after rst_n. Its sweep takes the first accepted
-  frame start to reach the port register two edges after the edge that
-  takes the CTRL write, as the current design does, and section 6.1 is
-  still to state that timing. run_q is not seen at the ports, so its fall
-  after a disable is left to a check on the RTL that has it.
+- Four mutants survive. Two have a written argument that no port sequence
+  tells them from the design; two are in the new run_q work terms:
+  - The stall register without its reset (`core_reset_n` stuck at 1 in
+    u_stall) loads the frame store's waiting and request terms instead of 0.
+    Whenever the registered reset is low, the frame store has been in reset
+    since the edge before, so both terms are 0 and the register takes 0 in
+    every reset cycle either way, also in a one-cycle rst_n during a stall.
+    Traced in every cycle of the `reset_core`, `stalls`, `overflow` and
+    `reset_lite` runs, stall_q is the same in both.
+  - The line buffer's `fetch_start` stuck at 0 keeps the moves that a
+    disable or lite_rst_n left listed, and runs them after the restart. They
+    write only word W, the old line's last word, and end before any stored
+    word 1 or later. After a restart a line is read at word W only if it
+    stored word W itself, which rewrites word W of every older line. The
+    `settings` case and the lite_rst_n restart of the gating sequence run
+    stale moves, and every result stays exact.
+  - The comb2d work term stuck at 1 keeps the root gates open, which changes
+    power and no output; the bench cannot see it at the ports.
+  - The frame store's work term 'fetch_valid || reserve_count != 0 ||
+    m_axi_awvalid || m_axi_wvalid' stuck at 0 survives. An AXI4 write valid
+    comes with an unanswered write already counted, which is a term of its
+    own, but no argument covers the fetch and reserve terms yet, and no test
+    kills the mutant.
 - A channel restarted while reads for its old lines are still out can write
   a frame-store word that one of those reads fetches, when its first lines
   are short (20 samples). Table 8 of the sandspit_yc interface does not
   cover this, and the gating sequence restarts with lines of 60 samples
   there.
-- The cell count is 11% over the planned 32,000 at the smallest tap count.
-- The kit's filler at its batch settings leaves Metal1 to Metal5 at 25 to
-  31% against the kit's 35% minimum, and 24 windows of 800 um under 25%.
-  Activ is not filled (32.7% against 35%). A denser metal fill is the next
-  step.
+- The cell count is 29% over the planned 32,000 after the changes after
+  freeze (reset of the filter banks and the per-lane selects).
 
 ## Layout of the repository
 
