@@ -214,6 +214,7 @@ project's own checks, each with its planted fault:
 | Clock insertion, spread and SRAM lead, one corner a session | `check-clocks` | at most 2.7 ns, spread 1.0 ns, means within 0.1 ns, SRAM lead 0.5 to 1.1 ns (slow) |
 | Share of flops whose clock stopped in the workload's activity, structural share beside it | `gated-share` | at least 90% |
 | Standard-cell idle power against workload power | `power-ratio` | at most 15% |
+| Hand-off views read back as a macro in a small die (after `make views`) | `read-back` | pins on the specified sides, obstructions and antenna data, port timing within 50 ps of the block's |
 
 `scripts/own_verdict.sh` fails the target on any miss that `signoff/pending`
 does not list; rows of the own checks use the target's name as their key.
