@@ -255,9 +255,12 @@ line-buffer gate in channel 3's pair channel::
    11.016  _64303_/Y       (sg13g2_nor4_2 on 426 fF, slew 5.52 ns)
    11.284  u_linebuf.g_channel[3].g_line[0].g_parity[1].u_gate.u_cell/GATE
 
-The enable's last gate is placed by its other inputs and drives a route of
-about 2 mm to a gate in the corner; repair_design left it (the sign-off's
-worst slew, 5.535 ns, is that pin). The free-running tree still holds a
+The enable's nor4_2 stands at (1778, 273) um and the clock gate at
+(2048, 232) um, 310 um apart, yet its net carries 426 fF, the capacitance
+of about 2 mm of wire: the route detours around the crowded south-east
+pair channel, the region where global routing overflowed in trial
+full-2a. repair_design left it (the sign-off's worst slew, 5.535 ns, is
+that pin), since a buffer on the same detour does not shorten it. The free-running tree still holds a
 chain of 15 delay buffers that the tree builder added to pad it to the
 gated trees, ahead of stall_q's tap at 1.73 ns.
 
@@ -265,10 +268,11 @@ gated trees, ahead of stall_q's tap at 1.73 ns.
 ===========================
 
 * The worst clock-gating check is stall_q to the line-buffer gate enables
-  in the pair channels (-2.164 ns after one ECO round): the enable logic
-  stands far from its gates on a nor4_2 that drives 426 fF. The enables
-  need their last gate beside each clock gate, or copies of stall_q per
-  unit, and buffering before routing.
+  in the pair channels (-2.164 ns after one ECO round): the enable's route
+  detours around the crowded south-east pair channel (426 fF over 310 um).
+  The channel's routing demand must come down (cell density there, or
+  fewer nets crossing its edge) before repair can help, and stall_q
+  reaches that corner through six placement buffers.
 * The ECO's convergence rule rejects a round whose worst slack grows even
   when it removes most misses; new buffers legalized far from their nets
   in the crowded channels are the likely cause of the regression, to be
