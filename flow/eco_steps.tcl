@@ -89,14 +89,18 @@ proc read_figures {path} {
     return $figures
 }
 
-# What each figure misses its limit by: negative slack in ns, otherwise the
-# pins, nets or router markers over their limit
+# What each figure misses its limit by: total negative slack over the
+# corners in ns, otherwise the pins, nets or router markers over their limit.
+# Rerouting the touched nets can lengthen a few of them, so a round may end
+# with a worse single path while its total shrinks, and the next round
+# repairs that path on its extracted parasitics. The worst slack is logged
+# but does not decide.
 proc misses {figures} {
     set setup 0.0
     set hold 0.0
     foreach corner $::env(CORNERS) {
-        set setup [expr {max($setup, -[dict get $figures setup_${corner}_wns])}]
-        set hold  [expr {max($hold,  -[dict get $figures hold_${corner}_wns])}]
+        set setup [expr {$setup - [dict get $figures setup_${corner}_tns]}]
+        set hold  [expr {$hold  - [dict get $figures hold_${corner}_tns]}]
     }
     return [dict create setup $setup hold $hold \
         slew [dict get $figures slew_pins] cap [dict get $figures cap_pins] \

@@ -172,8 +172,12 @@ Each round reads the parasitics of the sign-off's extraction at the slow
 and fast corners, splits every clock net of more than 8 sinks, repairs
 slew, capacitance and fanout, then setup and hold, legalizes only the new
 and resized cells, and routes the changed nets again. A round is kept when
-it converges, that is when none of the setup, hold, slew, capacitance,
-fanout and router misses grows and at least one shrinks. The kept database
+it converges, that is when none of the misses grows and at least one
+shrinks. The misses are the total negative slack of setup and of hold over
+both corners and the counts of slew, capacitance, fanout and router
+misses. The worst slack alone does not decide, because rerouting can
+lengthen a few repaired nets, and the next round repairs them on their
+extracted parasitics. The kept database
 is finished by the stock final report and GDS steps of the `eco` variant,
 and it is the one that `make signoff` judges. `-D flow_variant=base` on a
 sign-off run judges the routed database ahead of the repair.
