@@ -148,12 +148,15 @@ proc is_dummy {inst} {
     return [expr {[is_clock_buffer $inst] && [output_net $inst] eq "NULL"}]
 }
 
+# A dummy can come later in the same pass than the buffer that it was hung
+# on, so destroyed instances are skipped by handle.
 set removed 0
 set changed 1
+set destroyed {}
 while {$changed} {
     set changed 0
     foreach inst [$block getInsts] {
-        if {![is_clock_buffer $inst]} {
+        if {[dict exists $destroyed $inst] || ![is_clock_buffer $inst]} {
             continue
         }
         set net [output_net $inst]
@@ -175,8 +178,10 @@ while {$changed} {
             continue
         }
         foreach dummy $dummies {
+            dict set destroyed $dummy 1
             odb::dbInst_destroy $dummy
         }
+        dict set destroyed $inst 1
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
         incr removed
