@@ -109,11 +109,12 @@ if {$round > 0} {
     set ::route_violations [drt::detailed_route_num_drvs]
     eco_step detailed_route
 
-    # Rerouted long nets can break the antenna rules again.
+    # Rerouted long nets can break the antenna rules again. Diodes go in with
+    # the flow's ratio margin, since each further pass reroutes for minutes.
     for {set pass 1} {$pass <= 3} {incr pass} {
         set violations [check_antennas -report_file $::env(REPORTS_DIR)/eco_${round}_antennas_$pass.log]
         puts "eco: antenna pass $pass, $violations nets in violation"
-        if {$violations == 0 || ![repair_antennas]} {
+        if {$violations == 0 || ![repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)]} {
             break
         }
         detailed_route {*}$route_args

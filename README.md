@@ -90,8 +90,9 @@ record "Second full pass" is in `runs/`.
 - AXI4 IDs have no reset and are unknown until the first transfer of their
   channel. The four-state check judges them only while their valid is high,
   since an ID is payload of its address channel.
-- Four mutants survive. Two have a written argument that no port sequence
-  tells them from the design; two are in the new run_q work terms:
+- Four mutants survive. Three have a written argument that no port
+  sequence tells them from the design, and the comb2d one changes only
+  power:
   - The stall register without its reset (`core_reset_n` stuck at 1 in
     u_stall) loads the frame store's waiting and request terms instead of 0.
     Whenever the registered reset is low, the frame store has been in reset
@@ -109,10 +110,30 @@ record "Second full pass" is in `runs/`.
   - The comb2d work term stuck at 1 keeps the root gates open, which changes
     power and no output; the bench cannot see it at the ports.
   - The frame store's work term 'fetch_valid || reserve_count != 0 ||
-    m_axi_awvalid || m_axi_wvalid' stuck at 0 survives. An AXI4 write valid
-    comes with an unanswered write already counted, which is a term of its
-    own, but no argument covers the fetch and reserve terms yet, and no test
-    kills the mutant.
+    m_axi_awvalid || m_axi_wvalid' stuck at 0 never changes run_q, because
+    each of its parts holds only in cycles in which another work term
+    holds as well. The line buffer keeps its own fetch_valid with the same
+    load and stall, behind a root gate with the same enable, and the frame
+    store is in reset whenever the line buffer is, so the line buffer's
+    copy is set whenever the frame store's is. An AXI4 write valid
+    belongs to the newest write, which cannot have its response yet,
+    because AXI4 answers a write only after its address and its data are
+    taken and rst_n resets the DRAM controller as well (specification 2.2).
+    The count of unanswered writes is then at least 1. A reserved word is
+    either in the fetch stage, where fetch_valid is set, or ready in the
+    writer queue. A ready word waits only behind a write valid or at the
+    limit of 255 writes, and it is issued in the first cycle in which
+    neither holds it. With no write valid and no unanswered write, the head
+    word can therefore be ready only in the cycle after its push, and the
+    line buffer's slot_valid is set in that cycle. Reads in flight are a
+    work term of their own and are not part of the mutated term. A
+    monitor of the term, attached for one trial and not kept in the
+    repository, never saw it hold alone in the twelve bench runs, nine
+    more with random ready and latency, and a case with WREADY held low
+    while every channel was disabled (415 cycles with words reserved and a
+    write valid). The mutant passed all of these runs. The argument leaves out only a DRAM
+    controller that breaks AXI4 with a write response before the write's
+    address or data is taken.
 - A channel restarted while reads for its old lines are still out can write
   a frame-store word that one of those reads fetches, when its first lines
   are short (20 samples). Table 8 of the sandspit_yc interface does not
