@@ -217,19 +217,22 @@ scan-shift:
 	@test -f $(SCAN_ODB) || { echo "scan-shift: $(SCAN_ODB) is missing, run make place"; exit 1; }
 	$(SCAN_RUN)
 
-# Chain 6 one flop short and chain 5 cut must fail, and no other chain, and
-# the lite_rst_n port register tied high must fail capture.
+# Chain 6 one flop short and chain 5 cut must fail, and no other chain. The
+# lite_rst_n port register tied high and a gated port register tied low must
+# each fail capture once, and no other flop.
 scan-shift-fault:
 	@test -f $(SCAN_ODB) || { echo "scan-shift-fault: $(SCAN_ODB) is missing, run make place"; exit 1; }
 	@if $(SCAN_RUN) --fault; then \
 	    echo "scan-shift-fault: the planted faults passed"; exit 1; \
 	fi
 	@log=build/own/scan_fault/sim.log; \
+	gated=$$(sed -n 's/^fault: \(.*\) captures a tie-low in place of .*/\1/p' build/own/scan_fault/chains.log); \
 	if grep -q '^FAIL  shift chain 6 ' $$log && grep -q '^FAIL  shift chain 5 ' $$log && \
 	   test "$$(grep -c '^FAIL  shift chain' $$log)" -eq 2 && \
-	   grep -q '^FAIL  capture chain 7 .* lite_reset_n' $$log && \
-	   test "$$(grep -c '^FAIL  capture chain' $$log)" -eq 1; then \
-	    echo "scan-shift-fault: all three planted faults were caught"; \
+	   test "$$(grep -c '^FAIL  capture chain 7 .* lite_reset_n' $$log)" -eq 1 && \
+	   test -n "$$gated" && test "$$(grep -cF -- " $$gated holds" $$log)" -eq 1 && \
+	   test "$$(grep -c '^FAIL  capture chain' $$log)" -eq 2; then \
+	    echo "scan-shift-fault: all four planted faults were caught"; \
 	else \
 	    echo "scan-shift-fault: the failure was not the planted one"; exit 1; \
 	fi

@@ -2,9 +2,10 @@
 # eco.tcl  One round of repair on the routed database
 # ==============================================================================
 
-# Round 0 only extracts and measures ECO_INPUT. A later round repairs
-# ECO_INPUT against the parasitics that the previous round left in ECO_DIR,
-# routes the changes, writes ECO_OUTPUT, and then extracts and measures it.
+# Round 0 extracts and measures ECO_INPUT and writes it with unique net
+# names. A later round repairs ECO_INPUT against the parasitics that the
+# previous round left in ECO_DIR, routes the changes, writes ECO_OUTPUT, and
+# then extracts and measures it.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -18,6 +19,7 @@ set stem     $work_dir/round_$round
 read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
 set ::eco_start [clock seconds]
+rename_colliding_nets
 
 # Timed in the sign-off's func mode. The flow's own mode leaves scan_en free
 # at 8.7 ns, and its enable tree then misses setup by 1.8 ns on paths that
@@ -129,6 +131,13 @@ if {$round > 0} {
         utl::error FLW 951 "eco round $round: the design has unrouted nets"
     }
 
+    write_db $::env(ECO_OUTPUT)
+    write_sdc -no_timestamp [file rootname $::env(ECO_OUTPUT)].sdc
+}
+
+# Round 0 keeps the source with its nets renamed, so that the stage always
+# writes a database of its own.
+if {$round == 0} {
     write_db $::env(ECO_OUTPUT)
     write_sdc -no_timestamp [file rootname $::env(ECO_OUTPUT)].sdc
 }

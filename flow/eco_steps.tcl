@@ -276,6 +276,32 @@ proc split_clock_fanout {limit} {
 }
 
 # ------------------------------------------------------------------------------
+# Names
+# ------------------------------------------------------------------------------
+
+# insert_buffer numbers buffers and nets from one counter, so a buffer can take
+# the name of an earlier net with the same prefix. Verilog refuses a module
+# with an instance and a net of one name, so such nets are renamed.
+proc rename_colliding_nets {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$block findInst $name] eq "NULL" || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set new ${name}_net
+        while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+            append new _
+        }
+        $net rename $new
+        incr renamed
+    }
+    puts "eco: $renamed nets renamed that shared an instance's name"
+    return $renamed
+}
+
+# ------------------------------------------------------------------------------
 # Change tracking
 # ------------------------------------------------------------------------------
 

@@ -4,9 +4,10 @@
 # ==============================================================================
 
 # Arguments: SOURCE_ODB RESULTS_DIR -- ORFS_COMMAND...
-# Round 0 measures the source database. Each later round repairs the last
-# kept one and is kept only if flow/eco.tcl finds that it converged. The
-# last kept round becomes RESULTS_DIR/6_1_fill.odb.
+# Round 0 measures the source database and writes it with unique names.
+# Each later round repairs the last kept one and is kept only if
+# flow/eco.tcl finds that it converged. The last kept round becomes
+# RESULTS_DIR/6_1_fill.odb.
 
 set -euo pipefail
 
@@ -27,8 +28,8 @@ round() {
 }
 
 round 0 "$source_odb"
-kept_odb=$source_odb
-kept_sdc=${source_odb%.odb}.sdc
+kept_odb=$work/round_0.odb
+kept_sdc=$work/round_0.sdc
 kept=0
 if [[ $(sed -n 's/^verdict //p' "$work/round_0.fig") == met ]]; then
     max_rounds=0

@@ -13,6 +13,7 @@ fi
 odb=${SCAN_ODB:-build/flow/results/ihp-sg13g2/sandspit_yc/base/3_place.odb}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 pdk_root=${PDK_ROOT:-/opt/pdk}
+liberty=$flow_home/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 out=build/own/$([[ $fault == 1 ]] && echo scan_fault || echo scan)
 bench=tests/scan/scan_shift_tb.sv
 
@@ -53,6 +54,25 @@ proc output_net {inst} {
     return NULL
 }
 
+# Input port on a net, or empty
+proc input_port {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [$bterm getName]
+        }
+    }
+    return ""
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
 # SCD pins and ports that a net reaches, through buffers
 proc scan_loads {net} {
     set loads {}
@@ -78,38 +98,6 @@ proc scan_loads {net} {
     return $loads
 }
 
-# Input port behind a net, through buffers. Clock trees also hold
-# inverters, in pairs.
-proc source_port {net {cells {^sg13g2_(buf|dlygate)}} {root_gates 0}} {
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
-            }
-        }
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        # A root gate passes the capture edge once run_q is loaded with 1.
-        if {$root_gates && $driver ne "NULL" && [string match {*u_root_gate*} [$driver getName]]} {
-            set net [[$driver findITerm CLK] getNet]
-            continue
-        }
-        if {$driver eq "NULL" || ![regexp $cells [[$driver getMaster] getName]]} {
-            return ""
-        }
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal]} {
-                set net [$iterm getNet]
-            }
-        }
-    }
-    return ""
-}
-
 # Clock port of a flop, through buffers and clock gates
 proc clock_port {net} {
     if {[dict exists $::clock_roots $net]} {
@@ -120,31 +108,31 @@ proc clock_port {net} {
     return $root
 }
 
-proc trace_clock {net} {
+# Input port behind a net, through cells whose master matches the pattern
+# and, if asked, through the clock pin of clock gates
+proc trace_to_port {net pattern gates} {
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
-            }
+        set port [input_port $net]
+        if {$port ne ""} {
+            return $port
         }
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
+        set driver [net_driver $net]
         if {$driver eq "NULL"} {
             return ""
         }
-        if {[$driver findITerm CLK] ne "NULL"} {
+        if {$gates && [$driver findITerm CLK] ne "NULL"} {
             set net [[$driver findITerm CLK] getNet]
-        } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [[$driver getMaster] getName]]} {
+        } elseif {[regexp $pattern [[$driver getMaster] getName]]} {
             set net [[$driver findITerm A] getNet]
         } else {
             return ""
         }
     }
     return ""
+}
+
+proc trace_clock {net} {
+    return [trace_to_port $net {^sg13g2_(buf|inv|dlygate)} 1]
 }
 
 set clock_roots {}
@@ -158,8 +146,6 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 
 set lengths {}
-set probes {}
-set forced {}
 set chain_file [open $out/chains.txt w]
 set traced 0
 set foreign 0
@@ -199,15 +185,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
             puts stderr "chain $chain position $position: [$inst getName] is clocked from '$clock_root'"
             incr ::foreign
         }
-        set clock [source_port [[$inst findITerm CLK] getNet] {^sg13g2_(buf|inv|dlygate)} 1]
-        if {[regexp {^run_q([^a-z_]|$)} [$inst getName]]} {
-            lappend forced [list $chain $position]
-        }
-        set port  [source_port [[$inst findITerm D] getNet]]
-        puts $chain_file "$chain $position [$inst getName] [expr {$clock eq "" ? "gated" : $clock}] $port"
-        if {$clock ne "" && $port ne ""} {
-            lappend probes [list $chain $position $port [$inst getName]]
-        }
+        puts $chain_file "$chain $position [$inst getName] $clock_root"
         incr position
     }
     dict set ::chain_flops $chain $flops
@@ -240,27 +218,11 @@ puts $include "    endcase"
 puts $include "endfunction"
 close $include
 
-# run_q is loaded with 1, so that the root gates pass the capture edge
-if {[llength $forced] == 0} {
-    puts stderr "no run_q flop in the chains"
-    exit 1
-}
-set include [open $out/force.svh w]
-foreach entry $forced {
-    lassign $entry chain position
-    puts $include "forced\[$chain\]\[$position\] = 1'b1;"
-}
-close $include
+# ------------------------------------------------------------------------------
+# Capture patterns
+# ------------------------------------------------------------------------------
 
-set include [open $out/capture.svh w]
-foreach probe $probes {
-    lassign $probe chain position port name
-    set port [string map {\\ {}} $port]
-    set name [string map {\\ {}} $name]
-    puts $include "expect_capture($chain, $position, $port, \"$name\");"
-}
-close $include
-puts "capture probes: [llength $probes]"
+source scripts/scan_capture.tcl
 
 # ------------------------------------------------------------------------------
 # Planted faults
@@ -269,6 +231,22 @@ puts "capture probes: [llength $probes]"
 # Chain 6 skips its flop at position 100, so the chain is one flop short.
 # Chain 5 loses the scan input of its flop at position 200 to a tie-low.
 # The lite_rst_n port register captures a tie-high in place of its port.
+# The first port register behind a leaf gate outside chains 5 and 6 captures
+# a tie-low.
+proc buffered_port {net} {
+    return [trace_to_port $net {^sg13g2_(buf|dlygate)} 0]
+}
+
+# Ties a pin to a new tie cell's output
+proc tie_pin {iterm master output name} {
+    set block [ord::get_db_block]
+    set net [odb::dbNet_create $block $name]
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_tie]
+    [$tie findITerm $output] connect $net
+    $iterm disconnect
+    $iterm connect $net
+}
+
 if {$::env(SCAN_FAULT)} {
     set flops [dict get $::chain_flops 6]
     set skipped [lindex $flops 100]
@@ -279,29 +257,34 @@ if {$::env(SCAN_FAULT)} {
     puts "fault: chain 6 bypasses [string map {\\ {}} [$skipped getName]]"
 
     set cut [lindex [dict get $::chain_flops 5] 200]
-    set low [odb::dbNet_create $block scan_fault_low]
-    set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] scan_fault_tie]
-    [$tie findITerm L_LO] connect $low
-    set scd [$cut findITerm SCD]
-    $scd disconnect
-    $scd connect $low
+    tie_pin [$cut findITerm SCD] sg13g2_tielo L_LO scan_fault_low
     puts "fault: chain 5 cuts the scan input of [string map {\\ {}} [$cut getName]]"
 
     set register [$block findInst {lite_reset_n$_DFF_P_}]
-    set high [odb::dbNet_create $block scan_fault_high]
-    set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] scan_fault_tie_high]
-    [$tie findITerm L_HI] connect $high
-    set d [$register findITerm D]
-    $d disconnect
-    $d connect $high
+    tie_pin [$register findITerm D] sg13g2_tiehi L_HI scan_fault_high
     puts "fault: [$register getName] captures a tie-high"
+
+    set register ""
+    foreach probe $capture_probes {
+        lassign $probe number chain position port inverted name inst leaf_gates
+        if {$leaf_gates > 0 && $chain != 5 && $chain != 6 && [buffered_port [[$inst findITerm D] getNet]] ne ""} {
+            set register $inst
+            break
+        }
+    }
+    if {$register eq ""} {
+        puts stderr "no port register behind a leaf gate is probed"
+        exit 1
+    }
+    tie_pin [$register findITerm D] sg13g2_tielo L_LO scan_fault_gated_low
+    puts "fault: [string map {\\ {}} [$register getName]] captures a tie-low in place of [string map {\\ {}} $port]"
 }
 
 write_verilog $out/sandspit_yc.v
 EOF
 
 echo "== netlist and chains"
-SCAN_ODB=$odb SCAN_OUT=$out SCAN_FAULT=$fault \
+SCAN_ODB=$odb SCAN_OUT=$out SCAN_FAULT=$fault SCAN_LIBERTY=$liberty \
     openroad -no_init -no_splash -exit "$out/chains.tcl" > "$out/chains.log" 2>&1 || {
     cat "$out/chains.log"
     echo "scan-shift: FAIL, chain trace stopped"
@@ -315,7 +298,7 @@ grep -E '^(chain|capture|fault)' "$out/chains.log"
 
 # Liberty gives every cell but the clock gate, whose model is in the bench.
 echo "== cell models"
-yosys -q -p "read_liberty -ignore_miss_func $flow_home/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \
+yosys -q -p "read_liberty -ignore_miss_func $liberty; \
              write_verilog -noattr $out/cells.v" > "$out/cells.log" 2>&1
 
 sram=$pdk_root/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

@@ -125,13 +125,27 @@ module scan_shift_tb;
 
     localparam int CYCLES = LONGEST_CHAIN + EXTRA;
 
+    `define DATA_INPUTS {rst_n, lite_rst_n, \
+        comp_valid, comp_data, comp_channel, comp_line_start, comp_frame_start, \
+        comp_phase, comp_vswitch, comp_lock, \
+        m_axi_awready, m_axi_wready, m_axi_bid, m_axi_bresp, m_axi_bvalid, \
+        m_axi_arready, m_axi_rid, m_axi_rdata, m_axi_rresp, m_axi_rlast, m_axi_rvalid, \
+        s_axil_awaddr, s_axil_awvalid, s_axil_wdata, s_axil_wstrb, s_axil_wvalid, \
+        s_axil_bready, s_axil_araddr, s_axil_arvalid, s_axil_rready}
+
+    localparam int INPUT_BITS = $bits(`DATA_INPUTS);
+
+    typedef enum {IDLE, RANDOM, INVERTED} input_mode_t;
+
     logic [31:0] lfsr [CHAINS];
-    bit          forced   [CHAINS][CYCLES];
-    bit          sent     [CHAINS][CYCLES];
-    bit          received [CHAINS][CYCLES];
-    bit          unloaded [CHAINS][CYCLES];
+    bit          forced       [CHAINS][CYCLES];
+    bit          forced_value [CHAINS][CYCLES];
+    bit          sent         [CHAINS][CYCLES];
+    bit          received     [CHAINS][CYCLES];
+    bit          chain_good   [CHAINS];
     int          failures = 0;
     int          captured = 0;
+    int          skipped = 0;
     int          bad_chains = 0;
     int          delay;
 
@@ -150,30 +164,51 @@ module scan_shift_tb;
         return lfsr[chain][0];
     endfunction
 
-    // Every input gets a fixed value, and a new random one for capture. Both
-    // resets are asserted in capture, which the planted fault on
-    // lite_reset_n relies on.
-    task automatic drive_inputs(bit random);
-        {rst_n, lite_rst_n} = random ? 2'b00 : 2'b11;
-        {comp_valid, comp_line_start, comp_frame_start,
-         comp_vswitch, comp_lock} = random ? 5'($urandom) : '0;
-        comp_data      = random ? 10'($urandom) : '0;
-        comp_channel   = random ? 2'($urandom)  : '0;
-        comp_phase     = random ? 2'($urandom)  : '0;
-        {m_axi_awready, m_axi_wready, m_axi_bvalid, m_axi_arready,
-         m_axi_rlast, m_axi_rvalid} = random ? 6'($urandom) : '0;
-        m_axi_bid      = random ? 2'($urandom)  : '0;
-        m_axi_bresp    = random ? 2'($urandom)  : '0;
-        m_axi_rid      = random ? 2'($urandom)  : '0;
-        m_axi_rresp    = random ? 2'($urandom)  : '0;
-        m_axi_rdata    = random ? {$urandom, $urandom} : '0;
-        s_axil_awaddr  = random ? 12'($urandom) : '0;
-        s_axil_wdata   = random ? $urandom      : '0;
-        s_axil_wstrb   = random ? 4'($urandom)  : '0;
-        s_axil_araddr  = random ? 12'($urandom) : '0;
-        {s_axil_awvalid, s_axil_wvalid, s_axil_bready, s_axil_arvalid,
-         s_axil_rready} = random ? 5'($urandom) : '0;
+    // The first load holds the resets released and every other input low.
+    // Each pattern is captured twice, with random inputs and then with all of
+    // them inverted, so that every probed flop sees both values of its port.
+    // The pattern's held inputs are set again after each.
+    task automatic drive_inputs(input_mode_t mode);
+        logic [INPUT_BITS-1:0] value;
+        case (mode)
+            IDLE: value = {2'b11, (INPUT_BITS - 2)'(0)};
+            RANDOM: begin
+                for (int index = 0; index < INPUT_BITS; index++)
+                    value[index] = 1'($urandom);
+            end
+            INVERTED: value = ~`DATA_INPUTS;
+            default: value = '0;
+        endcase
+        `DATA_INPUTS = value;
     endtask
+
+    // After a load of N shifts, the flop at a position holds the bit sent in
+    // cycle N - 1 - POSITION.
+    function automatic void force_bit(int chain, int position, bit value);
+        forced[chain][position]       = 1;
+        forced_value[chain][position] = value;
+    endfunction
+
+    // Loads a pattern and unloads the chains' previous content into received
+    task automatic shift(int cycles);
+        for (int cycle = 0; cycle < cycles; cycle++) begin
+            for (int chain = 0; chain < CHAINS; chain++) begin
+                sent[chain][cycle]     = forced[chain][cycles - 1 - cycle] ?
+                                         forced_value[chain][cycles - 1 - cycle] : next_bit(chain);
+                scan_in[chain]         = sent[chain][cycle];
+                received[chain][cycle] = scan_out[chain];
+            end
+            pulse();
+        end
+    endtask
+
+    task automatic capture();
+        #1 scan_en = 0;
+        pulse();
+        #1 scan_en = 1;
+    endtask
+
+    `include "patterns.svh"
 
     // ------------------------------------------------------------------------
     // Checks
@@ -191,9 +226,14 @@ module scan_shift_tb;
     endfunction
 
     // The flop at a position reaches scan_out after LENGTH - 1 - POSITION
-    // shifts of the unload.
+    // shifts of the unload. A chain that does not shift back is not read,
+    // because its unload would blame flops that are right.
     task automatic expect_capture(int chain, int position, bit value, string name);
-        automatic bit seen = unloaded[chain][chain_length(chain) - 1 - position];
+        automatic bit seen = received[chain][chain_length(chain) - 1 - position];
+        if (!chain_good[chain]) begin
+            skipped++;
+            return;
+        end
         captured++;
         if (seen !== value) begin
             failures++;
@@ -209,56 +249,52 @@ module scan_shift_tb;
     initial begin
         for (int chain = 0; chain < CHAINS; chain++)
             lfsr[chain] = 32'h1234_5678 + 32'h0101_0097 * chain;
-        `include "force.svh"
-        drive_inputs(0);
+        drive_inputs(IDLE);
         scan_en = 1;
         scan_in = '0;
 
-        // Load
-        for (int cycle = 0; cycle < CYCLES; cycle++) begin
-            for (int chain = 0; chain < CHAINS; chain++) begin
-                sent[chain][cycle]     = forced[chain][CYCLES - 1 - cycle] ? 1'b1 : next_bit(chain);
-                scan_in[chain]         = sent[chain][cycle];
-                received[chain][cycle] = scan_out[chain];
-            end
-            pulse();
-        end
-
+        // Load with the shift check
+        load_pattern(0);
+        shift(CYCLES);
         for (int chain = 0; chain < CHAINS; chain++) begin
             delay = delay_of(chain);
-            if (delay != chain_length(chain))
+            chain_good[chain] = delay == chain_length(chain);
+            if (!chain_good[chain])
                 bad_chains++;
             if (delay < 0)
                 $display("FAIL  shift chain %0d  %0d flops, the pattern never came back",
                          chain, chain_length(chain));
             else
                 $display("%s  shift chain %0d  %0d flops, the pattern came back after %0d cycles",
-                         delay == chain_length(chain) ? "PASS" : "FAIL", chain, chain_length(chain), delay);
+                         chain_good[chain] ? "PASS" : "FAIL", chain, chain_length(chain), delay);
         end
 
-        // Capture
-        drive_inputs(1);
-        #1 scan_en = 0;
-        pulse();
-        #1 scan_en = 1;
-
-        // Unload
-        for (int cycle = 0; cycle < CYCLES; cycle++) begin
-            for (int chain = 0; chain < CHAINS; chain++) begin
-                unloaded[chain][cycle] = scan_out[chain];
-                scan_in[chain] = 0;
+        // Capture, each pattern twice
+        for (int round = 0; round < 2 * PATTERNS; round++) begin
+            if (round > 0) begin
+                load_pattern(round / 2);
+                shift(LONGEST_CHAIN);
+                check_capture((round - 1) / 2);
             end
-            pulse();
+            drive_inputs(round % 2 ? INVERTED : RANDOM);
+            hold_inputs(round / 2);
+            capture();
         end
-        `include "capture.svh"
-        $display("%s  capture  %0d boundary flops, %0d wrong",
-                 failures == 0 && captured > 0 ? "PASS" : "FAIL", captured, failures);
+        shift(LONGEST_CHAIN);
+        check_capture(PATTERNS - 1);
+
+        if (skipped > 0)
+            $display("SKIP  capture  %0d checks on chains that do not shift", skipped);
+        $display("%s  capture  %0d of %0d boundary flops in %0d patterns, %0d checks, %0d wrong",
+                 failures == 0 && captured > 0 ? "PASS" : "FAIL", PROBES, BOUNDARY_FLOPS,
+                 PATTERNS, captured, failures);
 
         if (bad_chains == 0 && failures == 0 && captured > 0) begin
-            $display("scan-shift: PASS, 8 chains shift and %0d flops capture", captured);
+            $display("scan-shift: PASS, 8 chains shift and %0d of %0d boundary flops capture",
+                     PROBES, BOUNDARY_FLOPS);
             $finish;
         end else begin
-            $display("scan-shift: FAIL, %0d chains shift wrongly and %0d of %0d flops capture wrongly",
+            $display("scan-shift: FAIL, %0d chains shift wrongly and %0d of %0d capture checks are wrong",
                      bad_chains, failures, captured);
             $fatal(1);
         end

@@ -54,7 +54,7 @@ record "Second full pass" is in `runs/`.
 | Planned size | about 32,000 cells | 41,418 logic cells and 11,888 flops after synthesis; about 62,000 cells placed | full-2 |
 | Mutants caught | 85% of 30, 70% of 20 | 93.3%, 90.0% (four survivors, see open items) | full-2 sign-off |
 | Coverage | 90% lines and branches | 99.65% lines, 98.93% branches, no exclusion | full-2 sign-off |
-| Scan | 8 chains, no chain across a clock | 8 chains shift back on the placed netlist, 4 boundary flops capture | CI |
+| Scan | 8 chains, no chain across a clock | 8 chains shift back on the placed netlist; 202 of 231 input boundary flops capture both values of their port, in 12 patterns | CI |
 
 ## Open items
 
@@ -81,9 +81,21 @@ record "Second full pass" is in `runs/`.
   `signoff/sandspit_yc_density.toml` runs it.
 - The hand-off views and the integration notes are built from full-1's
   layout; the release views wait for the closure run.
-- The scan capture probe reaches 4 boundary flops, down from 85, because
-  the port and AXI4 input registers now sit behind leaf gates that it does
-  not open. Shift is checked on every chain.
+- The scan capture probe reaches 202 of the 231 flops that have an input
+  port in the cone of their D pin. Every composite port register, every
+  AXI4 read-data and response register and every register that an
+  AXI4-Lite write loads from s_axil_wdata is among them. The 29 others have
+  cones of more than 24 inputs, which the probe's exact solver does not
+  take: irq, the twelve irq_status bits, eight bits of s_axil_rdata, the
+  four writer-queue ready bits, the three reserve_count bits and
+  request_valid. Whether a capture cycle can reach them is not decided.
+- insert_buffer numbers buffers and nets from one counter, so the clock-tree
+  stage can leave a buffer with the name of a net (root_delay36599 and
+  root_delay36600 after the tree of run full-3). Verilog refuses such a
+  netlist. The ECO stage renames those nets before anything else, so the
+  final netlist and the views are clean. The base variant's routed
+  database keeps them, so `make scan-shift` runs on the ECO's database and
+  not on that one.
 - The four-state simulation clocks every gate with an unknown enable at
   power-up, so it cannot see a bank whose gate lacks its reset term; bench
   run `reset_core` covers that with rst_n in mid-traffic.
@@ -233,7 +245,7 @@ project's own checks, each with its planted fault:
 
 | Check | Target | Limit |
 |---|---|---|
-| Scan shift through every chain of the final netlist | `scan-shift` | every chain shifts back after its length |
+| Scan shift through every chain of the final netlist, capture at the input boundary flops | `scan-shift` | every chain shifts back after its length, every probed flop captures its port |
 | Four-state reset simulation (Icarus) | `reset-xcheck` | no control output unknown after reset, Y and C known in every result |
 | Frozen outline, starting utilization, keep-outs, pins, macros, chains | `check-floorplan` | the frozen core, at most 56% starting utilization, the floorplan rules |
 | Clock insertion, spread and SRAM lead, one corner a session | `check-clocks` | at most 2.7 ns, spread 1.0 ns, means within 0.1 ns, SRAM lead 0.5 to 1.1 ns (slow) |
