@@ -119,8 +119,8 @@ final-steps:
 	$(LATE_ORFS) run RUN_SCRIPT=flow/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_slow CORNERS=slow
 	$(LATE_ORFS) run RUN_SCRIPT=flow/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_fast CORNERS=fast
 
-# The flow streams 6_1_merged.gds, and 6_final.gds is that layout with metal
-# fill. A variant streamed by the flow alone is filled by make fill.
+# The flow streams 6_1_merged.gds, and 6_final.gds is that layout with Activ
+# and metal fill. A variant streamed by the flow alone is filled by make fill.
 gds-steps:
 	$(LATE_ORFS) do-gds
 	$(MAKE) --no-print-directory fill

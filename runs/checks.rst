@@ -80,6 +80,7 @@ run views-1.
        model 2.145, block 3.223 ns"; the moved pin also lies under an
        obstruction; the target passes only because exactly these fail
    * - ``scripts/metal_fill.py --check``
-     - the unfilled stream of views-1
-     - exit 1, "no fill on Metal1, Metal2, Metal3, Metal4, Metal5,
-       TopMetal1"
+     - the unfilled stream of fill-2, and that stream with the kit's metal
+       fill alone
+     - exit 1, "no fill on Activ, Metal1, Metal2, Metal3, Metal4, Metal5,
+       TopMetal1", and exit 1, "no fill on Activ"

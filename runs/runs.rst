@@ -118,3 +118,13 @@ floorplan, then the placed cell area over the core area.
      - 0 (router, deck)
      - 2.12 (53.4% / 64%)
      - Second full pass
+   * - fill-2
+     - full-2's routed database, fill committed with the record
+     - fill, DRC with density
+     - as full-2
+     -
+     -
+     -
+     - 0 (862 rules); density misses TM2.c alone
+     - as full-2
+     - Fill to the kit's density rules
