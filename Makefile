@@ -150,10 +150,12 @@ check-floorplan: place
 	    RUN_LOG_NAME_STEM=check_floorplan
 
 # One SRAM of the placed database turned to the wrong orientation must fail.
+# The faulty database goes on the command line, since make signoff passes
+# CHECK_ODB on its own and that would win over the environment.
 check-floorplan-fault: place
 	$(ORFS) run RUN_SCRIPT=scripts/flip_sram.tcl RUN_LOG_NAME_STEM=flip_sram \
 	    FAULT_ODB=$(WORK_HOME)/fault/flipped.odb
-	@if CHECK_ODB=$(WORK_HOME)/fault/flipped.odb $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl \
+	@if $(ORFS) CHECK_ODB=$(WORK_HOME)/fault/flipped.odb run RUN_SCRIPT=scripts/check_floorplan.tcl \
 	    RUN_LOG_NAME_STEM=check_floorplan_fault; then \
 	    echo "check-floorplan-fault: the turned SRAM passed the check"; exit 1; \
 	else \

@@ -15,29 +15,33 @@ chip. It holds eight RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs and runs on two
 clocks, core_clk at 115 MHz and lite_clk at half that rate. Its ports and
 registers are specified in the sandspit_yc interface document.
 
-The design is not signed off. Every figure below names its run: full-1 is
-the first full pass, and views-1 built the views from full-1's layout,
-rebuilt from the same commit. A figure that no run gives yet is to be
-filled from the release run.
+The design is not signed off. In full-3 the block misses setup at the slow
+corner by 0.484 ns on 8 endpoints and meets hold at every corner (+0.121 ns
+slow, +0.051 ns typical, +0.022 ns fast). Every figure below names its run.
+The release run is full-3, and the views of this document are built from the
+ECO stage's routed database of full-3. Runs full-1 and full-2 are the
+first two full passes, run views-1 built the first views from full-1's
+layout, rebuilt from the same commit, and run fill-2 filled full-2's layout
+to the kit's density rules.
 
 ``make views`` builds the hand-off views into ``build/views/`` from one
 routed database, given by ``VIEWS_ODB`` (by default the base variant's
 ``6_final.odb``, an ECO variant's ``6_1_fill.odb`` or ``6_final.odb`` as
 well), and the filled ``6_final.gds`` beside it. Table 1 lists the views
-with their sizes in views-1.
+with their sizes in full-3.
 
 ================================  ==========================================  ========
 File                              Content                                     Size
 ================================  ==========================================  ========
-sandspit_yc.gds                   layout with metal fill                      86.5 MB
-sandspit_yc.lef                   abstract: outline, pins, obstructions,      221 kB
+sandspit_yc.gds                   layout with metal fill                      94.5 MB
+sandspit_yc.lef                   abstract: outline, pins, obstructions,      217 kB
                                   antenna data
 sandspit_yc_slow_1p08V_125C.lib   timing model, slow corner, max RC           310 kB
 sandspit_yc_fast_1p32V_m40C.lib   timing model, fast corner, min RC           310 kB
-sandspit_yc.v                     netlist without supply pins                 10.1 MB
-sandspit_yc.pg.v                  netlist with VDD and VSS                    11.9 MB
-sandspit_yc_rcmax.spef            parasitics, max RC (slow corner)            72.4 MB
-sandspit_yc_rcmin.spef            parasitics, min RC (fast corner)            72.4 MB
+sandspit_yc.v                     netlist without supply pins                 10.7 MB
+sandspit_yc.pg.v                  netlist with VDD and VSS                    12.7 MB
+sandspit_yc_rcmax.spef            parasitics, max RC (slow corner)            80.1 MB
+sandspit_yc_rcmin.spef            parasitics, min RC (fast corner)            80.1 MB
 sandspit_yc.sdc                   port constraints and clocks, func mode      23 kB
 ================================  ==========================================  ========
 
@@ -104,11 +108,13 @@ TopMetal2   0.00%     25% to 70%      views-1
 ==========  ========  ==============  ===========
 
 The global rules are judged on the whole chip, and the block holds no
-TopMetal2, so only the chip's TopMetal2 fill can meet TM2.c. The block by
-itself misses the 35% minima on Activ and Metal1 to Metal5, and the 25%
-minimum in 800 um windows (MFil.h) in 24 windows: 12 on Metal2, 5 on
-Metal3, 3 on Metal4 and 4 on Metal5, all between x = 400 and 2000 um,
-where the logic is routed densest. These are open (Section 10).
+TopMetal2, so only the chip's TopMetal2 fill can meet TM2.c. In views-1
+the block by itself misses the 35% minima on Activ and Metal1 to Metal5,
+and the 25% minimum in 800 um windows (MFil.h) in 24 windows: 12 on
+Metal2, 5 on Metal3, 3 on Metal4 and 4 on Metal5, all between x = 400 and
+2000 um, where the logic is routed densest. These are open (Section 10).
+The fill of commit 4ee8bcb (run fill-2) meets every density rule except
+TM2.c on full-2's layout, and it has not run on full-3's layout.
 
 3. Pins
 =======
@@ -166,8 +172,8 @@ workload's power at the typical corner.
 ======  ========  ======  ===========
 Net     Drop      Share   Run
 ======  ========  ======  ===========
-VDD     0.10%     1%      full-1
-VSS     0.08%     1%      full-1
+VDD     0.16%     1%      full-3
+VSS     0.16%     1%      full-3
 ======  ========  ======  ===========
 
 The block's sign-off run holds each net to 3% by itself, as its locked
@@ -183,14 +189,13 @@ on its idle run (every channel disabled, the block drained).
 ===================  ==========  ========  ===========
 Run of the bench     Total       SRAMs     Run
 ===================  ==========  ========  ===========
-workload             47.998 mW   6.840 mW  full-2
-idle                 1.639 mW    0.003 mW  full-2
+workload             48.078 mW   6.840 mW  full-3
+idle                 1.514 mW    0.003 mW  full-3
 ===================  ==========  ========  ===========
 
-In full-2 the root clock gates stop every tree below them when all channels
-are disabled, and idle standard-cell power is 3.97% of the workload's,
+The root clock gates stop every tree below them when all channels are
+disabled, and idle standard-cell power is 3.66% of the workload's in full-3,
 against the block's limit of 15% (full-1, before the root gates: 42.2%).
-The views of this document are still those of full-1's layout.
 
 5. Clocks
 =========
@@ -205,12 +210,12 @@ and the range that the Liberty models give as ``min_clock_tree_path`` and
 balance against.
 
 ==========  ======  ==================  =====================
-Clock       Corner  Mean (full-1)       Model range (views-1)
+Clock       Corner  Mean (full-3)       Model range (full-3)
 ==========  ======  ==================  =====================
-core_clk    slow    2.019 ns            1.111 to 2.180 ns
-lite_clk    slow    2.200 ns            1.958 to 2.220 ns
-core_clk    fast    0.932 ns            0.508 to 0.983 ns
-lite_clk    fast    0.940 ns            0.802 to 0.914 ns
+core_clk    slow    2.232 ns            1.450 to 2.524 ns
+lite_clk    slow    2.298 ns            2.201 to 2.252 ns
+core_clk    fast    1.029 ns            0.655 to 1.102 ns
+lite_clk    fast    0.981 ns            0.909 to 0.927 ns
 ==========  ======  ==================  =====================
 
 The paths between the clocks bound the skew between the two clock pins.
@@ -221,8 +226,8 @@ on top of the block's own clock uncertainty.
 Corner      lite_clk against     Run
             clk at the pins
 ==========  ===================  ===========
-slow        -0.833 to +0.449 ns  views-1
-fast        -0.217 to +0.177 ns  views-1
+slow        -0.737 to +0.334 ns  full-3
+fast        -0.161 to +0.169 ns  full-3
 ==========  ===================  ===========
 
 6. Resets
@@ -283,21 +288,21 @@ func mode, setup at the slow corner and hold at the fast one.
 ==============  ==========  ==========  ===========
 Ports           Setup       Hold        Run
 ==============  ==========  ==========  ===========
-comp\_\*        3.488 ns    0.082 ns    views-1
-ycc\_\*         2.275 ns    0.286 ns    views-1
-m_axi\_\* in    0.654 ns    0.021 ns    views-1
-m_axi\_\* out   1.448 ns    0.186 ns    views-1
-s_axil\_\* in   2.483 ns    0.026 ns    views-1
-s_axil\_\* out  7.392 ns    0.166 ns    views-1
-rst_n           0.330 ns    0.176 ns    views-1
-lite_rst_n      7.186 ns    0.207 ns    views-1
-irq             7.373 ns    0.298 ns    views-1
-scan_in         2.076 ns    -0.015 ns   views-1
-scan_out        2.280 ns    0.175 ns    views-1
+comp\_\*        0.942 ns    0.073 ns    full-3
+ycc\_\*         2.616 ns    0.183 ns    full-3
+m_axi\_\* in    0.167 ns    0.043 ns    full-3
+m_axi\_\* out   2.087 ns    0.206 ns    full-3
+s_axil\_\* in   3.977 ns    0.049 ns    full-3
+s_axil\_\* out  7.553 ns    0.165 ns    full-3
+rst_n           0.172 ns    0.075 ns    full-3
+lite_rst_n      7.100 ns    0.241 ns    full-3
+irq             7.728 ns    0.193 ns    full-3
+scan_in         1.784 ns    0.098 ns    full-3
+scan_out        2.064 ns    0.246 ns    full-3
 ==============  ==========  ==========  ===========
 
-The hold miss at scan_in[3] is full-1's known miss, which stands in the
-pending list.
+In full-3 every port meets setup and hold at both corners. The 14 inputs
+that the logic never reads are left out.
 
 The Liberty models hold the arcs of func and shift together, since scan_en
 is free when they are written, and the chip holds scan_en by case analysis
@@ -309,25 +314,25 @@ clock to output at 20 fF, by interface.
 ==============  ======  ========  ========  ==================
 Ports           Corner  Setup     Hold      Clock to output
 ==============  ======  ========  ========  ==================
-comp\_\*        slow    -0.555    1.437
-comp\_\*        fast    -0.319    0.668
-ycc\_\*         slow                        2.288 to 3.714
-ycc\_\*         fast                        1.006 to 1.464
-m_axi\_\*       slow    1.079     1.601     2.431 to 3.678
-m_axi\_\*       fast    0.229     0.733     1.033 to 1.509
-s_axil\_\*      slow    3.701     1.843     2.673 to 3.127
-s_axil\_\*      fast    1.318     0.762     1.093 to 1.241
-rst_n           slow    1.742     1.226
-rst_n           fast    0.500     0.576
-lite_rst_n      slow    -1.009    1.427
-lite_rst_n      fast    -0.420    0.578
-irq             slow                        3.095 to 3.153
-irq             fast                        1.240 to 1.260
-scan\_\*        slow    8.037     1.561     2.362 to 3.511
-scan\_\*        fast    2.599     0.770     1.020 to 1.442
+comp\_\*        slow    1.535     1.718
+comp\_\*        fast    0.340     0.792
+ycc\_\*         slow                        2.622 to 3.828
+ycc\_\*         fast                        1.172 to 1.540
+m_axi\_\*       slow    1.291     1.852     2.636 to 3.674
+m_axi\_\*       fast    0.376     0.821     1.130 to 1.483
+s_axil\_\*      slow    2.115     1.877     2.743 to 2.978
+s_axil\_\*      fast    0.728     0.775     1.130 to 1.207
+rst_n           slow    1.635     1.720
+rst_n           fast    0.494     0.780
+lite_rst_n      slow    -1.006    1.426
+lite_rst_n      fast    -0.425    0.582
+irq             slow                        2.868 to 2.894
+irq             fast                        1.169 to 1.178
+scan\_\*        slow    5.686     1.533     2.635 to 3.950
+scan\_\*        fast    1.855     0.769     1.142 to 1.626
 ==============  ======  ========  ========  ==================
 
-All figures are in ns, from views-1. The largest scan setup arc is scan_en's
+All figures are in ns, from full-3. The largest scan setup arc is scan_en's
 to the clock gates, which shift mode alone times.
 
 8. Test
@@ -342,12 +347,12 @@ to scan_out[7:0], stitched in layout. Table 11 gives the chains.
 =======  ==========  ==================  ===========
 Chain    Clock       Flops               Run
 =======  ==========  ==================  ===========
-0 to 6   core_clk    1,663 to 1,664      full-1
-7        lite_clk    122                 full-1
+0 to 6   core_clk    1,680 to 1,681      full-3
+7        lite_clk    122                 full-3
 =======  ==========  ==================  ===========
 
 Shift runs with scan_en at 1 and both clocks at 40 ns (25 MHz). Every
-chain shifts back after exactly its length on the final netlist (full-1).
+chain shifts back after exactly its length on the final netlist (full-3).
 The clock gates pass the clock while scan_en is high. Capture runs at the
 functional clocks with scan_en at 0.
 
@@ -414,11 +419,11 @@ the following:
   the block's own slack at that port at that corner.
 
 The 50 ps cover the driver of each pin, which sees the pin's capacitance as
-one load at the top level and as a routed net in the block. In views-1 the
-largest difference was 34 ps at the slow corner and 22 ps at the fast one,
-at the ports on core_clk. ``make read-back-fault`` moves comp_data[0] to
-the east edge and delays ycc_valid's clock to output by 1 ns, and passes
-only if these are caught and nothing else is.
+one load at the top level and as a routed net in the block. In full-3 the
+largest difference was 33 ps at the slow corner and 24 ps at the fast one,
+both at comp_channel[1] on core_clk. ``make read-back-fault`` moves
+comp_data[0] to the east edge and delays ycc_valid's clock to output by
+1 ns, and passes only if these are caught and nothing else is.
 
 10. Not checked
 ===============
@@ -439,4 +444,3 @@ The following are open or were not checked:
 * The models hold no power, and no typical-corner model is written.
 * The parasitics leave out the metal fill, which is in the GDS alone.
 * Crosstalk and current density at the boundary.
-* The views of the release run, which are to be filled from it.

@@ -128,3 +128,13 @@ floorplan, then the placed cell area over the core area.
      - 0 (862 rules); density misses TM2.c alone
      - as full-2
      - Fill to the kit's density rules
+   * - full-3
+     - 450893d stages (RTL of 6f1779f), pending list of 65824a2
+     - make signoff from a clean checkout; ECO round 1 not kept
+     - -0.484
+     - -1.24
+     - +0.022
+     - 0
+     - 0 (router, deck)
+     - 2.12 (53.4% / 64%)
+     - Third full pass

@@ -8,79 +8,83 @@ Y with Cb/Cr 4:2:2. Frame stores lie in DRAM behind a 64-bit AXI4 master, and
 registers are reached over AXI4-Lite. The block is one flat level in IHP
 SG13G2 with eight RM_IHPSG13_1P_512x64_c2_bm_bist line-buffer SRAMs.
 
-![Routed layout, run full-2](doc/images/layout.png)
+![Routed layout, run full-3](doc/images/layout.png)
 
-The design is not signed off. After the RTL freeze, changes with a written
-reason added root clock gates on a free-running run_q register, made the
-port and AXI4 read-data registers load only for data, cleared the filter
-banks with rst_n and gave each window lane its own selects (specification
-2.2, 5.6 and 9, design review DR-15 to DR-24). The outline stayed at its
-frozen size. Run full-2 took that RTL through both clock trees, routing and
-GDS, and a whole sign-off run judged its routed database before any repair;
-the post-route ECO stage then ran one round on it. The idle power, gating,
-fanout and clock insertion targets are met; setup, hold, slew,
-capacitance, the lite_clk match and metal density are not, and every miss
-stands in `signoff/pending`.
+The design is not signed off. Release 1.0 is run full-3, the first `make
+signoff` from a clean checkout with an empty build folder. Its flow repairs
+before routing on wire parasitics fitted to the sign-off's extraction, and
+the routed database misses setup at the slow corner by 0.484 ns on 8 of
+24,639 endpoints, with 24 slew and 22 capacitance misses. Hold is met at
+every corner. The idle power, gating, fanout, clock insertion and
+tree-matching targets are met. Every miss stands in `signoff/pending`, and
+the sign-off's verdict is SIGNOFF OPEN (26 checks passed, slack and
+electrical open).
 
 ## Targets and results
 
-Figures are from run full-2 unless a row names another. Its flow stages ran
-at commit ff7302b (RTL of 6f1779f), its sign-off run at ff7302b's
-configuration, its ECO round at 8002f38 and its own checks at 6b486a0. The
-record "Second full pass" is in `runs/`.
+Figures are from run full-3 unless a row names another. Its stages are
+those of commit 450893d (RTL of 6f1779f), its sign-off run and own checks
+took the pending list of 65824a2, and the record "Third full pass" is in
+`runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 8.70 ns, 0.26 ns uncertainty, 5% derates | before the ECO: WNS -1.999 ns, TNS -56.41 ns (167 endpoints) in func and capture at the slow corner; after one ECO round: WNS -2.164 ns, TNS -11.16 ns (21 endpoints), on stall_q to a line-buffer gate enable | full-2 sign-off; full-2 ECO round 1 (sign-off slack and electrical) |
-| Hold | 0 | before the ECO: -0.220 ns (16 endpoints) slow, -0.126 ns (45 endpoints) fast; after one ECO round: met at every corner, worst +0.040 ns | full-2 sign-off; full-2 ECO round 1 (sign-off slack and electrical) |
-| Slew, capacitance, fanout | Liberty and SDC | before the ECO: 115 slew and 21 capacitance misses at the slow corner, no fanout miss; after one ECO round: 23 slew and 16 capacitance misses | full-2 sign-off; full-2 ECO round 1 (sign-off slack and electrical) |
-| DRC, LVS | clean | DRC clean (no marker; density not checked); LVS clean | full-2 sign-off |
-| Routing | no violation | 0 after detailed routing, 0 antenna violations | full-2 |
-| Static IR drop | at most 3% | 0.154% on the worse supply | full-2 sign-off |
-| Clock insertion delay | at most 2.7 ns | core_clk mean 2.303 ns, max 2.630 ns; lite_clk mean 2.694 ns, max 2.727 ns (slow) | full-2 check-clocks |
-| Clock trees matched | within 0.1 ns (own limit) | 0.391 ns apart at the slow corner; the fast corner passes | full-2 check-clocks |
-| SRAM clock lead | 0.5 to 1.1 ns | 0.735 to 0.794 ns (slow), at most 0.353 ns at the fast corner | full-2 check-clocks |
-| Idle power | at most 15% of workload, standard cells | 3.97% (1.636 of 41.157 mW) | full-2 power-ratio |
-| Gated flops | at least 90%, from activity | 97.13% of 11,888 flops stopped in the workload; 99.80% behind a gate by structure | full-2 gated-share |
-| Power, workload | none | 47.998 mW at the typical corner, 6.840 mW of it in the SRAMs | full-2 |
-| Metal density | the kit's rules | below the kit's minima on Metal1 to Metal5 with the kit's filler at its batch settings; TopMetal2 left to the chip | views-1 (full-1's layout) |
+| Core clock, setup | 8.70 ns, 0.26 ns uncertainty, 5% derates | WNS -0.484 ns, TNS -1.24 ns (8 of 24,639 endpoints) in func and capture at the slow corner; +1.568 ns typical, +2.362 ns fast; shift +15.277 ns | full-3 sign-off |
+| Hold | 0 | met: +0.121 ns slow, +0.051 ns typical, +0.022 ns fast, in every mode | full-3 sign-off |
+| Slew, capacitance, fanout | Liberty and SDC | 24 slew and 22 capacitance misses at the slow corner, 2 capacitance misses at the typical corner, no fanout miss | full-3 sign-off |
+| DRC, LVS | clean | DRC clean (no marker in 3,559 s; density not checked); LVS clean | full-3 sign-off |
+| Routing | no violation | 0 after detailed routing, 0 antenna violations | full-3 |
+| Static IR drop | at most 3% | 0.16% on each supply (1.94 mV worst, VSS) | full-3 sign-off |
+| Clock insertion delay | at most 2.7 ns | core_clk mean 2.232 ns, max 2.573 ns; lite_clk mean 2.298 ns, max 2.323 ns (slow) | full-3 check-clocks |
+| Clock trees matched | within 0.1 ns (own limit) | 0.066 ns apart (slow), 0.048 ns (fast) | full-3 check-clocks |
+| SRAM clock lead | 0.5 to 1.1 ns | 0.753 to 0.860 ns (slow); 0.314 to 0.388 ns at the fast corner | full-3 check-clocks |
+| Idle power | at most 15% of workload, standard cells | 3.66% (1.511 of 41.238 mW) | full-3 power-ratio |
+| Gated flops | at least 90%, from activity | 97.13% of 11,888 flops stopped in the workload; 99.80% behind a gate by structure | full-3 gated-share |
+| Power, workload | none | 48.078 mW at the typical corner, 6.840 mW of it in the SRAMs | full-3 sign-off |
+| Metal density | the kit's rules | the release GDS holds the kit's filler at its batch settings, under the kit's minima on Metal1 to Metal5; the fill of 4ee8bcb meets every rule but TM2.c on full-2's layout; TopMetal2 is left to the chip | views-1; fill-2 |
 | Dropped samples, PAL workload, 80-cycle read latency | 0 | 0 | bench `workload` |
 | Workload cycles | at most 100,000 | 88,337 | bench `workload` |
 | Input load | at least 61.6% | 61.68% | bench `workload` |
 | Input buffer peak | 64 entries | 1 | bench `workload` |
 | Latency D + P | at most 32 samples | 24 at most in the runs without stalls | bench |
-| Outline | frozen, 3:2 | core 2438.40 x 1629.18 um (3.973 mm^2), die 2458.56 x 1644.30 um (4.043 mm^2) | full-2 floorplan |
-| Starting utilization | at most 56% at the frozen outline | 53.4% (922,065 um^2 of cells, 1,200,819 um^2 of SRAMs) | full-2 floorplan |
-| Planned size | about 32,000 cells | 41,418 logic cells and 11,888 flops after synthesis; about 62,000 cells placed | full-2 |
-| Mutants caught | 85% of 30, 70% of 20 | 93.3%, 90.0% (four survivors, see open items) | full-2 sign-off |
-| Coverage | 90% lines and branches | 99.65% lines, 98.93% branches, no exclusion | full-2 sign-off |
-| Scan | 8 chains, no chain across a clock | 8 chains shift back on the placed netlist; 202 of 231 input boundary flops capture both values of their port, in 12 patterns | CI |
+| Outline | frozen, 3:2 | core 2438.40 x 1629.18 um (3.973 mm^2), die 2458.56 x 1644.30 um (4.043 mm^2) | full-3 floorplan |
+| Starting utilization | at most 56% at the frozen outline | 53.4% (922,065 um^2 of cells, 1,200,819 um^2 of SRAMs); 64% after routing | full-3 |
+| Planned size | about 32,000 cells | 41,418 logic cells and 11,888 flops after synthesis; 67,523 cells after routing | full-3 |
+| Mutants caught | 85% of 30, 70% of 20 | 93.3%, 90.0% (four survivors, see open items) | full-3 sign-off |
+| Coverage | 90% lines and branches | 99.65% lines, 98.93% branches, no exclusion | full-3 sign-off |
+| Scan | 8 chains, no chain across a clock | 8 chains shift back on the final netlist; 202 of 231 input boundary flops capture both values of their port, in 12 patterns | full-3 scan-shift |
 
 ## Open items
 
-- Setup misses at the slow corner on the line buffer's window muxes, whose
-  outputs cross the die to the shared slot_x registers on the smallest
-  cells: the repair before routing saw shorter wires than the router made.
-  One ECO round closed hold at every corner and cut the setup misses from
-  167 endpoints to 21, but its worst path grew to -2.164 ns, so the stage
-  kept the database before it. That path is the stall_q enable of a
-  line-buffer clock gate in a corner, whose last gate drives a 2 mm route.
-  The next full run carries wire parasitics fitted to the sign-off's
-  extraction into the repair before routing.
-- Slew and capacitance miss on weak drivers of long routes (115 and 21
-  pins before the ECO, 23 and 16 after one round).
-- The lite_clk tree is matched to core_clk on placement estimates and ends
-  0.39 ns late after routing, 0.027 ns over the 2.7 ns insertion limit. The
-  ECO now trims the lite_clk chain on extracted figures; that step has run
-  in a session of its own (0.386 to 0.029 ns) but not yet in a round.
-- `runs/signoff.csv` holds full-1's figures, so the sign-off's record check
-  fails until a run with `SIGNOFF_ARGS=--record` renews it.
-- Metal fill with the kit's filler at its batch settings leaves Metal1 to
-  Metal5 under the kit's 35% minimum; only the chip can fill TopMetal2.
-  The sign-off configuration runs without density, and
+- Setup misses at the slow corner by 0.484 ns on 8 endpoints: the line
+  buffer's window selects and mux outputs, which cross from the pair
+  channels to the shared slot_x registers, are still driven by the
+  smallest cells (sdfrbpq_1 on 264 fF, buf_1 on 278 fF), because the
+  repair before routing fixes slew only up to the 2.5 ns Liberty limit. A
+  trial with slew and capacitance margins in that repair had no slew miss
+  at global route but has not run to the end.
+- The ECO's round 1 met setup on its estimates and missed by 0.936 ns after
+  routing, since a buf_1 that repair_timing added drove a 310 fF route,
+  so the stage kept the routed database unrepaired. Its repair_design left
+  9 slew and 18 capacitance misses that it judged on estimated trees.
+  A trial on full-3's database that kept buf_1 out of the ECO's repair and
+  raised its slew and capacitance margins from 10% to 25% left 8 slew and
+  no capacitance miss on its estimates and met setup there. It was stopped
+  in its detailed route for the session's time, so its routed figures are
+  not known, and neither change is in the flow yet.
+- Slew and capacitance miss on 24 and 22 pins at the slow corner: SRAM
+  data and control inputs at up to 0.73 ns against their 0.60 ns limit,
+  and line-buffer word registers on up to 350 fF against 300 fF.
+- Antenna repair after detailed routing took five rounds of rerouting,
+  about 5,000 s of the route stage's 8,577 s.
+- The release GDS holds the kit's filler at its batch settings, which
+  leaves Metal1 to Metal5 under the kit's 35% minimum. The fill of 4ee8bcb
+  (run fill-2, on full-2's layout) meets every density rule but TM2.c and
+  its DRC is clean, but it has not run on full-3's layout and its
+  parasitics are not in the extraction. Only the chip can fill TopMetal2
+  (TM2.c, listed in `signoff/pending` for the density configuration). The
+  sign-off configuration runs without density, and
   `signoff/sandspit_yc_density.toml` runs it.
-- The hand-off views and the integration notes are built from full-1's
-  layout; the release views wait for the closure run.
 - The scan capture probe reaches 202 of the 231 flops that have an input
   port in the cone of their D pin. Every composite port register, every
   AXI4 read-data and response register and every register that an
@@ -143,9 +147,9 @@ record "Second full pass" is in `runs/`.
     repository, never saw it hold alone in the twelve bench runs, nine
     more with random ready and latency, and a case with WREADY held low
     while every channel was disabled (415 cycles with words reserved and a
-    write valid). The mutant passed all of these runs. The argument leaves out only a DRAM
-    controller that breaks AXI4 with a write response before the write's
-    address or data is taken.
+    write valid). The mutant passed all of these runs. The argument leaves
+    out only a DRAM controller that breaks AXI4 with a write response before
+    the write's address or data is taken.
 - A channel restarted while reads for its old lines are still out can write
   a frame-store word that one of those reads fetches, when its first lines
   are short (20 samples). Table 8 of the sandspit_yc interface does not
@@ -153,6 +157,28 @@ record "Second full pass" is in `runs/`.
   there.
 - The cell count is 29% over the planned 32,000 after the changes after
   freeze (reset of the filter banks and the per-lane selects).
+
+## Release 1.0
+
+Release 1.0 is the commit that brings this section, with the run record
+"Third full pass" (`runs/full3.rst`). Its run, full-3, is the `make
+signoff` from a clean checkout whose stages are those of 450893d. It is
+not signed off: setup at the slow corner, slew and capacitance stay open,
+and the ECO could not mend them (open items). Its views were built by
+`make views` from the ECO stage's database of full-3 and read back by
+`make read-back`. Table sizes are in decimal units.
+
+| View | File | Size |
+|---|---|---|
+| GDS with fill | `sandspit_yc.gds` | 94.5 MB |
+| LEF abstract | `sandspit_yc.lef` | 217 kB |
+| Liberty, slow and fast | `sandspit_yc_slow_1p08V_125C.lib`, `sandspit_yc_fast_1p32V_m40C.lib` | 310 kB each |
+| Netlist, without and with supply pins | `sandspit_yc.v`, `sandspit_yc.pg.v` | 10.7 MB, 12.7 MB |
+| SPEF, max RC and min RC | `sandspit_yc_rcmax.spef`, `sandspit_yc_rcmin.spef` | 80.1 MB each |
+| SDC for the chip | `sandspit_yc.sdc` | 23 kB |
+
+None of them is committed; `make signoff` or `make views` builds them into
+`build/views/`.
 
 ## Layout of the repository
 
@@ -227,7 +253,7 @@ the sign-off's extraction as well.
 
 `make views` writes GDS, LEF, Liberty at the slow and fast corners,
 netlists, SPEF and the macro's SDC into `build/views/` from the routed
-database that `VIEWS_ODB` names (the base variant's by default). `make
+database that `VIEWS_ODB` names (the ECO stage's by default). `make
 read-back` places the macro from its views in a small die and checks its
 pins, obstructions, antenna data and port timing. `make density` runs the
 kit's density rules on the filled GDS. The notes for the chip are the
