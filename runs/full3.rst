@@ -337,6 +337,14 @@ Table 3 gives every own check.
        antenna data on 360 of 360 timed pins
      - both caught
 
+``make signoff`` then ran the same checks in its own loop and ended::
+
+    PASS     signoff run (exit 0, PASS or OPEN)
+    own-verdict: PASS
+
+every own check and its planted fault passing, with the sign-off OPEN
+under the pending list.
+
 8.1 The floorplan fault
 -----------------------
 

@@ -18,7 +18,8 @@ the routed database misses setup at the slow corner by 0.484 ns on 8 of
 every corner. The idle power, gating, fanout, clock insertion and
 tree-matching targets are met. Every miss stands in `signoff/pending`, and
 the sign-off's verdict is SIGNOFF OPEN (26 checks passed, slack and
-electrical open).
+electrical open). Every own check passed with its planted fault, and `make
+signoff` ended with own-verdict PASS.
 
 ## Targets and results
 
