@@ -111,6 +111,16 @@ export POST_CTS_TCL           = flow/cts_skew.tcl
 
 export HOLD_SLACK_MARGIN = 0.05
 
+# Repair before routing works on estimates. In run full-3 the worst setup
+# path lost 0.52 ns between the global-route estimate (+0.031 ns) and the
+# sign-off's extraction after detailed routing (-0.484 ns), so repair aims
+# that far above zero. Slew and capacitance carry margins for the same
+# reason: full-3's estimates left 24 slew and 22 capacitance misses that
+# only the extraction showed.
+export SETUP_SLACK_MARGIN = 0.4
+export SLEW_MARGIN        = 30
+export CAP_MARGIN         = 20
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
@@ -121,9 +131,11 @@ export PRE_GLOBAL_ROUTE_TCL  = flow/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/route_antennas.tcl
 export POST_DETAIL_ROUTE_TCL = flow/route_check.tcl
 
-# The stock repair after global route has no ratio margin
+# The stock repair after global route has no ratio margin. With a margin of
+# 20% on the ratio, full-3's detailed routes still broke the rules on 182
+# nets, and five antenna rounds after detailed routing took about 5,000 s.
 export SKIP_ANTENNA_REPAIR  = 1
-export ANTENNA_RATIO_MARGIN = 20
+export ANTENNA_RATIO_MARGIN = 50
 
 # ------------------------------------------------------------------------------
 # Finishing
@@ -136,6 +148,9 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # Post-route ECO
 # ------------------------------------------------------------------------------
 
-export ECO_SETUP_MARGIN = 0.05
-export ECO_SLEW_MARGIN  = 10
-export ECO_CAP_MARGIN   = 10
+# Touched nets are repaired on placement estimates and then routed; full-3's
+# round 1 met setup by +0.054 ns on estimates and missed by 0.936 ns after
+# routing, so the margins are wide.
+export ECO_SETUP_MARGIN = 0.2
+export ECO_SLEW_MARGIN  = 25
+export ECO_CAP_MARGIN   = 25

@@ -33,6 +33,11 @@ if {$round > 0} {
     source $::env(LAYER_PARASITICS_FILE)
     set_dont_use $::env(DONT_USE_CELLS)
 
+    # Repair sizes new buffers on placement estimates of their nets, which
+    # routing lengthens. A buf_1 that repair_timing added in full-3's round 1
+    # drove 310 fF with a 1.57 ns slew, so new buffers start at buf_2.
+    set_dont_use sg13g2_buf_1
+
     # Nets that the repair changes fall back to placement estimates; every
     # other net keeps its extracted parasitics.
     estimate_parasitics -placement
