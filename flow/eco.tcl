@@ -69,6 +69,9 @@ if {$round > 0} {
     trim_lite_chain 0.05
     eco_step lite_trim
 
+    buffer_macro_inputs $::env(ECO_SLEW_MARGIN) sg13g2_buf_2
+    eco_step macro_inputs
+
     set footprint {}
     if {$::env(MATCH_CELL_FOOTPRINT)} {
         lappend footprint -match_cell_footprint

@@ -276,6 +276,66 @@ proc split_clock_fanout {limit} {
 }
 
 # ------------------------------------------------------------------------------
+# Macro inputs
+# ------------------------------------------------------------------------------
+
+# Smallest pin max_transition in the macro Liberty files of a corner, in ns.
+# The SRAM's inputs allow 0.5952 ns at the slow corner, where the standard
+# cells allow 2.5 ns, so a repair that sizes for the cells' limit leaves them.
+proc macro_slew_limit {corner} {
+    set limit ""
+    foreach path $::env([string toupper $corner]_LIB_FILES) {
+        if {![string match *$::env(SRAM_MASTER)* [file tail $path]]} {
+            continue
+        }
+        set input [open $path]
+        foreach line [split [read $input] \n] {
+            if {[regexp {^\s*max_transition\s*:\s*"?([0-9.]+)"?} $line -> value] &&
+                ($limit eq "" || $value < $limit)} {
+                set limit $value
+            }
+        }
+        close $input
+    }
+    if {$limit eq ""} {
+        utl::error FLW 952 "no max_transition in the $corner macro Liberty files"
+    }
+    return $limit
+}
+
+# Every macro data and control input whose slew at the slow corner is over
+# the macro's limit less margin percent gets a buffer of its own beside the
+# pin. In full-3 these inputs missed at up to 0.73 ns: o21ai_1 write-data
+# drivers, which the kit makes in one size only, and buf_4 drivers 500 um
+# away that also feed local logic. repair_design did not split either.
+proc buffer_macro_inputs {margin cell} {
+    set limit [expr {[macro_slew_limit slow] * (1.0 - $margin / 100.0)}]
+    set index 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK" ||
+                [[$iterm getMTerm] getName] eq "A_CLK"} {
+                continue
+            }
+            set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {[get_property $pin slew_max] <= $limit} {
+                continue
+            }
+            lassign [$iterm getAvgXY] ok x y
+            insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name eco_macro_[incr index] -net_name eco_macro_net_$index
+        }
+    }
+    puts "eco: $index macro inputs over [format %.3f $limit] ns buffered by $cell"
+    return $index
+}
+
+# ------------------------------------------------------------------------------
 # Names
 # ------------------------------------------------------------------------------
 
