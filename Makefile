@@ -220,8 +220,9 @@ scan-shift:
 	$(SCAN_RUN)
 
 # Chain 6 one flop short and chain 5 cut must fail, and no other chain. The
-# lite_rst_n port register tied high and a gated port register tied low must
-# each fail capture once, and no other flop.
+# lite_rst_n port register tied high, a gated port register tied low and a
+# flop of a wide cone tied high must each fail capture once, and no other
+# flop.
 scan-shift-fault:
 	@test -f $(SCAN_ODB) || { echo "scan-shift-fault: $(SCAN_ODB) is missing, run make place"; exit 1; }
 	@if $(SCAN_RUN) --fault; then \
@@ -229,12 +230,14 @@ scan-shift-fault:
 	fi
 	@log=build/own/scan_fault/sim.log; \
 	gated=$$(sed -n 's/^fault: \(.*\) captures a tie-low in place of .*/\1/p' build/own/scan_fault/chains.log); \
+	wide=$$(sed -n 's/^fault: \(.*\) captures a tie-high behind a wide cone$$/\1/p' build/own/scan_fault/chains.log); \
 	if grep -q '^FAIL  shift chain 6 ' $$log && grep -q '^FAIL  shift chain 5 ' $$log && \
 	   test "$$(grep -c '^FAIL  shift chain' $$log)" -eq 2 && \
 	   test "$$(grep -c '^FAIL  capture chain 7 .* lite_reset_n' $$log)" -eq 1 && \
 	   test -n "$$gated" && test "$$(grep -cF -- " $$gated holds" $$log)" -eq 1 && \
-	   test "$$(grep -c '^FAIL  capture chain' $$log)" -eq 2; then \
-	    echo "scan-shift-fault: all four planted faults were caught"; \
+	   test -n "$$wide" && test "$$(grep -cF -- " $$wide holds" $$log)" -eq 1 && \
+	   test "$$(grep -c '^FAIL  capture chain' $$log)" -eq 3; then \
+	    echo "scan-shift-fault: all five planted faults were caught"; \
 	else \
 	    echo "scan-shift-fault: the failure was not the planted one"; exit 1; \
 	fi

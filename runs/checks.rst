@@ -14,7 +14,8 @@ targets, and CI runs them at every landing. The clock, gated-share and
 power-ratio faults run in ``make signoff``, and were seen in run full-1 at
 daf5f8d; the verdict script was tried by hand on a verdict list with and
 without its pending row. The read-back and fill checks failed as planted in
-run views-1.
+run views-1. The scan faults were run again on the placed database of
+full-3 once the capture probe took wide cones to the SAT solver.
 
 .. list-table:: Table 1. Fault demonstrations
    :header-rows: 1
@@ -37,11 +38,20 @@ run views-1.
        SRAM off the grid or outside the core, a disconnected VDDARRAY! pin
      - each stops with its own message (FLW-0901 to FLW-0904)
    * - ``make scan-shift-fault``
-     - in a copy of the placed netlist, chain 5 cut at position 200, chain 6
-       short of one flop, and the lite_rst_n port register tied high
-     - chain 5 "pattern never came back", chain 6 "came back after 1663"
-       instead of 1664, capture of chain 7 wrong; the target passes only
-       because exactly these fail
+     - in a copy of the placed netlist of full-3, chain 5 cut at position
+       200, chain 6 short of one flop, the lite_rst_n port register tied
+       high, the first port register behind a leaf gate tied low
+       (u_input.port_data[2]), and the first flop whose cone went to the SAT
+       solver tied high (u_framestore.reserve_count[2])
+     - chain 5 "pattern never came back", chain 6 "came back after 1680
+       cycles" with 1681 flops, and one wrong capture for each tied
+       register, 3 of 462 checks; the target passes only because exactly
+       these fail
+   * - capture probe, check of the SAT model
+     - a copy of ``scripts/scan_capture.tcl`` that gives the solver
+       sg13g2_nand2_1 as an OR gate (not kept)
+     - the chain trace stops with "the SAT model of m_axi_wready fails on
+       the cone's cells"
    * - ``make reset-xcheck-fault``
      - three patches under ``tests/faults/``: the reset of yc_blend's flag
        banks removed, the line-buffer window no longer blanking lines not

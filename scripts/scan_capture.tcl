@@ -6,10 +6,13 @@
 # sets scan flops and ports so that D follows one port and every clock gate
 # on the flop's clock path is open, for both values of that port and of every
 # input left free. Cones are solved exactly on truth tables, one bit for each
-# combination of their inputs, so the cones are limited in width.
+# combination of their inputs, so a table takes at most 24 inputs. Wider
+# cones go to yosys's SAT solver.
 
-set leaf_limit    24
-set pattern_limit 32
+set leaf_limit      24
+set wide_leaf_limit 1024
+set wide_cell_limit 5000
+set pattern_limit   32
 interp recursionlimit {} 5000
 
 # ------------------------------------------------------------------------------
@@ -18,8 +21,10 @@ interp recursionlimit {} 5000
 
 # Each combinational output pin of the Liberty becomes a proc that evaluates
 # its function on truth tables held as integers. Constants are all ones or
-# zero, and inversions are masked only at the end.
+# zero, and inversions are masked only at the end. The function is kept as a
+# Verilog expression as well.
 set functions {}
+set expressions {}
 set cell ""
 set pin ""
 set file [open $::env(SCAN_LIBERTY)]
@@ -34,6 +39,7 @@ while {[gets $file line] >= 0} {
         }
         set inputs [lsort -unique [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $function]]
         set body [string map {! ~ * & + |} [regsub -all {[A-Za-z_][A-Za-z0-9_]*} $function {$&}]]
+        dict set expressions fn:$cell:$pin [expr {$body in {0 1} ? "1'b$body" : $body}]
         if {$body eq "1"} {
             set body -1
         }
@@ -106,8 +112,8 @@ proc cone_start {} {
 
 proc add_leaf {net key} {
     if {![dict exists $::leaf_index $key]} {
-        if {[llength $::leaves] == $::leaf_limit} {
-            error "more than $::leaf_limit inputs"
+        if {[llength $::leaves] == $::wide_leaf_limit} {
+            error "more than $::wide_leaf_limit inputs"
         }
         dict set ::leaf_index $key [llength $::leaves]
         lappend ::leaves $key
@@ -153,8 +159,8 @@ proc trace_cone {net} {
         add_leaf $net [list free [$net getName]]
         return
     }
-    if {[incr ::cone_cells] > 400} {
-        error "more than 400 cells"
+    if {[incr ::cone_cells] > $::wide_cell_limit} {
+        error "more than $::wide_cell_limit cells"
     }
     set inputs {}
     foreach name [dict get $::functions $master $pin] {
@@ -320,6 +326,309 @@ proc solve {table pattern free_index} {
 }
 
 # ------------------------------------------------------------------------------
+# Wide cones
+# ------------------------------------------------------------------------------
+
+# A cone with more inputs than a table takes goes to yosys's SAT solver. The
+# cone is written once for every combination of the inputs that must stay
+# free (the port, ports that the pattern probes, free nets), with the other
+# inputs shared, and the solver looks for values of these that open every
+# clock gate and make D equal to the port, or to its inverse, in every copy.
+# Its model is checked here on the cone's own cells, and then every value not
+# needed for the goal is dropped, ports first. A value is kept when more than
+# 16 inputs would then matter, so that each check's table stays small.
+
+set sat_timeout  60
+set copies_limit 64
+set check_limit  16
+
+# Masks of up to eight unknown inputs of one cell
+set local_masks {}
+for {set index 0} {$index < 8} {incr index} {
+    lappend local_masks [input_mask $index 256]
+}
+
+# A cell on the values 0, 1 and x
+proc ternary {function arguments} {
+    set unknown 0
+    set inputs {}
+    foreach value $arguments {
+        if {$value eq "x"} {
+            lappend inputs [lindex $::local_masks $unknown]
+            incr unknown
+        } else {
+            lappend inputs [expr {$value ? -1 : 0}]
+        }
+    }
+    set all [expr {(1 << (1 << $unknown)) - 1}]
+    set result [expr {[$function {*}$inputs] & $all}]
+    if {$result == 0} {
+        return 0
+    } elseif {$result == $all} {
+        return 1
+    }
+    return x
+}
+
+# Numbers every net of the cone
+proc wide_start {data enables} {
+    set ids {}
+    set ::wide_initial {}
+    set ::wide_leaf {}
+    set ::wide_inputs {}
+    dict for {net source} $::net_source {
+        dict set ids $net [llength $::wide_initial]
+        lappend ::wide_inputs {}
+        switch [lindex $source 0] {
+            leaf {
+                lappend ::wide_initial x
+                lappend ::wide_leaf [lindex $source 1]
+            }
+            const {
+                lappend ::wide_initial [lindex $source 1]
+                lappend ::wide_leaf -1
+            }
+            default {
+                lappend ::wide_initial x
+                lappend ::wide_leaf -1
+            }
+        }
+    }
+    set ::leaf_id [lrepeat [llength $::leaves] -1]
+    for {set id 0} {$id < [llength $::wide_leaf]} {incr id} {
+        if {[lindex $::wide_leaf $id] >= 0} {
+            lset ::leaf_id [lindex $::wide_leaf $id] $id
+        }
+    }
+    set ::wide_nodes {}
+    foreach node $::nodes {
+        lassign $node net function inputs
+        set id [dict get $ids $net]
+        set input_ids [lmap input $inputs {dict get $ids $input}]
+        lset ::wide_inputs $id $input_ids
+        lappend ::wide_nodes [list $id $function $input_ids]
+    }
+    set ::wide_data [dict get $ids $data]
+    set ::wide_enables [lmap net $enables {dict get $ids $net}]
+}
+
+proc wide_values {fixed} {
+    set values $::wide_initial
+    dict for {index value} $fixed {
+        lset values [lindex $::leaf_id $index] $value
+    }
+    foreach node $::wide_nodes {
+        lassign $node id function inputs
+        lset values $id [ternary $function [lmap input $inputs {lindex $values $input}]]
+    }
+    return $values
+}
+
+# Inputs with an unknown value that reach the given nets through unknown
+# cells, and those cells
+proc wide_live {values roots} {
+    set leaves {}
+    set seen {}
+    set stack $roots
+    while {[llength $stack] > 0} {
+        set id [lindex $stack end]
+        set stack [lreplace $stack end end]
+        if {[dict exists $seen $id] || [lindex $values $id] ne "x"} {
+            continue
+        }
+        dict set seen $id 1
+        set leaf [lindex $::wide_leaf $id]
+        if {$leaf >= 0} {
+            lappend leaves $leaf
+        } else {
+            lappend stack {*}[lindex $::wide_inputs $id]
+        }
+    }
+    return [list $leaves $seen]
+}
+
+# True when the clock gates are open and D follows the port, inverted or
+# not, for every value of the inputs not set. Cells are evaluated with the
+# port at 0 and at 1, and a table is built over the inputs that still matter.
+proc wide_holds {fixed port inverted} {
+    set low  [wide_values [dict merge $fixed [list $port 0]]]
+    set high [wide_values [dict merge $fixed [list $port 1]]]
+    if {[lindex $low $::wide_data] ne "x" && [lindex $low $::wide_data] eq [lindex $high $::wide_data]} {
+        return 0
+    }
+    set values [lmap value_low $low value_high $high {
+        expr {$value_low eq $value_high ? $value_low : "x"}
+    }]
+    lset values [lindex $::leaf_id $port] x
+    lassign [wide_live $values [concat $::wide_data $::wide_enables]] live seen
+    if {[llength $live] > $::check_limit || $port ni $live} {
+        return 0
+    }
+
+    set size [expr {1 << [llength $live]}]
+    set ::all [expr {(1 << $size) - 1}]
+    set tables {}
+    set index 0
+    foreach leaf $live {
+        dict set tables [lindex $::leaf_id $leaf] [input_mask $index $size]
+        incr index
+    }
+    foreach node $::wide_nodes {
+        lassign $node id function inputs
+        if {[dict exists $seen $id]} {
+            dict set tables $id [$function {*}[lmap input $inputs {
+                set value [lindex $values $input]
+                expr {$value eq "x" ? [dict get $tables $input] : ($value ? -1 : 0)}
+            }]]
+        }
+    }
+    set goal [expr {[dict get $tables $::wide_data] ^ [dict get $tables [lindex $::leaf_id $port]]}]
+    if {!$inverted} {
+        set goal [expr {~$goal}]
+    }
+    foreach enable $::wide_enables {
+        set value [lindex $values $enable]
+        if {$value eq "x"} {
+            set goal [expr {$goal & [dict get $tables $enable]}]
+        } elseif {!$value} {
+            return 0
+        }
+    }
+    return [expr {($goal & $::all) == $::all}]
+}
+
+# Writes the cone's copies as a Verilog module with the output ok
+proc wide_verilog {file held free} {
+    set channel [open $file w]
+    set ports {}
+    for {set index 0} {$index < [llength $::leaves]} {incr index} {
+        if {![dict exists $held $index] && [lsearch -exact $free $index] < 0} {
+            lappend ports "input leaf_$index"
+        }
+    }
+    lappend ports "input inverted" "output ok"
+    puts $channel "module cone ([join $ports {, }]);"
+
+    set goals {}
+    for {set copy 0} {$copy < (1 << [llength $free])} {incr copy} {
+        for {set id 0} {$id < [llength $::wide_leaf]} {incr id} {
+            set leaf [lindex $::wide_leaf $id]
+            set position [lsearch -exact $free $leaf]
+            if {$leaf < 0} {
+                set value [lindex $::wide_initial $id]
+                if {$value ne "x"} {
+                    puts $channel "    wire w${id}_$copy = 1'b$value;"
+                }
+            } elseif {[dict exists $held $leaf]} {
+                puts $channel "    wire w${id}_$copy = 1'b[dict get $held $leaf];"
+            } elseif {$position >= 0} {
+                puts $channel "    wire w${id}_$copy = 1'b[expr {($copy >> $position) & 1}];"
+            } else {
+                puts $channel "    wire w${id}_$copy = leaf_$leaf;"
+            }
+        }
+        foreach node $::wide_nodes {
+            lassign $node id function inputs
+            set map {}
+            foreach name [dict get $::functions {*}[lrange [split $function :] 1 2]] input $inputs {
+                lappend map "\$$name" w${input}_$copy
+            }
+            set map [lsort -stride 2 -command {apply {{a b} {expr {[string length $b] - [string length $a]}}}} $map]
+            puts $channel "    wire w${id}_$copy = [string map $map [dict get $::expressions $function]];"
+        }
+        set port_value [expr {$copy & 1}]
+        set goal "(w${::wide_data}_$copy == (1'b$port_value ^ inverted))"
+        foreach enable $::wide_enables {
+            append goal " & w${enable}_$copy"
+        }
+        lappend goals "($goal)"
+    }
+    puts $channel "    assign ok = [join $goals { & }];"
+    puts $channel "endmodule"
+    close $channel
+}
+
+# Like solve, for a wide cone. Returns the new values and whether D follows
+# the port inverted, or "none".
+proc wide_solve {pattern port} {
+    set held {}
+    set free [list $port]
+    foreach key $::leaves {
+        set index [dict get $::leaf_index $key]
+        lassign $key kind name
+        if {[dict exists $pattern values $key]} {
+            dict set held $index [dict get $pattern values $key]
+        } elseif {$kind eq "free" || ($kind eq "port" && [dict exists $pattern probed $name])} {
+            lappend free $index
+        }
+    }
+    if {[dict exists $held $port]} {
+        return none
+    }
+    if {(1 << [llength $free]) > $::copies_limit} {
+        set ::sat_undecided 1
+        return none
+    }
+
+    set file $::out/cone.v
+    wide_verilog $file $held $free
+    if {[catch {exec -ignorestderr yosys -q -l $::out/cone.log -p "read_verilog $file; sat -timeout $::sat_timeout -set ok 1 -show-inputs"} message]} {
+        error "yosys sat: $message"
+    }
+    set log [read [set channel [open $::out/cone.log]]][close $channel]
+    if {![regexp {TIMEOUT} $log] && [regexp {no model found} $log]} {
+        return none
+    }
+    if {![regexp {\n\s*\\inverted\s+([01])\s} $log -> inverted]} {
+        set ::sat_undecided 1
+        return none
+    }
+    set found $held
+    foreach {line index value} [regexp -all -inline -line {^\s*\\leaf_([0-9]+)\s+([01])\s} $log] {
+        dict set found $index $value
+    }
+    if {![wide_holds $found $port $inverted]} {
+        error "the SAT model of [lindex $::leaves $port 1] fails on the cone's cells"
+    }
+
+    set chosen [dict remove $found {*}[dict keys $held]]
+    foreach kind {port flop} {
+        foreach index [dict keys $chosen] {
+            if {[lindex $::leaves $index 0] eq $kind} {
+                set trial [dict remove $chosen $index]
+                if {[wide_holds [dict merge $held $trial] $port $inverted]} {
+                    set chosen $trial
+                }
+            }
+        }
+    }
+
+    set values {}
+    dict for {index value} $chosen {
+        dict set values [lindex $::leaves $index] $value
+    }
+    return [list $values $inverted]
+}
+
+# A solution found alone fits a pattern that sets none of its inputs
+# otherwise, probes none of them and does not set the port.
+proc fits {pattern values port} {
+    if {[dict exists $pattern values [list port $port]]} {
+        return 0
+    }
+    dict for {key value} $values {
+        lassign $key kind name
+        if {[dict exists $pattern values $key] && [dict get $pattern values $key] != $value} {
+            return 0
+        }
+        if {$kind eq "port" && [dict exists $pattern probed $name]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# ------------------------------------------------------------------------------
 # Patterns
 # ------------------------------------------------------------------------------
 
@@ -359,15 +668,21 @@ foreach inst $targets {
         lappend unreached [list $name $message]
         continue
     }
-    cone_tables
-
-    set open -1
+    set wide [expr {[llength $::leaves] > $::leaf_limit}]
     set leaf_gates 0
     foreach gate $gates {
-        set open [expr {$open & [dict get $::table [lindex $gate 1]]}]
         incr leaf_gates [expr {![string match *u_root_gate* [[lindex $gate 0] getName]]}]
     }
-    set data [dict get $::table [[$inst findITerm D] getNet]]
+    if {$wide} {
+        wide_start [[$inst findITerm D] getNet] [lmap gate $gates {lindex $gate 1}]
+    } else {
+        cone_tables
+        set open -1
+        foreach gate $gates {
+            set open [expr {$open & [dict get $::table [lindex $gate 1]]}]
+        }
+        set data [dict get $::table [[$inst findITerm D] getNet]]
+    }
 
     # Each port of the cone, D equal to it or to its inverse. A data port is
     # tried ahead of the resets, which reach every AXI4 master register.
@@ -379,25 +694,57 @@ foreach inst $targets {
             continue
         }
         set index [dict get $::leaf_index $key]
-        set follows [expr {$data ^ [lindex $::masks $index]}]
-        lappend options [list $port $index 0 [expr {$open & ~$follows}]]
-        lappend options [list $port $index 1 [expr {$open & $follows}]]
+        if {$wide} {
+            lappend options [list $port $index]
+        } else {
+            set follows [expr {$data ^ [lindex $::masks $index]}]
+            lappend options [list $port $index 0 [expr {$open & ~$follows}]]
+            lappend options [list $port $index 1 [expr {$open & $follows}]]
+        }
     }
 
     # The first option that some pattern takes, in the first pattern that
-    # takes it, or else in a new one
+    # takes it, or else in a new one. A wide cone is solved alone first, and
+    # a pattern that its solution fits takes it without another search.
     set placed 0
+    set undecided 0
     foreach option $options {
-        lassign $option port index inverted table
-        for {set number 0} {$number <= [llength $patterns]} {incr number} {
-            set pattern [expr {$number < [llength $patterns] ? [lindex $patterns $number] : {values {} probed {}}}]
-            set values [solve $table $pattern $index]
-            if {$values ne "none"} {
-                break
+        if {$wide} {
+            lassign $option port index
+            set ::sat_undecided 0
+            set alone [wide_solve {values {} probed {}} $index]
+            if {$alone eq "none"} {
+                incr undecided $::sat_undecided
+                continue
             }
-        }
-        if {$values eq "none"} {
-            continue
+            for {set number 0} {$number < [llength $patterns]} {incr number} {
+                set pattern [lindex $patterns $number]
+                if {[fits $pattern [lindex $alone 0] $port]} {
+                    set found $alone
+                } else {
+                    set found [wide_solve $pattern $index]
+                }
+                if {$found ne "none"} {
+                    break
+                }
+            }
+            if {$number == [llength $patterns]} {
+                set pattern {values {} probed {}}
+                set found $alone
+            }
+            lassign $found values inverted
+        } else {
+            lassign $option port index inverted table
+            for {set number 0} {$number <= [llength $patterns]} {incr number} {
+                set pattern [expr {$number < [llength $patterns] ? [lindex $patterns $number] : {values {} probed {}}}]
+                set values [solve $table $pattern $index]
+                if {$values ne "none"} {
+                    break
+                }
+            }
+            if {$values eq "none"} {
+                continue
+            }
         }
         dict set pattern values [dict merge [dict get $pattern values] $values]
         dict set pattern probed $port 1
@@ -407,9 +754,13 @@ foreach inst $targets {
             lappend patterns $pattern
         }
         lassign [dict get $place $inst] chain position
-        lappend capture_probes [list $number $chain $position $port $inverted $name $inst $leaf_gates]
+        lappend capture_probes [list $number $chain $position $port $inverted $name $inst $leaf_gates $wide]
         set placed 1
         break
+    }
+    if {!$placed && $undecided > 0} {
+        puts stderr "$name: the SAT solver did not decide $undecided of its ports"
+        exit 1
     }
     if {!$placed} {
         lappend unreached [list $name "no port reaches D with its clock gates open"]

@@ -232,7 +232,8 @@ source scripts/scan_capture.tcl
 # Chain 5 loses the scan input of its flop at position 200 to a tie-low.
 # The lite_rst_n port register captures a tie-high in place of its port.
 # The first port register behind a leaf gate outside chains 5 and 6 captures
-# a tie-low.
+# a tie-low. The first flop outside chains 5 and 6 whose cone went to the SAT
+# solver captures a tie-high.
 proc buffered_port {net} {
     return [trace_to_port $net {^sg13g2_(buf|dlygate)} 0]
 }
@@ -278,6 +279,21 @@ if {$::env(SCAN_FAULT)} {
     }
     tie_pin [$register findITerm D] sg13g2_tielo L_LO scan_fault_gated_low
     puts "fault: [string map {\\ {}} [$register getName]] captures a tie-low in place of [string map {\\ {}} $port]"
+
+    set register ""
+    foreach probe $capture_probes {
+        lassign $probe number chain position port inverted name inst leaf_gates wide
+        if {$wide && $chain != 5 && $chain != 6} {
+            set register $inst
+            break
+        }
+    }
+    if {$register eq ""} {
+        puts stderr "no flop of a wide cone is probed"
+        exit 1
+    }
+    tie_pin [$register findITerm D] sg13g2_tiehi L_HI scan_fault_wide_high
+    puts "fault: [string map {\\ {}} [$register getName]] captures a tie-high behind a wide cone"
 }
 
 write_verilog $out/sandspit_yc.v

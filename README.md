@@ -53,7 +53,7 @@ took the pending list of 65824a2, and the record "Third full pass" is in
 | Planned size | about 32,000 cells | 41,418 logic cells and 11,888 flops after synthesis; 67,523 cells after routing | full-3 |
 | Mutants caught | 85% of 30, 70% of 20 | 93.3%, 90.0% (four survivors, see open items) | full-3 sign-off |
 | Coverage | 90% lines and branches | 99.65% lines, 98.93% branches, no exclusion | full-3 sign-off |
-| Scan | 8 chains, no chain across a clock | 8 chains shift back on the final netlist; 202 of 231 input boundary flops capture both values of their port, in 12 patterns | full-3 scan-shift |
+| Scan | 8 chains, no chain across a clock | 8 chains shift back on the final netlist; all 231 input boundary flops capture both values of their port, in 13 patterns | full-3 scan-shift (capture on the placed database) |
 
 ## Open items
 
@@ -86,14 +86,13 @@ took the pending list of 65824a2, and the record "Third full pass" is in
   (TM2.c, listed in `signoff/pending` for the density configuration). The
   sign-off configuration runs without density, and
   `signoff/sandspit_yc_density.toml` runs it.
-- The scan capture probe reaches 202 of the 231 flops that have an input
-  port in the cone of their D pin. Every composite port register, every
-  AXI4 read-data and response register and every register that an
-  AXI4-Lite write loads from s_axil_wdata is among them. The 29 others have
-  cones of more than 24 inputs, which the probe's exact solver does not
-  take: irq, the twelve irq_status bits, eight bits of s_axil_rdata, the
-  four writer-queue ready bits, the three reserve_count bits and
-  request_valid. Whether a capture cycle can reach them is not decided.
+- The scan capture probe reaches all 231 flops that have an input port in
+  the cone of their D pin, in 13 patterns, on full-3's placed database. The
+  29 whose cones have more than 24 inputs (irq, the twelve irq_status bits,
+  eight bits of s_axil_rdata, the four writer-queue ready bits, the three
+  reserve_count bits and request_valid) are solved by yosys's SAT solver.
+  The probe has not yet run on a final netlist. On full-3's final netlist
+  the table solver alone reached 202 of them in 12 patterns.
 - insert_buffer numbers buffers and nets from one counter, so the clock-tree
   stage can leave a buffer with the name of a net (root_delay36599 and
   root_delay36600 after the tree of run full-3). Verilog refuses such a
