@@ -264,23 +264,30 @@ proc cube_of {assigned} {
 # Solver
 # ------------------------------------------------------------------------------
 
-# Finds values for the inputs of a cone that make the table 1 for every value
-# of the inputs left free. The pattern's own values are kept, its probed
-# ports and the free nets stay free, and of the new values only those that
-# are needed are kept, ports first dropped. Returns a dict of input keys and
-# values, or "none".
-proc solve {table pattern free_index} {
+# Leaves that the pattern sets, by index, and the leaves left free: the
+# probed input, free nets and the ports that the pattern probes
+proc split_leaves {pattern first} {
     set held {}
-    set quantified [list $free_index]
+    set free [list $first]
     foreach key $::leaves {
         set index [dict get $::leaf_index $key]
         lassign $key kind name
         if {[dict exists $pattern values $key]} {
             dict set held $index [dict get $pattern values $key]
         } elseif {$kind eq "free" || ($kind eq "port" && [dict exists $pattern probed $name])} {
-            lappend quantified $index
+            lappend free $index
         }
     }
+    return [list $held $free]
+}
+
+# Finds values for the inputs of a cone that make the table 1 for every value
+# of the inputs left free. The pattern's own values are kept, its probed
+# ports and the free nets stay free, and of the new values only those that
+# are needed are kept, ports first dropped. Returns a dict of input keys and
+# values, or "none".
+proc solve {table pattern free_index} {
+    lassign [split_leaves $pattern $free_index] held quantified
     if {[dict exists $held $free_index]} {
         return none
     }
@@ -551,17 +558,7 @@ proc wide_verilog {file held free} {
 # Like solve, for a wide cone. Returns the new values and whether D follows
 # the port inverted, or "none".
 proc wide_solve {pattern port} {
-    set held {}
-    set free [list $port]
-    foreach key $::leaves {
-        set index [dict get $::leaf_index $key]
-        lassign $key kind name
-        if {[dict exists $pattern values $key]} {
-            dict set held $index [dict get $pattern values $key]
-        } elseif {$kind eq "free" || ($kind eq "port" && [dict exists $pattern probed $name])} {
-            lappend free $index
-        }
-    }
+    lassign [split_leaves $pattern $port] held free
     if {[dict exists $held $port]} {
         return none
     }

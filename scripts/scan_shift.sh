@@ -234,6 +234,19 @@ source scripts/scan_capture.tcl
 # The first port register behind a leaf gate outside chains 5 and 6 captures
 # a tie-low. The first flop outside chains 5 and 6 whose cone went to the SAT
 # solver captures a tie-high.
+# First probed flop outside chains 5 and 6 that meets the condition, and its
+# port
+proc first_probe {condition what} {
+    foreach probe $::capture_probes {
+        lassign $probe number chain position port inverted name inst leaf_gates wide
+        if {$chain != 5 && $chain != 6 && [expr $condition]} {
+            return [list $inst $port]
+        }
+    }
+    puts stderr "no $what is probed"
+    exit 1
+}
+
 proc buffered_port {net} {
     return [trace_to_port $net {^sg13g2_(buf|dlygate)} 0]
 }
@@ -265,33 +278,12 @@ if {$::env(SCAN_FAULT)} {
     tie_pin [$register findITerm D] sg13g2_tiehi L_HI scan_fault_high
     puts "fault: [$register getName] captures a tie-high"
 
-    set register ""
-    foreach probe $capture_probes {
-        lassign $probe number chain position port inverted name inst leaf_gates
-        if {$leaf_gates > 0 && $chain != 5 && $chain != 6 && [buffered_port [[$inst findITerm D] getNet]] ne ""} {
-            set register $inst
-            break
-        }
-    }
-    if {$register eq ""} {
-        puts stderr "no port register behind a leaf gate is probed"
-        exit 1
-    }
+    lassign [first_probe {$leaf_gates > 0 && [buffered_port [[$inst findITerm D] getNet]] ne ""} \
+        "port register behind a leaf gate"] register port
     tie_pin [$register findITerm D] sg13g2_tielo L_LO scan_fault_gated_low
     puts "fault: [string map {\\ {}} [$register getName]] captures a tie-low in place of [string map {\\ {}} $port]"
 
-    set register ""
-    foreach probe $capture_probes {
-        lassign $probe number chain position port inverted name inst leaf_gates wide
-        if {$wide && $chain != 5 && $chain != 6} {
-            set register $inst
-            break
-        }
-    }
-    if {$register eq ""} {
-        puts stderr "no flop of a wide cone is probed"
-        exit 1
-    }
+    set register [lindex [first_probe {$wide} "flop of a wide cone"] 0]
     tie_pin [$register findITerm D] sg13g2_tiehi L_HI scan_fault_wide_high
     puts "fault: [string map {\\ {}} [$register getName]] captures a tie-high behind a wide cone"
 }
