@@ -79,8 +79,20 @@ if {$round > 0} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) {*}$footprint
     eco_step repair_design
 
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 {*}$footprint
-    eco_step repair_setup
+    buffer_weak_drivers $::env(ECO_SLEW_MARGIN) sg13g2_buf_4
+    eco_step weak_drivers
+
+    # repair_timing gives up early at times. On full-3's database a first
+    # pass reached +0.134 ns and a second +0.202 ns with one more resize.
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 {*}$footprint
+        eco_step repair_setup
+        set reached [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        if {$reached >= $::env(ECO_SETUP_MARGIN) || $reached <= $worst + 0.001} {
+            break
+        }
+    }
 
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$footprint
     eco_step repair_hold

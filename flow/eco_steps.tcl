@@ -279,18 +279,17 @@ proc split_clock_fanout {limit} {
 # Macro inputs
 # ------------------------------------------------------------------------------
 
-# Smallest pin max_transition in the macro Liberty files of a corner, in ns.
-# The SRAM's inputs allow 0.5952 ns at the slow corner, where the standard
-# cells allow 2.5 ns, so a repair that sizes for the cells' limit leaves them.
-proc macro_slew_limit {corner} {
+# Smallest max_transition in the slow-corner Liberty files whose names match
+# pattern, in ns
+proc liberty_slew_limit {pattern} {
     set limit ""
-    foreach path $::env([string toupper $corner]_LIB_FILES) {
-        if {![string match *$::env(SRAM_MASTER)* [file tail $path]]} {
+    foreach path $::env(SLOW_LIB_FILES) {
+        if {![string match $pattern [file tail $path]]} {
             continue
         }
         set input [open $path]
         foreach line [split [read $input] \n] {
-            if {[regexp {^\s*max_transition\s*:\s*"?([0-9.]+)"?} $line -> value] &&
+            if {[regexp {^\s*(default_)?max_transition\s*:\s*"?([0-9.]+)"?} $line -> default value] &&
                 ($limit eq "" || $value < $limit)} {
                 set limit $value
             }
@@ -298,18 +297,28 @@ proc macro_slew_limit {corner} {
         close $input
     }
     if {$limit eq ""} {
-        utl::error FLW 952 "no max_transition in the $corner macro Liberty files"
+        utl::error FLW 952 "no max_transition in the slow Liberty files matching $pattern"
     }
     return $limit
 }
 
-# Every macro data and control input whose slew at the slow corner is over
-# the macro's limit less margin percent gets a buffer of its own beside the
-# pin. In full-3 these inputs missed at up to 0.73 ns: o21ai_1 write-data
-# drivers, which the kit makes in one size only, and buf_4 drivers 500 um
-# away that also feed local logic. repair_design did not split either.
+proc slew_over {iterm limit} {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    return [expr {[get_property $pin slew_max] > $limit}]
+}
+
+proc iterm_location {iterm} {
+    lassign [$iterm getAvgXY] ok x y
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# The SRAM's inputs allow 0.5952 ns at the slow corner where the standard
+# cells allow 2.5 ns, and repair_design splits neither a one-size driver nor a
+# far one. In full-3 these inputs missed at up to 0.73 ns behind o21ai_1
+# write-data drivers and buf_4 drivers 500 um away. Each input over the
+# limit less margin percent gets a buffer of its own beside the pin.
 proc buffer_macro_inputs {margin cell} {
-    set limit [expr {[macro_slew_limit slow] * (1.0 - $margin / 100.0)}]
+    set limit [expr {[liberty_slew_limit *$::env(SRAM_MASTER)*] * (1.0 - $margin / 100.0)}]
     set index 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} {
@@ -318,20 +327,37 @@ proc buffer_macro_inputs {margin cell} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK" ||
-                [[$iterm getMTerm] getName] eq "A_CLK"} {
+                [[$iterm getMTerm] getName] eq "A_CLK" || ![slew_over $iterm $limit]} {
                 continue
             }
-            set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-            if {[get_property $pin slew_max] <= $limit} {
-                continue
-            }
-            lassign [$iterm getAvgXY] ok x y
-            insert_buffer -buffer_cell $cell -load_pins [list $pin] \
-                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            insert_buffer -buffer_cell $cell -load_pins [list [sta_pin $iterm]] \
+                -location [iterm_location $iterm] \
                 -buffer_name eco_macro_[incr index] -net_name eco_macro_net_$index
         }
     }
     puts "eco: $index macro inputs over [format %.3f $limit] ns buffered by $cell"
+    return $index
+}
+
+# Cells that the kit makes in one size only, such as o21ai_1, can be left on
+# a long route that repair_design neither upsizes nor splits (full-3: 186 fF
+# and 2.75 ns). A buffer beside each such driver takes its loads.
+proc buffer_weak_drivers {margin cell} {
+    set limit [expr {[liberty_slew_limit sg13g2_stdcell_*] * (1.0 - $margin / 100.0)}]
+    set clocks [dict create {*}[concat {*}[lmap net [clock_nets] {list $net 1}]]]
+    set index 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [dict exists $clocks $net]} {
+            continue
+        }
+        set driver [net_driver $net]
+        if {$driver eq "" || [[[$driver getInst] getMaster] isBlock] || ![slew_over $driver $limit]} {
+            continue
+        }
+        insert_buffer -buffer_cell $cell -net [$net getName] -location [iterm_location $driver] \
+            -buffer_name eco_drive_[incr index] -net_name eco_drive_net_$index
+    }
+    puts "eco: $index drivers over [format %.3f $limit] ns buffered by $cell"
     return $index
 }
 
