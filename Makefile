@@ -103,9 +103,11 @@ gds: final
 
 # Repair rounds on the routed database, as a variant of its own that the
 # stock final report and GDS steps then finish
+# A round takes about 70 minutes on eight threads, most of it in detailed
+# routing and antenna passes, so the stage stops after two.
 ECO_VARIANT    = eco
 ECO_RESULTS    = $(WORK_HOME)/results/ihp-sg13g2/sandspit_yc/$(ECO_VARIANT)
-ECO_MAX_ROUNDS = 4
+ECO_MAX_ROUNDS = 2
 
 eco: gds
 	@$(STAGE) eco gds $(ECO_RESULTS)/6_final.gds $(ECO_INPUTS) -- \
