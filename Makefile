@@ -103,8 +103,9 @@ gds: final
 
 # Repair rounds on the routed database, as a variant of its own that the
 # stock final report and GDS steps then finish
-# A round takes about 70 minutes on eight threads, most of it in detailed
-# routing and antenna passes, so the stage stops after two.
+# A round took 18 minutes (full-4) to 50 minutes (full-3) on eight threads,
+# most of it in detailed routing and antenna passes, so the stage stops
+# after two.
 ECO_VARIANT    = eco
 ECO_RESULTS    = $(WORK_HOME)/results/ihp-sg13g2/sandspit_yc/$(ECO_VARIANT)
 ECO_MAX_ROUNDS = 2

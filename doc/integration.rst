@@ -15,33 +15,34 @@ chip. It holds eight RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs and runs on two
 clocks, core_clk at 115 MHz and lite_clk at half that rate. Its ports and
 registers are specified in the sandspit_yc interface document.
 
-The design is not signed off. In full-3 the block misses setup at the slow
-corner by 0.484 ns on 8 endpoints and meets hold at every corner (+0.121 ns
-slow, +0.051 ns typical, +0.022 ns fast). Every figure below names its run.
-The release run is full-3, and the views of this document are built from the
-ECO stage's routed database of full-3. Runs full-1 and full-2 are the
-first two full passes, run views-1 built the first views from full-1's
-layout, rebuilt from the same commit, and run fill-2 filled full-2's layout
-to the kit's density rules.
+In full-4 the block meets setup and hold at every corner, with a worst
+setup slack of +0.199 ns at the slow corner and hold slacks of +0.139 ns
+slow, +0.085 ns typical and +0.042 ns fast. No slew, capacitance or fanout
+limit is violated. The design is signed off: full-4's sign-off ended
+SIGNOFF PASS, and its release run passed as well.
+
+Every figure below names its run. The views of this document are built
+from the ECO stage's routed database of full-4, the fourth full pass, and
+its filled GDS. Run full-1 is the first full pass.
 
 ``make views`` builds the hand-off views into ``build/views/`` from one
-routed database, given by ``VIEWS_ODB`` (by default the base variant's
-``6_final.odb``, an ECO variant's ``6_1_fill.odb`` or ``6_final.odb`` as
-well), and the filled ``6_final.gds`` beside it. Table 1 lists the views
-with their sizes in full-3.
+routed database, given by ``VIEWS_ODB`` (by default the ECO variant's
+``6_final.odb``, any other variant's as well), and the filled
+``6_final.gds`` beside it. Table 1 lists the views with their sizes in
+full-4.
 
 ================================  ==========================================  ========
 File                              Content                                     Size
 ================================  ==========================================  ========
-sandspit_yc.gds                   layout with metal fill                      94.5 MB
-sandspit_yc.lef                   abstract: outline, pins, obstructions,      217 kB
+sandspit_yc.gds                   layout with Activ and metal fill            121.1 MB
+sandspit_yc.lef                   abstract: outline, pins, obstructions,      218 kB
                                   antenna data
 sandspit_yc_slow_1p08V_125C.lib   timing model, slow corner, max RC           310 kB
 sandspit_yc_fast_1p32V_m40C.lib   timing model, fast corner, min RC           310 kB
 sandspit_yc.v                     netlist without supply pins                 10.7 MB
 sandspit_yc.pg.v                  netlist with VDD and VSS                    12.7 MB
-sandspit_yc_rcmax.spef            parasitics, max RC (slow corner)            80.1 MB
-sandspit_yc_rcmin.spef            parasitics, min RC (fast corner)            80.1 MB
+sandspit_yc_rcmax.spef            parasitics, max RC (slow corner)            80.5 MB
+sandspit_yc_rcmin.spef            parasitics, min RC (fast corner)            80.5 MB
 sandspit_yc.sdc                   port constraints and clocks, func mode      23 kB
 ================================  ==========================================  ========
 
@@ -85,36 +86,41 @@ the outline below TopMetal2.
 2.4 Fill and density
 --------------------
 
-Metal1 to Metal5 and TopMetal1 are filled inside the block by the kit's
-filler at its batch settings, at least 3 um inside the outline, so the
-chip's metal outside the outline meets every fill spacing rule. The SRAMs
-are kept free of fill on Metal1 to Metal4, which they draw themselves.
-Activ and GatPoly are not filled. The filled layout passes the kit's 862
-DRC rules with no marker (views-1). Table 2 gives the density of each
-layer over the outline, as the kit's density rules measure it.
+The block is filled at least 3 um inside its outline, so the chip's metal
+outside the outline meets every fill spacing rule. The kit's filler fills
+Metal1 to Metal5 and TopMetal1 at its batch settings, and Activ and GatPoly
+with every cell and 1.1 um around it kept clear. Pieces of 1 to 5 um are
+then cut to the room that the kit's squares leave on Activ and Metal1 to
+Metal5, 0.42 um from metal, pins and other fill. On Metal4 and Metal5 they
+keep 1 um from the kit's squares, because filling the kit's 2 um lanes as
+well takes Metal5 over its 60% maximum. The SRAMs are kept free of fill on
+Metal1 to Metal4, which they draw themselves, and TopMetal2 holds no fill.
+Table 2 gives the density of each layer over the outline, as the kit's
+density rules measure it, and the range over the 800 um windows of the
+fill script's own tally, which covers Metal1 to Metal5.
 
-==========  ========  ==============  ===========
-Layer       Density   Rule            Run
-==========  ========  ==============  ===========
-Activ       32.73%    35% to 55%      views-1
-GatPoly     21.46%    at least 15%    views-1
-Metal1      29.73%    35% to 60%      views-1
-Metal2      25.02%    35% to 60%      views-1
-Metal3      28.92%    35% to 60%      views-1
-Metal4      30.93%    35% to 60%      views-1
-Metal5      31.07%    35% to 60%      views-1
-TopMetal1   31.99%    25% to 70%      views-1
-TopMetal2   0.00%     25% to 70%      views-1
-==========  ========  ==============  ===========
+==========  ========  ==================  ==============  ===========
+Layer       Density   Windows             Rule            Run
+==========  ========  ==================  ==============  ===========
+Activ       36.49%                        35% to 55%      full-4
+GatPoly     22.05%                        at least 15%    full-4
+Metal1      46.52%    44.09% to 51.37%    35% to 60%      full-4
+Metal2      36.95%    30.04% to 39.76%    35% to 60%      full-4
+Metal3      42.64%    34.33% to 45.47%    35% to 60%      full-4
+Metal4      43.23%    41.62% to 44.30%    35% to 60%      full-4
+Metal5      46.67%    42.47% to 50.21%    35% to 60%      full-4
+TopMetal1   31.99%                        25% to 70%      full-4
+TopMetal2   0.00%                         25% to 70%      full-4
+==========  ========  ==================  ==============  ===========
 
-The global rules are judged on the whole chip, and the block holds no
-TopMetal2, so only the chip's TopMetal2 fill can meet TM2.c. In views-1
-the block by itself misses the 35% minima on Activ and Metal1 to Metal5,
-and the 25% minimum in 800 um windows (MFil.h) in 24 windows: 12 on
-Metal2, 5 on Metal3, 3 on Metal4 and 4 on Metal5, all between x = 400 and
-2000 um, where the logic is routed densest. These are open (Section 10).
-The fill of commit 4ee8bcb (run fill-2) meets every density rule except
-TM2.c on full-2's layout, and it has not run on full-3's layout.
+On full-4's GDS the kit's density deck marks TM2.c alone. The global rules
+are judged on the whole chip, and the block holds no TopMetal2, so only the
+chip's TopMetal2 fill can meet TM2.c. No window is marked on any layer,
+against the window rules of 25% to 65% on Activ and 25% to 75% on Metal1
+to Metal5. On the filled GDS the sign-off's DRC found no marker under the
+kit's 862 rules, and its LVS compared 182,812 instances, 68,093 nets and
+425 ports with no open or short (full-4). Both read the SRAMs as black
+boxes.
 
 3. Pins
 =======
@@ -172,8 +178,8 @@ workload's power at the typical corner.
 ======  ========  ======  ===========
 Net     Drop      Share   Run
 ======  ========  ======  ===========
-VDD     0.16%     1%      full-3
-VSS     0.16%     1%      full-3
+VDD     0.15%     1%      full-4
+VSS     0.15%     1%      full-4
 ======  ========  ======  ===========
 
 The block's sign-off run holds each net to 3% by itself, as its locked
@@ -189,12 +195,12 @@ on its idle run (every channel disabled, the block drained).
 ===================  ==========  ========  ===========
 Run of the bench     Total       SRAMs     Run
 ===================  ==========  ========  ===========
-workload             48.078 mW   6.840 mW  full-3
-idle                 1.514 mW    0.003 mW  full-3
+workload             48.059 mW   6.840 mW  full-4
+idle                 1.518 mW    0.003 mW  full-4
 ===================  ==========  ========  ===========
 
 The root clock gates stop every tree below them when all channels are
-disabled, and idle standard-cell power is 3.66% of the workload's in full-3,
+disabled, and idle standard-cell power is 3.67% of the workload's in full-4,
 against the block's limit of 15% (full-1, before the root gates: 42.2%).
 
 5. Clocks
@@ -210,12 +216,12 @@ and the range that the Liberty models give as ``min_clock_tree_path`` and
 balance against.
 
 ==========  ======  ==================  =====================
-Clock       Corner  Mean (full-3)       Model range (full-3)
+Clock       Corner  Mean (full-4)       Model range (full-4)
 ==========  ======  ==================  =====================
-core_clk    slow    2.232 ns            1.450 to 2.524 ns
-lite_clk    slow    2.298 ns            2.201 to 2.252 ns
-core_clk    fast    1.029 ns            0.655 to 1.102 ns
-lite_clk    fast    0.981 ns            0.909 to 0.927 ns
+core_clk    slow    2.238 ns            1.477 to 2.553 ns
+lite_clk    slow    2.294 ns            2.193 to 2.246 ns
+core_clk    fast    1.035 ns            0.660 to 1.134 ns
+lite_clk    fast    0.979 ns            0.905 to 0.924 ns
 ==========  ======  ==================  =====================
 
 The paths between the clocks bound the skew between the two clock pins.
@@ -226,8 +232,8 @@ on top of the block's own clock uncertainty.
 Corner      lite_clk against     Run
             clk at the pins
 ==========  ===================  ===========
-slow        -0.737 to +0.334 ns  full-3
-fast        -0.161 to +0.169 ns  full-3
+slow        -0.764 to +0.307 ns  full-4
+fast        -0.174 to +0.161 ns  full-4
 ==========  ===================  ===========
 
 6. Resets
@@ -288,20 +294,20 @@ func mode, setup at the slow corner and hold at the fast one.
 ==============  ==========  ==========  ===========
 Ports           Setup       Hold        Run
 ==============  ==========  ==========  ===========
-comp\_\*        0.942 ns    0.073 ns    full-3
-ycc\_\*         2.616 ns    0.183 ns    full-3
-m_axi\_\* in    0.167 ns    0.043 ns    full-3
-m_axi\_\* out   2.087 ns    0.206 ns    full-3
-s_axil\_\* in   3.977 ns    0.049 ns    full-3
-s_axil\_\* out  7.553 ns    0.165 ns    full-3
-rst_n           0.172 ns    0.075 ns    full-3
-lite_rst_n      7.100 ns    0.241 ns    full-3
-irq             7.728 ns    0.193 ns    full-3
-scan_in         1.784 ns    0.098 ns    full-3
-scan_out        2.064 ns    0.246 ns    full-3
+comp\_\*        0.897 ns    0.092 ns    full-4
+ycc\_\*         2.738 ns    0.155 ns    full-4
+m_axi\_\* in    0.398 ns    0.052 ns    full-4
+m_axi\_\* out   1.880 ns    0.221 ns    full-4
+s_axil\_\* in   4.009 ns    0.055 ns    full-4
+s_axil\_\* out  7.579 ns    0.162 ns    full-4
+rst_n           0.591 ns    0.072 ns    full-4
+lite_rst_n      7.105 ns    0.241 ns    full-4
+irq             7.777 ns    0.180 ns    full-4
+scan_in         1.851 ns    0.125 ns    full-4
+scan_out        2.008 ns    0.198 ns    full-4
 ==============  ==========  ==========  ===========
 
-In full-3 every port meets setup and hold at both corners. The 14 inputs
+In full-4 every port meets setup and hold at both corners. The 14 inputs
 that the logic never reads are left out.
 
 The Liberty models hold the arcs of func and shift together, since scan_en
@@ -314,25 +320,25 @@ clock to output at 20 fF, by interface.
 ==============  ======  ========  ========  ==================
 Ports           Corner  Setup     Hold      Clock to output
 ==============  ======  ========  ========  ==================
-comp\_\*        slow    1.535     1.718
-comp\_\*        fast    0.340     0.792
-ycc\_\*         slow                        2.622 to 3.828
-ycc\_\*         fast                        1.172 to 1.540
-m_axi\_\*       slow    1.291     1.852     2.636 to 3.674
-m_axi\_\*       fast    0.376     0.821     1.130 to 1.483
-s_axil\_\*      slow    2.115     1.877     2.743 to 2.978
-s_axil\_\*      fast    0.728     0.775     1.130 to 1.207
-rst_n           slow    1.635     1.720
-rst_n           fast    0.494     0.780
-lite_rst_n      slow    -1.006    1.426
-lite_rst_n      fast    -0.425    0.582
-irq             slow                        2.868 to 2.894
-irq             fast                        1.169 to 1.178
-scan\_\*        slow    5.686     1.533     2.635 to 3.950
-scan\_\*        fast    1.855     0.769     1.142 to 1.626
+comp\_\*        slow    1.591     1.745
+comp\_\*        fast    0.375     0.772
+ycc\_\*         slow                        2.555 to 3.667
+ycc\_\*         fast                        1.146 to 1.486
+m_axi\_\*       slow    1.052     1.859     2.661 to 3.930
+m_axi\_\*       fast    0.317     0.836     1.140 to 1.550
+s_axil\_\*      slow    2.089     1.856     2.734 to 2.949
+s_axil\_\*      fast    0.719     0.768     1.126 to 1.201
+rst_n           slow    1.209     1.742
+rst_n           fast    0.376     0.788
+lite_rst_n      slow    -1.005    1.425
+lite_rst_n      fast    -0.424    0.581
+irq             slow                        2.824 to 2.844
+irq             fast                        1.154 to 1.162
+scan\_\*        slow    5.945     1.596     2.574 to 4.047
+scan\_\*        fast    1.917     0.782     1.125 to 1.630
 ==============  ======  ========  ========  ==================
 
-All figures are in ns, from full-3. The largest scan setup arc is scan_en's
+All figures are in ns, from full-4. The largest scan setup arc is scan_en's
 to the clock gates, which shift mode alone times.
 
 8. Test
@@ -347,14 +353,16 @@ to scan_out[7:0], stitched in layout. Table 11 gives the chains.
 =======  ==========  ==================  ===========
 Chain    Clock       Flops               Run
 =======  ==========  ==================  ===========
-0 to 6   core_clk    1,680 to 1,681      full-3
-7        lite_clk    122                 full-3
+0 to 6   core_clk    1,680 to 1,681      full-4
+7        lite_clk    122                 full-4
 =======  ==========  ==================  ===========
 
 Shift runs with scan_en at 1 and both clocks at 40 ns (25 MHz). Every
-chain shifts back after exactly its length on the final netlist (full-3).
+chain shifts back after exactly its length on the final netlist (full-4).
 The clock gates pass the clock while scan_en is high. Capture runs at the
-functional clocks with scan_en at 0.
+functional clocks with scan_en at 0. In 13 capture patterns on the final
+netlist, all 231 input boundary flops capture both values of their port
+(full-4).
 
 8.2 SRAM test pins
 ------------------
@@ -419,8 +427,8 @@ the following:
   the block's own slack at that port at that corner.
 
 The 50 ps cover the driver of each pin, which sees the pin's capacitance as
-one load at the top level and as a routed net in the block. In full-3 the
-largest difference was 33 ps at the slow corner and 24 ps at the fast one,
+one load at the top level and as a routed net in the block. In full-4 the
+largest difference was 30 ps at the slow corner and 21 ps at the fast one,
 both at comp_channel[1] on core_clk. ``make read-back-fault`` moves
 comp_data[0] to the east edge and delays ycc_valid's clock to output by
 1 ns, and passes only if these are caught and nothing else is.
@@ -430,17 +438,15 @@ comp_data[0] to the east edge and delays ycc_valid's clock to output by
 
 The following are open or were not checked:
 
-* Density: the block misses the 35% minima on Activ and Metal1 to Metal5
-  and the 25% window minima of Section 2.4 with the filler's batch
-  settings. The filler's metal fill at its 0.42 um minimum spacing, tried
-  in views-1, still left Metal2 at 33.5% and four Metal2 windows below 25%,
-  and its DRC was not run. Activ fill inside the block is not done.
-* LVS of the filled GDS, and the inside of the SRAMs, which the DRC reads
-  as black boxes.
+* TM2.c: TopMetal2 holds no fill, so its 25% global minimum can be met
+  only by the chip's TopMetal2 fill.
+* The inside of the SRAMs, which the DRC and LVS read as black boxes.
 * The chip's antenna check with the abstract's antenna data, and a
   chip-level LVS with the netlist with supply pins.
 * Timing in shift and capture modes through the models at the chip. The
   models hold the shift arcs, and the read-back compares func mode only.
 * The models hold no power, and no typical-corner model is written.
-* The parasitics leave out the metal fill, which is in the GDS alone.
+* The parasitics and the timing leave out the Activ and metal fill, which
+  is in the GDS alone. Metal1 and Metal2 fill lie 0.42 um from cell pins
+  and routes in the logic.
 * Crosstalk and current density at the boundary.

@@ -138,3 +138,14 @@ floorplan, then the placed cell area over the core area.
      - 0 (router, deck)
      - 2.12 (53.4% / 64%)
      - Third full pass
+   * - full-4
+     - 417ecf0 stages (RTL of 6f1779f)
+     - make signoff from a clean checkout; ECO round 1 met and kept;
+       SIGNOFF PASS, release run passed
+     - +0.199
+     - 0
+     - +0.042
+     - 0
+     - 0 (router, deck)
+     - 2.12 (53.4% / 64.4%)
+     - Fourth full pass

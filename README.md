@@ -8,91 +8,69 @@ Y with Cb/Cr 4:2:2. Frame stores lie in DRAM behind a 64-bit AXI4 master, and
 registers are reached over AXI4-Lite. The block is one flat level in IHP
 SG13G2 with eight RM_IHPSG13_1P_512x64_c2_bm_bist line-buffer SRAMs.
 
-![Routed layout, run full-3](doc/images/layout.png)
+![Routed layout, run full-4](doc/images/layout.png)
 
-The design is not signed off. Release 1.0 is run full-3, the first `make
-signoff` from a clean checkout with an empty build folder. Its flow repairs
-before routing on wire parasitics fitted to the sign-off's extraction, and
-the routed database misses setup at the slow corner by 0.484 ns on 8 of
-24,639 endpoints, with 24 slew and 22 capacitance misses. Hold is met at
-every corner. The idle power, gating, fanout, clock insertion and
-tree-matching targets are met. Every miss stands in `signoff/pending`, and
-the sign-off's verdict is SIGNOFF OPEN (26 checks passed, slack and
-electrical open). Every own check passed with its planted fault, and `make
-signoff` ended with own-verdict PASS.
+The design is signed off at 115 MHz. Release 1.1 is run full-4, a `make
+signoff` from a clean checkout with an empty build folder: the sign-off's
+verdict is SIGNOFF PASS (30 checks passed, none open), every own check
+passed with its planted fault, and `make signoff` ended with own-verdict
+PASS. `signoff run --release` on the same build passed as well. Setup is
+met at every corner with +0.199 ns at the slow one, hold with +0.042 ns at
+the fast one, and there is no slew, capacitance or fanout miss. Release 1.0
+(run full-3) missed setup by 0.484 ns and was not signed off.
 
 ## Targets and results
 
-Figures are from run full-3 unless a row names another. Its stages are
-those of commit 450893d (RTL of 6f1779f), its sign-off run and own checks
-took the pending list of 65824a2, and the record "Third full pass" is in
-`runs/`.
+Figures are from run full-4 unless a row names another. Its stages are
+those of commit 417ecf0 (RTL of 6f1779f), and the record "Fourth full pass"
+is in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 8.70 ns, 0.26 ns uncertainty, 5% derates | WNS -0.484 ns, TNS -1.24 ns (8 of 24,639 endpoints) in func and capture at the slow corner; +1.568 ns typical, +2.362 ns fast; shift +15.277 ns | full-3 sign-off |
-| Hold | 0 | met: +0.121 ns slow, +0.051 ns typical, +0.022 ns fast, in every mode | full-3 sign-off |
-| Slew, capacitance, fanout | Liberty and SDC | 24 slew and 22 capacitance misses at the slow corner, 2 capacitance misses at the typical corner, no fanout miss | full-3 sign-off |
-| DRC, LVS | clean | DRC clean (no marker in 3,559 s; density not checked); LVS clean | full-3 sign-off |
-| Routing | no violation | 0 after detailed routing, 0 antenna violations | full-3 |
-| Static IR drop | at most 3% | 0.16% on each supply (1.94 mV worst, VSS) | full-3 sign-off |
-| Clock insertion delay | at most 2.7 ns | core_clk mean 2.232 ns, max 2.573 ns; lite_clk mean 2.298 ns, max 2.323 ns (slow) | full-3 check-clocks |
-| Clock trees matched | within 0.1 ns (own limit) | 0.066 ns apart (slow), 0.048 ns (fast) | full-3 check-clocks |
-| SRAM clock lead | 0.5 to 1.1 ns | 0.753 to 0.860 ns (slow); 0.314 to 0.388 ns at the fast corner | full-3 check-clocks |
-| Idle power | at most 15% of workload, standard cells | 3.66% (1.511 of 41.238 mW) | full-3 power-ratio |
-| Gated flops | at least 90%, from activity | 97.13% of 11,888 flops stopped in the workload; 99.80% behind a gate by structure | full-3 gated-share |
-| Power, workload | none | 48.078 mW at the typical corner, 6.840 mW of it in the SRAMs | full-3 sign-off |
-| Metal density | the kit's rules | the release GDS holds the kit's filler at its batch settings, under the kit's minima on Metal1 to Metal5; the fill of 4ee8bcb meets every rule but TM2.c on full-2's layout; TopMetal2 is left to the chip | views-1; fill-2 |
+| Core clock, setup | 8.70 ns, 0.26 ns uncertainty, 5% derates | met: WNS +0.199 ns in func and capture at the slow corner, +1.682 ns typical, +2.415 ns fast; shift +15.309 ns; TNS 0 everywhere | full-4 sign-off |
+| Hold | 0 | met: +0.139 ns slow, +0.085 ns typical, +0.042 ns fast, in every mode | full-4 sign-off |
+| Slew, capacitance, fanout | Liberty and SDC | no miss at any corner | full-4 sign-off |
+| DRC, LVS | clean | DRC clean on the filled GDS (density not checked by the sign-off configuration); LVS clean | full-4 sign-off |
+| Routing | no violation | 0 after detailed routing and after the ECO, 0 antenna violations | full-4 |
+| Static IR drop | at most 3% | 0.15% (1.79 mV worst) | full-4 sign-off |
+| Clock insertion delay | at most 2.7 ns | core_clk mean 2.238 ns, max 2.602 ns; lite_clk mean 2.294 ns, max 2.315 ns (slow) | full-4 check-clocks |
+| Clock trees matched | within 0.1 ns (own limit) | 0.056 ns apart (slow), 0.056 ns (fast) | full-4 check-clocks |
+| SRAM clock lead | 0.5 to 1.1 ns | 0.748 to 0.805 ns (slow); 0.318 to 0.357 ns at the fast corner | full-4 check-clocks |
+| Idle power | at most 15% of workload, standard cells | IDLE_RATIO | full-4 power-ratio |
+| Gated flops | at least 90%, from activity | GATED_SHARE | full-4 gated-share |
+| Power, workload | none | 48.059 mW at the typical corner, 6.840 mW of it in the SRAMs | full-4 sign-off |
+| Metal density | the kit's rules | every density rule met but TM2.c, which TopMetal2 left to the chip misses: Activ 36.49%, Metal1 to Metal5 36.95% to 46.67%, lowest window 30.04% (Metal2); TopMetal2 is left to the chip | full-4 density deck |
 | Dropped samples, PAL workload, 80-cycle read latency | 0 | 0 | bench `workload` |
 | Workload cycles | at most 100,000 | 88,337 | bench `workload` |
 | Input load | at least 61.6% | 61.68% | bench `workload` |
 | Input buffer peak | 64 entries | 1 | bench `workload` |
 | Latency D + P | at most 32 samples | 24 at most in the runs without stalls | bench |
-| Outline | frozen, 3:2 | core 2438.40 x 1629.18 um (3.973 mm^2), die 2458.56 x 1644.30 um (4.043 mm^2) | full-3 floorplan |
-| Starting utilization | at most 56% at the frozen outline | 53.4% (922,065 um^2 of cells, 1,200,819 um^2 of SRAMs); 64% after routing | full-3 |
-| Planned size | about 32,000 cells | 41,418 logic cells and 11,888 flops after synthesis; 67,523 cells after routing | full-3 |
-| Mutants caught | 85% of 30, 70% of 20 | 93.3%, 90.0% (four survivors, see open items) | full-3 sign-off |
-| Coverage | 90% lines and branches | 99.65% lines, 98.93% branches, no exclusion | full-3 sign-off |
-| Scan | 8 chains, no chain across a clock | 8 chains shift back on the final netlist; all 231 input boundary flops capture both values of their port, in 13 patterns | full-3 scan-shift (capture on the placed database) |
+| Outline | frozen, 3:2 | core 2438.40 x 1629.18 um (3.973 mm^2), die 2458.56 x 1644.30 um (4.043 mm^2) | full-4 floorplan |
+| Starting utilization | at most 56% at the frozen outline | 53.4% (922,065 um^2 of cells, 1,200,819 um^2 of SRAMs); 64.4% after routing | full-4 |
+| Planned size | about 32,000 cells | 41,417 logic cells and 11,888 flops after synthesis; 67,853 cells after the ECO | full-4 |
+| Mutants caught | 85% of 30, 70% of 20 | 93.3%, 90.0% (four survivors, see open items) | full-4 sign-off |
+| Coverage | 90% lines and branches | 99.65% lines, 98.93% branches, no exclusion | full-4 sign-off |
+| Scan | 8 chains, no chain across a clock | 8 chains shift back on the final netlist; all 231 input boundary flops capture both values of their port, in 13 patterns | full-4 scan-shift |
 
 ## Open items
 
-- Setup misses at the slow corner by 0.484 ns on 8 endpoints: the line
-  buffer's window selects and mux outputs, which cross from the pair
-  channels to the shared slot_x registers, are still driven by the
-  smallest cells (sdfrbpq_1 on 264 fF, buf_1 on 278 fF), because the
-  repair before routing fixes slew only up to the 2.5 ns Liberty limit. A
-  trial with slew and capacitance margins in that repair had no slew miss
-  at global route but has not run to the end.
-- The ECO's round 1 met setup on its estimates and missed by 0.936 ns after
-  routing, since a buf_1 that repair_timing added drove a 310 fF route,
-  so the stage kept the routed database unrepaired. Its repair_design left
-  9 slew and 18 capacitance misses that it judged on estimated trees.
-  A trial on full-3's database that kept buf_1 out of the ECO's repair and
-  raised its slew and capacitance margins from 10% to 25% left 8 slew and
-  no capacitance miss on its estimates and met setup there. It was stopped
-  in its detailed route for the session's time, so its routed figures are
-  not known, and neither change is in the flow yet.
-- Slew and capacitance miss on 24 and 22 pins at the slow corner: SRAM
-  data and control inputs at up to 0.73 ns against their 0.60 ns limit,
-  and line-buffer word registers on up to 350 fF against 300 fF.
-- Antenna repair after detailed routing took five rounds of rerouting,
-  about 5,000 s of the route stage's 8,577 s.
-- The release GDS holds the kit's filler at its batch settings, which
-  leaves Metal1 to Metal5 under the kit's 35% minimum. The fill of 4ee8bcb
-  (run fill-2, on full-2's layout) meets every density rule but TM2.c and
-  its DRC is clean, but it has not run on full-3's layout and its
-  parasitics are not in the extraction. Only the chip can fill TopMetal2
-  (TM2.c, listed in `signoff/pending` for the density configuration). The
-  sign-off configuration runs without density, and
-  `signoff/sandspit_yc_density.toml` runs it.
-- The scan capture probe reaches all 231 flops that have an input port in
-  the cone of their D pin, in 13 patterns, on full-3's placed database. The
-  29 whose cones have more than 24 inputs (irq, the twelve irq_status bits,
-  eight bits of s_axil_rdata, the four writer-queue ready bits, the three
-  reserve_count bits and request_valid) are solved by yosys's SAT solver.
-  The probe has not yet run on a final netlist. On full-3's final netlist
-  the table solver alone reached 202 of them in 12 patterns.
+- Antenna repair after detailed routing took three rounds of rerouting
+  (255, 31 and 1 diodes, about 3,900 s of the route stage's 7,580 s). A
+  ratio margin of 50% in global routing's repair, up from 20%, changed
+  little (159 nets over after detailed routing, against 182), so the cause
+  lies in how far the detailed routes depart from the global ones and is
+  not found yet.
+- Only the chip's TopMetal2 fill can meet TM2.c, the kit's 25% global
+  minimum on TopMetal2, since the block leaves TopMetal2 empty. It is
+  listed in `signoff/pending` for the density configuration
+  (`signoff/sandspit_yc_density.toml`, `make density`). The sign-off
+  configuration runs without density. On full-4's GDS the density deck
+  marked TM2.c alone. The rest of that run, the kit's maximal deck on
+  the filled GDS, had not ended when full-4's record was written; the
+  sign-off run's own DRC of the same GDS found no marker.
+- The metal fill is in the GDS alone, so the extraction and the sign-off's
+  timing leave out its coupling to the routes (fill keeps 0.42 um from
+  them).
 - insert_buffer numbers buffers and nets from one counter, so the clock-tree
   stage can leave a buffer with the name of a net (root_delay36599 and
   root_delay36600 after the tree of run full-3). Verilog refuses such a
@@ -158,24 +136,30 @@ took the pending list of 65824a2, and the record "Third full pass" is in
 - The cell count is 29% over the planned 32,000 after the changes after
   freeze (reset of the filter banks and the per-lane selects).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit that brings this section, with the run record
-"Third full pass" (`runs/full3.rst`). Its run, full-3, is the `make
-signoff` from a clean checkout whose stages are those of 450893d. It is
-not signed off: setup at the slow corner, slew and capacitance stay open,
-and the ECO could not mend them (open items). Its views were built by
-`make views` from the ECO stage's database of full-3 and read back by
-`make read-back`. Table sizes are in decimal units.
+Release 1.1 is the commit that brings this section, with the run record
+"Fourth full pass" (`runs/full4.rst`). Its run, full-4, is the `make
+signoff` from a clean checkout whose stages are those of 417ecf0. It is
+signed off: SIGNOFF PASS, own-verdict PASS, and `signoff run --release`
+passed on the same build (at d9817ad, which adds only the renewed
+`runs/signoff.csv`). The release run leaves the kit's extra DRC decks out
+for a block of over 10,000 cells; the sign-off run of `make signoff` ran
+them on the filled GDS and found no marker. Its views were built by `make views` from the ECO
+stage's database of full-4 and read back by `make read-back`. Table sizes
+are in decimal units.
 
 | View | File | Size |
 |---|---|---|
-| GDS with fill | `sandspit_yc.gds` | 94.5 MB |
-| LEF abstract | `sandspit_yc.lef` | 217 kB |
+| GDS with fill | `sandspit_yc.gds` | 121.1 MB |
+| LEF abstract | `sandspit_yc.lef` | 218 kB |
 | Liberty, slow and fast | `sandspit_yc_slow_1p08V_125C.lib`, `sandspit_yc_fast_1p32V_m40C.lib` | 310 kB each |
 | Netlist, without and with supply pins | `sandspit_yc.v`, `sandspit_yc.pg.v` | 10.7 MB, 12.7 MB |
-| SPEF, max RC and min RC | `sandspit_yc_rcmax.spef`, `sandspit_yc_rcmin.spef` | 80.1 MB each |
+| SPEF, max RC and min RC | `sandspit_yc_rcmax.spef`, `sandspit_yc_rcmin.spef` | 80.5 MB each |
 | SDC for the chip | `sandspit_yc.sdc` | 23 kB |
+
+Release 1.0 was run full-3 (`runs/full3.rst`), which missed setup at the
+slow corner and was not signed off.
 
 None of them is committed; `make signoff` or `make views` builds them into
 `build/views/`.
@@ -228,15 +212,22 @@ its inputs changes.
 The ECO stage takes the routed database (`6_final.odb` of the base
 variant) into a flow variant of its own, `eco`, and repairs it in rounds.
 Each round reads the parasitics of the sign-off's extraction at the slow
-and fast corners, splits every clock net of more than 8 sinks, repairs
-slew, capacitance and fanout, then setup and hold, legalizes only the new
-and resized cells, and routes the changed nets again. A round is kept when
+and fast corners, splits every clock net of more than 8 sinks, buffers each
+SRAM input whose slew is over the SRAM's own limit less the slew margin,
+repairs slew, capacitance and fanout with 25% margins, buffers any driver
+still over the standard cells' limit (cells that the kit makes in one size
+only), repairs setup to +0.2 ns (again while a pass gains) and then hold,
+legalizes only the new and resized cells, and routes the changed nets
+again. buf_1 is kept out of the repair, since routing lengthens the nets
+that it sizes on estimates. A round is kept when
 it converges, that is when none of the misses grows and at least one
 shrinks. The misses are the total negative slack of setup and of hold over
 both corners and the counts of slew, capacitance, fanout and router
 misses. The worst slack alone does not decide, because rerouting can
 lengthen a few repaired nets, and the next round repairs them on their
-extracted parasitics. The kept database
+extracted parasitics. The stage stops when a round meets every target or
+after two rounds, which took 18 to 50 minutes each in runs full-3 and
+full-4. The kept database
 is finished by the stock final report and GDS steps of the `eco` variant,
 and it is the one that `make signoff` judges. `-D flow_variant=base` on a
 sign-off run judges the routed database ahead of the repair.
