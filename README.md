@@ -12,9 +12,12 @@ SG13G2 with eight RM_IHPSG13_1P_512x64_c2_bm_bist line-buffer SRAMs.
 
 The design is signed off at 115 MHz. Release 1.1 is run full-4, a `make
 signoff` from a clean checkout with an empty build folder: the sign-off's
-verdict is SIGNOFF PASS (30 checks passed, none open), every own check
-passed with its planted fault, and `make signoff` ended with own-verdict
-PASS. `signoff run --release` on the same build passed as well. Setup is
+verdict is SIGNOFF PASS (28 checks passed and none open; in the clone the
+lock had no locked files to compare, and `--record` renewed the record
+rather than comparing it),
+every own check passed with its planted fault, and `make signoff` ended
+with own-verdict PASS. `signoff run --release` on the same build passed
+with 30 checks, the lock and the record among them. Setup is
 met at every corner with +0.199 ns at the slow one, hold with +0.042 ns at
 the fast one, and there is no slew, capacitance or fanout miss. Release 1.0
 (run full-3) missed setup by 0.484 ns and was not signed off.
