@@ -39,17 +39,17 @@ is in `runs/`.
 | Clock insertion delay | at most 2.7 ns | core_clk mean 2.238 ns, max 2.602 ns; lite_clk mean 2.294 ns, max 2.315 ns (slow) | full-4 check-clocks |
 | Clock trees matched | within 0.1 ns (own limit) | 0.056 ns apart (slow), 0.056 ns (fast) | full-4 check-clocks |
 | SRAM clock lead | 0.5 to 1.1 ns | 0.748 to 0.805 ns (slow); 0.318 to 0.357 ns at the fast corner | full-4 check-clocks |
-| Idle power | at most 15% of workload, standard cells | IDLE_RATIO | full-4 power-ratio |
-| Gated flops | at least 90%, from activity | GATED_SHARE | full-4 gated-share |
+| Idle power | at most 15% of workload, standard cells | 3.67% (1.515 of 41.218 mW in standard cells) | full-4 power-ratio |
+| Gated flops | at least 90%, from activity | 97.13% in the workload (11,547 of 11,888 flops); 99.80% behind a gate by structure | full-4 gated-share |
 | Power, workload | none | 48.059 mW at the typical corner, 6.840 mW of it in the SRAMs | full-4 sign-off |
 | Metal density | the kit's rules | every density rule met but TM2.c, which TopMetal2 left to the chip misses: Activ 36.49%, Metal1 to Metal5 36.95% to 46.67%, lowest window 30.04% (Metal2); TopMetal2 is left to the chip | full-4 density deck |
-| Dropped samples, PAL workload, 80-cycle read latency | 0 | 0 | bench `workload` |
-| Workload cycles | at most 100,000 | 88,337 | bench `workload` |
-| Input load | at least 61.6% | 61.68% | bench `workload` |
-| Input buffer peak | 64 entries | 1 | bench `workload` |
-| Latency D + P | at most 32 samples | 24 at most in the runs without stalls | bench |
+| Dropped samples, PAL workload, 80-cycle read latency | 0 | 0 | full-4 sign-off, bench run `workload` |
+| Workload cycles | at most 100,000 | 88,337 | full-4 sign-off, bench run `workload` |
+| Input load | at least 61.6% | 61.68% | full-4 sign-off, bench run `workload` |
+| Input buffer peak | 64 entries | 1 | full-4 sign-off, bench run `workload` |
+| Latency D + P | at most 32 samples | 24 at most in the runs without stalls | full-4 sign-off, bench runs |
 | Outline | frozen, 3:2 | core 2438.40 x 1629.18 um (3.973 mm^2), die 2458.56 x 1644.30 um (4.043 mm^2) | full-4 floorplan |
-| Starting utilization | at most 56% at the frozen outline | 53.4% (922,065 um^2 of cells, 1,200,819 um^2 of SRAMs); 64.4% after routing | full-4 |
+| Starting utilization | 52%, from which the outline was set at the RTL freeze | 51.9% at the freeze (860,097 um^2 of cells and 1,200,819 um^2 of SRAMs in the frozen core); 53.4% at the same outline since the changes after the freeze (922,065 um^2 of cells), a deviation of 1.4 points caused by the root clock gates, the filter-bank reset and the per-lane window selects (specification section 10); 64.4% after routing | full-1 floorplan, full-4 |
 | Planned size | about 32,000 cells | 41,417 logic cells and 11,888 flops after synthesis; 67,853 cells after the ECO | full-4 |
 | Mutants caught | 85% of 30, 70% of 20 | 93.3%, 90.0% (four survivors, see open items) | full-4 sign-off |
 | Coverage | 90% lines and branches | 99.65% lines, 98.93% branches, no exclusion | full-4 sign-off |
@@ -267,7 +267,7 @@ project's own checks, each with its planted fault:
 |---|---|---|
 | Scan shift through every chain of the final netlist, capture at the input boundary flops | `scan-shift` | every chain shifts back after its length, every probed flop captures its port |
 | Four-state reset simulation (Icarus) | `reset-xcheck` | no control output unknown after reset, Y and C known in every result |
-| Frozen outline, starting utilization, keep-outs, pins, macros, chains | `check-floorplan` | the frozen core, at most 56% starting utilization, the floorplan rules |
+| Frozen outline, starting utilization, keep-outs, pins, macros, chains | `check-floorplan` | the frozen core, starting utilization under its own alarm of 56% (the target of 52% is in the table above), the floorplan rules |
 | Clock insertion, spread and SRAM lead, one corner a session | `check-clocks` | at most 2.7 ns, spread 1.0 ns, means within 0.1 ns, SRAM lead 0.5 to 1.1 ns (slow) |
 | Share of flops whose clock stopped in the workload's activity, structural share beside it | `gated-share` | at least 90% |
 | Standard-cell idle power against workload power | `power-ratio` | at most 15% |
