@@ -389,6 +389,44 @@ read-back-fault:
 	fi
 
 # ------------------------------------------------------------------------------
+# Views against the reference release
+# ------------------------------------------------------------------------------
+
+.PHONY: views-compare views-compare-fault
+
+VIEWS_REFERENCE = views/release-1.1
+VIEWS_FAULT     = build/views_fault
+
+views-compare:
+	python3 scripts/views_compare.py $(VIEWS_REFERENCE) $(VIEWS)
+
+# comp_data[0] one Metal3 track higher, irq renamed to irq_n and the slow
+# corner's setup arc of comp_frame_start removed must fail, and nothing else.
+views-compare-fault:
+	rm -rf $(VIEWS_FAULT)
+	mkdir -p $(VIEWS_FAULT)
+	gzip -dc $(VIEWS_REFERENCE)/sandspit_yc.lef.gz | \
+	    sed -e 's/^        RECT  0 948.68 0.72 948.88 ;$$/        RECT  0 949.10 0.72 949.30 ;/' \
+	        -e 's/^  PIN irq$$/  PIN irq_n/' -e 's/^  END irq$$/  END irq_n/' > $(VIEWS_FAULT)/sandspit_yc.lef
+	gzip -dc $(VIEWS_REFERENCE)/sandspit_yc_slow_1p08V_125C.lib.gz | \
+	    perl -0pe 's/(pin\("comp_frame_start"\) \{.*?)\n      timing\(\) \{\n        related_pin : "clk";\n        timing_type : setup_rising;.*?\n      \}/$$1/s' \
+	    > $(VIEWS_FAULT)/sandspit_yc_slow_1p08V_125C.lib
+	cp $(VIEWS_REFERENCE)/sandspit_yc_fast_1p32V_m40C.lib.gz $(VIEWS_FAULT)/
+	@log=$(VIEWS_FAULT)/compare.log; \
+	if python3 scripts/views_compare.py $(VIEWS_REFERENCE) $(VIEWS_FAULT) > $$log; then \
+	    cat $$log; echo "views-compare-fault: the planted faults passed"; exit 1; \
+	fi; \
+	grep -e '^FAIL' -e '^views_compare' $$log; \
+	if grep -q '^FAIL  LEF  pin comp_data\[0\] shapes ' $$log && \
+	   grep -q '^FAIL  LEF  pin irq is missing$$' $$log && grep -q '^FAIL  LEF  pin irq_n is new$$' $$log && \
+	   grep -q '^FAIL  slow_1p08V_125C  arc comp_frame_start setup_rising from clk is missing$$' $$log && \
+	   test "$$(grep -c '^FAIL' $$log)" -eq 4; then \
+	    echo "views-compare-fault: all three planted faults were caught"; \
+	else \
+	    echo "views-compare-fault: the failure was not the planted one"; exit 1; \
+	fi
+
+# ------------------------------------------------------------------------------
 # Own checks on the routed design
 # ------------------------------------------------------------------------------
 
