@@ -510,7 +510,7 @@ power-ratio-fault:
 OWN_CHECKS = reset-xcheck reset-xcheck-fault scan-shift scan-shift-fault \
              check-floorplan check-floorplan-fault check-clocks check-clocks-fault \
              gated-share gated-share-fault power-idle power-ratio power-ratio-fault \
-             views read-back read-back-fault
+             views read-back read-back-fault views-compare views-compare-fault
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
 # figures.

@@ -289,6 +289,7 @@ project's own checks, each with its planted fault:
 | Share of flops whose clock stopped in the workload's activity, structural share beside it | `gated-share` | at least 90% |
 | Standard-cell idle power against workload power | `power-ratio` | at most 15% |
 | Hand-off views read back as a macro in a small die (after `make views`) | `read-back` | pins on the specified sides, obstructions and antenna data, port timing within 50 ps of the block's |
+| Hand-off LEF and Liberty against release 1.1's (after `make views`) | `views-compare` | same outline, pins and pin shapes, no obstruction on area that release 1.1 left free, no arc missing or new |
 
 `scripts/own_verdict.sh` fails the target on any miss that `signoff/pending`
 does not list; rows of the own checks use the target's name as their key.
