@@ -54,10 +54,10 @@
       "+case=workload",
       "+case=mixed +backlog",
       "+case=stalls +random_latency +backpressure +seed=3",
-      "+case=lock",
+      "+case=lock +restart +read_order=before",
       "+case=settings",
       "+case=overflow",
-      "+case=flags",
+      "+case=flags +restart +read_order=after",
       "+case=errors",
       "+case=reset_core +reset_probe",
       "+case=reset_lite +gating",

@@ -1283,6 +1283,58 @@ def gating_sequence(case, taps, dram):
     return gating
 
 
+# ----------------------------------------------------------------------------
+# Restart sequence
+# ----------------------------------------------------------------------------
+
+RESTART_BASE    = 0x0C000000
+RESTART_LINE    = 60
+RESTART_SPACING = 4
+RESTART_SHORT   = 20
+
+
+def restart_sequence(taps):
+    """Channel 0 disabled with reads of frame slot 0 still out, and restarted
+    at once with lines of 20 samples that write slot 0 again."""
+    case = Case("restart", 0x1, RESTART_BASE, [NTSC_3D] * 4)
+    restart = Sequence(case, taps, {})
+    restart.reset(RESET_CYCLES)
+
+    # Frame 0 fills slot 0, and frame 1 in slot 1 reads it. Line 1 of frame
+    # 1 holds one word, so the line start of line 3 sends the reader straight
+    # on to line 2 of slot 0 with four reads at once. The channel is disabled
+    # right after that line start.
+    restart.frame(3, RESTART_LINE, RESTART_SPACING)
+    restart.line(RESTART_LINE, True, RESTART_SPACING)
+    restart.line(WORD_SAMPLES, False, RESTART_SPACING)
+    restart.line(RESTART_LINE, False, RESTART_SPACING)
+    restart.line(1)
+    if restart.slots()[-1].fetch is None:
+        raise RuntimeError("restart: line 3 would not read slot 0")
+    restart.write(REG_CTRL, 0)
+    restart.segment()
+
+    # The new frame writes slot 0 again, and its line 2 begins 40 samples
+    # in, inside the round trip of those reads.
+    restart.write(REG_CTRL, 1)
+    restart.frame(3, RESTART_SHORT)
+    restart.segment()
+
+    # Frame 3 reads every line of the new slot 0 as its frame comb
+    first = len(restart.slots())
+    for _ in range(2):
+        restart.frame(3, RESTART_SHORT, RESTART_SPACING)
+    restart.line(RESTART_SHORT, True, RESTART_SPACING)
+    used = {slot.centre.number for slot in restart.slots()[first:]
+            if slot.fbv and slot.centre.slot == 1}
+    if used != {0, 1, 2}:
+        raise RuntimeError("restart: the frame comb would not read every line of the new slot 0")
+    if restart.model.channels[0].bad_frames:
+        raise RuntimeError("restart: a frame would be bad")
+    restart.write(REG_CTRL, 0)
+    return case, restart
+
+
 def reset_lite():
     cfg = [PAL_3D, NTSC_3D, PAL_3D, config(PAL, threshold=0x30, shift=0)]
     case = Case("reset_lite", 0xF, 0x01000000, cfg)
@@ -1379,6 +1431,13 @@ def main():
                        and (not later or later[0] >= last + 200)
                        for first, last in estimate.full_spans):
                 raise RuntimeError(f"{case.name}: the drop at cycle {cycle} is not certain")
+
+    # The restart sequence stands alone and follows the case of a bench run.
+    case, restart = restart_sequence(taps)
+    os.makedirs(os.path.join(HERE, case.name), exist_ok=True)
+    registers = [case.ctrl, case.base] + case.cfg
+    write_lines(os.path.join(HERE, case.name, "cfg.hex"), [f"{value:08X}" for value in registers])
+    restart.save(case.name, "restart")
 
 
 if __name__ == "__main__":
