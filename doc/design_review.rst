@@ -19,6 +19,9 @@ DR-15 to DR-24 come from a later review of the two-level clock gating
 (specification 9), before its RTL, by a reviewer who had no part in it and
 read only the requirements and the specification.
 
+DR-25 was found after the RTL freeze, when a bench case was written to make
+the meeting of Table 8 of the interface happen. It needed no RTL change.
+
 .. list-table:: Table 1. Findings, fixes and coverage
    :header-rows: 1
    :widths: 6 9 35 30 20
@@ -247,3 +250,16 @@ read only the requirements and the specification.
        where 4.9 ns were budgeted.
      - Table 6 of the specification gives the row.
      - Sign-off setup at the slow corner, func mode.
+   * - DR-25
+     - moderate
+     - The interface said that frame-store writes and reads of one address
+       cannot occur. A channel disabled while four reads of frame slot 0,
+       line 2 are out and enabled again at once, with first lines of 20
+       samples, writes three of those words before the reads return.
+     - Table 8 of the interface gives the case and its outcome, and
+       specification 7.6 states that a channel start discards every word of
+       the channel in flight. The read order is free, since no result uses
+       such a read.
+     - Bench case ``restart``, in runs ``lock`` (DRAM data from before the
+       write) and ``flags`` (from after it), three meetings each, every
+       result bit-exact; the four-state reset simulation.

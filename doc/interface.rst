@@ -210,11 +210,20 @@ CHn_CFG or BASE written mid-frame            takes effect at the next frame star
                                              of the channel
 Input buffer full                            the arriving sample is dropped,
                                              counted and marked (spec section 6)
-Frame-store writes and reads of one address  cannot occur: reads of the slot
-                                             that a new frame writes are of the
+Frame-store write and read of one address    cannot occur: reads of the slot
+while the channel runs                       that a new frame writes are of the
                                              old frame's last two lines, and the
                                              writer is on lines 0 and 1 then
                                              (frames of three lines or more)
+Frame-store write after a channel start and  can occur when the first lines after
+a read of the same word issued before it     the start are short (bench case
+                                             restart: three words of frame slot
+                                             0, line 2). The read's data is
+                                             discarded when it arrives, so the
+                                             order is free: every result,
+                                             counter, interrupt and request is
+                                             the same with the data from before
+                                             or after the write
 Reads of different IDs                       any order among IDs, request order
                                              within an ID
 Write queue full                             the word is not written and its

@@ -468,7 +468,11 @@ four words of the channel requested ahead of the slot's current word, at most
 four reads of each ID outstanding and sixteen in all, and five words per
 channel in a read buffer tagged with line and word. At each line start of the
 channel, words of the old centre line still buffered or in flight are
-discarded.
+discarded. At a channel start every word of the channel still
+buffered or in flight is discarded, and no line of the new frame is fetched
+until a frame of its own is valid (section 7.5), so a read issued before the
+start never gives a result. Such a read can still be out when the new frame
+writes the same word.
 
 A word lasts 38.9 cycles of a channel at the PAL rate and 24 cycles when the
 pipeline drains a backlog with four channels interleaved, so four words ahead

@@ -1242,8 +1242,8 @@ def gating_sequence(case, taps, dram):
     gating.segment()
 
     # The restart comes while reads for the old lines are still out. Lines
-    # of 20 samples would write line 2 of frame slot 0 before they return,
-    # a meeting that the interface document's Table 8 does not cover.
+    # of 60 samples write line 2 of frame slot 0 only after they return; the
+    # restart case makes the two meet with lines of 20 samples.
     gating.write(REG_CTRL, 1)
     gating.idle(8)
     gating.frame(3, GATING_LINE)

@@ -131,11 +131,6 @@ is in `runs/`.
     write valid). The mutant passed all of these runs. The argument leaves
     out only a DRAM controller that breaks AXI4 with a write response before
     the write's address or data is taken.
-- A channel restarted while reads for its old lines are still out can write
-  a frame-store word that one of those reads fetches, when its first lines
-  are short (20 samples). Table 8 of the sandspit_yc interface does not
-  cover this, and the gating sequence restarts with lines of 60 samples
-  there.
 - The cell count is 29% over the planned 32,000 after the changes after
   freeze (reset of the filter banks and the per-lane selects).
 
