@@ -250,7 +250,9 @@ reset-xcheck:
 
 # The flag banks of yc_blend without their reset must leave ycc_line_start
 # unknown. A window that passes lines not yet written must leave Y or C
-# unknown in results past the pre-roll, with every control output known.
+# unknown in results past the pre-roll, with every control output known. A
+# restart read latency of 40 cycles returns the old reads before the new
+# frame writes, and must fail the restart phase for want of a meeting.
 XCHECK_FAULTS = build/own/xcheck_fault
 
 reset-xcheck-fault:
@@ -279,6 +281,15 @@ reset-xcheck-fault:
 	    echo "reset-xcheck-fault: the bank-reset fault was caught"; \
 	else \
 	    echo "reset-xcheck-fault: the bank-reset failure was not the planted one"; exit 1; \
+	fi
+	@if scripts/reset_xcheck.sh --restart-latency 40; then \
+	    echo "reset-xcheck-fault: the short restart latency passed"; exit 1; \
+	fi
+	@log=$(XCHECK_FAULTS)/restart_latency/sim.log; \
+	if grep -q '^reset-xcheck: FAIL, no frame-store write met a read' $$log && ! grep -q '^X on' $$log; then \
+	    echo "reset-xcheck-fault: the short restart latency was caught"; \
+	else \
+	    echo "reset-xcheck-fault: the short restart latency failure was not the planted one"; exit 1; \
 	fi
 
 # ------------------------------------------------------------------------------

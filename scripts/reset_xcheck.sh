@@ -5,17 +5,23 @@
 
 set -euo pipefail
 
+# A fault is an RTL patch or a restart read latency too short for the
+# restart phase's write/read meetings.
 patch_file=
-if [[ ${1:-} == --fault ]]; then
-    patch_file=$2
-fi
+plusargs=()
+out=build/own/xcheck
+case ${1:-} in
+    --fault)
+        patch_file=$2
+        out=build/own/xcheck_fault/$(basename "$patch_file" .patch) ;;
+    --restart-latency)
+        plusargs=("+restart_latency=$2")
+        out=build/own/xcheck_fault/restart_latency
+        echo "fault: restart read latency of $2 cycles" ;;
+esac
 
 pdk_root=${PDK_ROOT:-/opt/pdk}
 sram=$pdk_root/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-out=build/own/xcheck
-if [[ -n $patch_file ]]; then
-    out=build/own/xcheck_fault/$(basename "$patch_file" .patch)
-fi
 bench=tests/xcheck/reset_xcheck_tb.sv
 
 rm -rf "$out"
@@ -50,6 +56,6 @@ iverilog -g2012 -DFUNCTIONAL -s reset_xcheck_tb -o "$out/xcheck.vvp" \
     exit 1
 }
 
-vvp -n "$out/xcheck.vvp" | tee "$out/sim.log" || true
+vvp -n "$out/xcheck.vvp" "${plusargs[@]}" | tee "$out/sim.log" || true
 echo "elapsed $((SECONDS - started)) s"
 grep -q '^reset-xcheck: PASS' "$out/sim.log"

@@ -43,6 +43,13 @@ module reset_xcheck_tb;
     localparam int  FRAMES       = 3;
     localparam int  READ_LATENCY = 6;
 
+    localparam int          RESTART_LATENCY = 80;
+    localparam int          RESTART_LINE    = 60;
+    localparam int          RESTART_SHORT   = 20;
+    localparam int          RESTART_SPACING = 4;
+    localparam int          WORD_SAMPLES    = 6;
+    localparam logic [31:0] RESTART_BASE    = 32'h0c00_0000;
+
     // ------------------------------------------------------------------------
     // Ports
     // ------------------------------------------------------------------------
@@ -153,41 +160,97 @@ module reset_xcheck_tb;
     logic [33:0] reads [$];
     logic [33:0] read_head;
     int          read_due [$];
+    int          read_latency = READ_LATENCY;
     int          aw_count = 0;
     int          w_count  = 0;
     int          b_count  = 0;
     int          r_count  = 0;
+
+    // Stored words
+    logic        read_stored = 0;
+    logic [31:0] stored_address [$];
+    logic [63:0] stored_data    [$];
+    logic [31:0] write_address  [$];
+    logic [63:0] write_data     [$];
+    logic [63:0] beat_data;
+    logic        beat_loaded = 0;
+    int          meetings = 0;
+
+    function automatic logic [63:0] stored_word(input logic [31:0] address);
+        for (int i = 0; i < stored_address.size(); i++)
+            if (stored_address[i] == address)
+                return stored_data[i];
+        return 64'bx;
+    endfunction
+
+    function automatic void store_word(input logic [31:0] address, input logic [63:0] data);
+        for (int i = 0; i < stored_address.size(); i++) begin
+            if (stored_address[i] == address) begin
+                stored_data[i] = data;
+                return;
+            end
+        end
+        stored_address.push_back(address);
+        stored_data.push_back(data);
+    endfunction
+
+    function automatic bit read_out(input logic [31:0] address);
+        logic [33:0] read;
+
+        for (int i = 0; i < reads.size(); i++) begin
+            read = reads[i];
+            if (read[31:0] == address)
+                return 1;
+        end
+        return 0;
+    endfunction
 
     always @(posedge clk) begin
         if (rst_n !== 1'b1) begin
             reads.delete();
             read_due.delete();
             write_ids.delete();
+            write_address.delete();
+            write_data.delete();
+            beat_loaded = 0;
             aw_count = b_count;
             w_count  = b_count;
         end else begin
+            if (m_axi_rvalid && m_axi_rready) begin
+                void'(reads.pop_front());
+                void'(read_due.pop_front());
+                beat_loaded = 0;
+                r_count++;
+            end
             if (m_axi_awvalid && m_axi_awready) begin
+                if (read_out(m_axi_awaddr)) begin
+                    meetings++;
+                    $display("meeting: write of %08h accepted at cycle %0d while a read of it is out", m_axi_awaddr, cycle);
+                end
                 write_ids.push_back(m_axi_awid);
+                write_address.push_back(m_axi_awaddr);
                 aw_count++;
             end
-            if (m_axi_wvalid && m_axi_wready)
+            if (m_axi_wvalid && m_axi_wready) begin
+                write_data.push_back(m_axi_wdata);
                 w_count++;
+            end
+            while (write_address.size() > 0 && write_data.size() > 0)
+                store_word(write_address.pop_front(), write_data.pop_front());
             if (m_axi_bvalid && m_axi_bready) begin
                 void'(write_ids.pop_front());
                 b_count++;
             end
             if (m_axi_arvalid && m_axi_arready) begin
                 reads.push_back({m_axi_arid, m_axi_araddr});
-                read_due.push_back(cycle + READ_LATENCY);
-            end
-            if (m_axi_rvalid && m_axi_rready) begin
-                void'(reads.pop_front());
-                void'(read_due.pop_front());
-                r_count++;
+                read_due.push_back(cycle + read_latency);
             end
         end
     end
 
+    // With read_stored, a beat carries the memory as it is when the beat is
+    // first presented, so a write taken while its read was out is returned.
+    // Words never written are unknown then.
     always @(negedge clk) begin
         m_axi_awready = rst_n && cycle % 3 != 0;
         m_axi_wready  = rst_n && cycle % 4 != 1;
@@ -198,8 +261,12 @@ module reset_xcheck_tb;
 
         read_head    = reads.size() > 0 ? reads[0] : 34'd0;
         m_axi_rvalid = rst_n && reads.size() > 0 && read_due[0] <= cycle;
+        if (m_axi_rvalid && !beat_loaded) begin
+            beat_data   = read_stored ? stored_word(read_head[31:0]) : {read_head[31:0], ~read_head[31:0]};
+            beat_loaded = 1;
+        end
         m_axi_rid    = m_axi_rvalid ? read_head[33:32] : 2'd0;
-        m_axi_rdata  = m_axi_rvalid ? {read_head[31:0], ~read_head[31:0]} : 64'd0;
+        m_axi_rdata  = m_axi_rvalid ? beat_data : 64'd0;
         m_axi_rlast  = m_axi_rvalid;
     end
 
@@ -208,12 +275,15 @@ module reset_xcheck_tb;
     // ------------------------------------------------------------------------
 
     // Channels take turns, one sample a cycle, with every seventh cycle idle.
-    logic sending = 0;
-    int   samples = 0;
-    int   column [4];
-    int   line   [4];
-    int   frame  [4];
-    int   turn   = 0;
+    // The restart phase queues channel 0's samples, idle cycles included.
+    logic        sending = 0;
+    logic [14:0] queued [$];
+    logic [14:0] entry;
+    int          samples = 0;
+    int          column [4];
+    int          line   [4];
+    int          frame  [4];
+    int          turn   = 0;
 
     initial begin
         for (int c = 0; c < 4; c++) begin
@@ -247,6 +317,21 @@ module reset_xcheck_tb;
         end
         if (sending && cycle % 7 != 0)
             turn = (turn + 1) % 4;
+
+        if (queued.size() > 0) begin
+            entry = queued.pop_front();
+            if (entry[14]) begin
+                comp_valid       = 1;
+                comp_channel     = 2'd0;
+                comp_line_start  = entry[13];
+                comp_frame_start = entry[12];
+                comp_phase       = entry[11:10];
+                comp_data        = entry[9:0];
+                comp_vswitch     = 0;
+                comp_lock        = 1;
+                samples++;
+            end
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -394,11 +479,46 @@ module reset_xcheck_tb;
     end
 
     // ------------------------------------------------------------------------
+    // Restart samples
+    // ------------------------------------------------------------------------
+
+    int restart_lines = 0;
+
+    task automatic queue_line(input int length, input bit frame_start, input int spacing);
+        int data;
+
+        for (int position = 0; position < length; position++) begin
+            data = 437 + 3 * ((position + 7 * restart_lines) % 50);
+            if (position % 4 == 1)
+                data += 120;
+            else if (position % 4 == 3)
+                data -= 120;
+            queued.push_back({1'b1, position == 0, frame_start && position == 0, 2'(position), 10'(data)});
+            repeat (spacing - 1)
+                queued.push_back(15'd0);
+        end
+        restart_lines++;
+    endtask
+
+    task automatic queue_frame(input int lines, input int length, input int spacing);
+        for (int number = 0; number < lines; number++)
+            queue_line(length, number == 0, spacing);
+    endtask
+
+    task automatic play();
+        while (queued.size() > 0)
+            @(negedge clk);
+    endtask
+
+    // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
 
     logic [31:0] value;
     int          bad = 0;
+    int          restart_results;
+    int          restart_reads;
+    int          restart_meetings;
 
     initial begin
         repeat (RESET_CYCLES) @(negedge clk);
@@ -446,6 +566,57 @@ module reset_xcheck_tb;
             lite_read(12'h014, value);
         repeat (200) @(negedge clk);
 
+        // restart phase, channel 0 alone on a fresh base
+        sending = 0;
+        lite_write(12'h004, 32'h0000_0000);
+        repeat (300) @(negedge clk);
+        if (reads.size() > 0 || write_ids.size() > 0) begin
+            $display("reset-xcheck: FAIL, the DRAM did not drain before the restart phase");
+            $fatal(1);
+        end
+        if (!$value$plusargs("restart_latency=%d", read_latency))
+            read_latency = RESTART_LATENCY;
+        read_stored      = 1;
+        restart_results  = results;
+        restart_reads    = r_count;
+        restart_meetings = meetings;
+        lite_write(12'h008, RESTART_BASE);
+        lite_write(12'h004, 32'h0000_0001);
+        rst_n = 0;
+        repeat (4) @(negedge clk);
+        rst_n = 1;
+
+        // Frame 0 fills slot 0 and frame 1 reads it. Line 1 of frame 1 is a
+        // single word, so the line start of line 3 sends four reads of slot 0
+        // line 2 at once, and the channel is disabled right after it.
+        queue_frame(3, RESTART_LINE, RESTART_SPACING);
+        queue_line(RESTART_LINE, 1, RESTART_SPACING);
+        queue_line(WORD_SAMPLES, 0, RESTART_SPACING);
+        queue_line(RESTART_LINE, 0, RESTART_SPACING);
+        queue_line(1, 0, 1);
+        play();
+
+        // The new frame writes slot 0 again, and its line 2 begins 40
+        // samples in, while those reads are still out.
+        lite_write(12'h004, 32'h0000_0000);
+        lite_write(12'h004, 32'h0000_0001);
+        queue_frame(3, RESTART_SHORT, 1);
+        play();
+        repeat (300) @(negedge clk);
+
+        // frame comb over the rewritten slot
+        for (int count = 0; count < 2; count++)
+            queue_frame(3, RESTART_SHORT, RESTART_SPACING);
+        queue_line(RESTART_SHORT, 1, RESTART_SPACING);
+        play();
+        repeat (300) @(negedge clk);
+        lite_write(12'h004, 32'h0000_0000);
+        repeat (300) @(negedge clk);
+
+        restart_results  = results - restart_results;
+        restart_reads    = r_count - restart_reads;
+        restart_meetings = meetings - restart_meetings;
+
         $display("traffic: %0d samples, %0d results, %0d DRAM writes, %0d DRAM reads, %0d register writes, %0d register reads",
                  samples, results, b_count, r_count, lite_writes, lite_reads);
         for (int c = 0; c < 4; c++)
@@ -461,12 +632,21 @@ module reset_xcheck_tb;
         if (id_x_valid > 0)
             $display("an unknown ID was presented with its valid in %0d cycles", id_x_valid);
 
+        $display("restart: %0d write/read meetings on one address, %0d results, %0d DRAM reads, read latency %0d cycles",
+                 restart_meetings, restart_results, restart_reads, read_latency);
+
         if (results == 0 || r_count == 0 || b_count == 0) begin
             $display("reset-xcheck: FAIL, the traffic did not reach every interface");
+            $fatal(1);
+        end else if (restart_results == 0 || restart_reads == 0) begin
+            $display("reset-xcheck: FAIL, the restart phase gave no result or no DRAM read");
             $fatal(1);
         end else if (bad > 0 || data_x > 0 || id_x_valid > 0) begin
             $display("reset-xcheck: FAIL, %0d control outputs unknown after reset, %0d results with unknown Y or C (%0d after the first 2D of a channel)",
                      bad, data_x, data_x_late);
+            $fatal(1);
+        end else if (restart_meetings == 0) begin
+            $display("reset-xcheck: FAIL, no frame-store write met a read of its address in the restart phase");
             $fatal(1);
         end else begin
             $display("reset-xcheck: PASS, no control output unknown from cycle %0d to %0d, and Y and C known in all %0d results",

@@ -283,7 +283,7 @@ project's own checks, each with its planted fault:
 | Check | Target | Limit |
 |---|---|---|
 | Scan shift through every chain of the final netlist, capture at the input boundary flops | `scan-shift` | every chain shifts back after its length, every probed flop captures its port |
-| Four-state reset simulation (Icarus) | `reset-xcheck` | no control output unknown after reset, Y and C known in every result |
+| Four-state reset simulation (Icarus), then channel 0 restarted while reads of its old lines are out under an 80-cycle read latency | `reset-xcheck` | no control output unknown after reset, Y and C known in every result, at least one frame-store write accepted while a read of its address is out |
 | Frozen outline, starting utilization, keep-outs, pins, macros, chains | `check-floorplan` | the frozen core, starting utilization under its own alarm of 56% (the target of 52% is in the table above), the floorplan rules |
 | Clock insertion, spread and SRAM lead, one corner a session | `check-clocks` | at most 2.7 ns, spread 1.0 ns, means within 0.1 ns, SRAM lead 0.5 to 1.1 ns (slow) |
 | Share of flops whose clock stopped in the workload's activity, structural share beside it | `gated-share` | at least 90% |
