@@ -131,6 +131,13 @@ is in `runs/`.
     write valid). The mutant passed all of these runs. The argument leaves
     out only a DRAM controller that breaks AXI4 with a write response before
     the write's address or data is taken.
+- The restart case (Table 8 of the interface) passes in both read orders,
+  and so does the four-state restart phase, but neither fails when the read
+  buffer's discard at a channel start is removed (a trial on a copy of the
+  RTL, not kept): the words it discards are freed at later line starts,
+  before the new frame fetches anything. That the read order is free rests
+  on the traces of the two orders, in which only the three read beats of
+  the met words differ, and on specification 7.6.
 - The cell count is 29% over the planned 32,000 after the changes after
   freeze (reset of the filter banks and the per-lane selects).
 
