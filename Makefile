@@ -464,6 +464,56 @@ power-ratio-fault:
 	fi
 
 # ------------------------------------------------------------------------------
+# Fill bound
+# ------------------------------------------------------------------------------
+
+.PHONY: fill-bound fill-bound-fault
+
+# The extraction skips fill objects, so the GDS fill is drawn into a copy of
+# any routed database as one grounded net, which loads the routes more than
+# floating fill does. Both databases are then timed by signoff.
+BOUND_ODB       ?= $(FINAL_ODB)
+BOUND_GDS       ?= $(dir $(BOUND_ODB))6_final.gds
+BOUND_FAULT_GDS ?= $(dir $(BOUND_ODB))6_1_merged.gds
+BOUND_DIR       ?= build/own/fill_bound
+BOUND_JOBS      ?= 4
+BOUND_NETS      ?=
+BOUND_REFERENCE ?=
+
+BOUND_RUN = BOUND_ODB=$(BOUND_ODB) BOUND_JOBS=$(BOUND_JOBS) BOUND_NETS="$(BOUND_NETS)" \
+            BOUND_REFERENCE=$(BOUND_REFERENCE) scripts/fill_bound.sh
+
+fill-bound:
+	BOUND_GDS=$(BOUND_GDS) BOUND_DIR=$(BOUND_DIR) $(BOUND_RUN)
+
+# The unfilled stream beside the GDS must stop at the shape count. Fill
+# written as the kit's fill objects must fail on capacitance alone, with the
+# run without fill of fill-bound kept.
+fill-bound-fault:
+	@mkdir -p $(BOUND_DIR)
+	@if BOUND_GDS=$(BOUND_FAULT_GDS) BOUND_DIR=$(BOUND_DIR)/fault_gds $(BOUND_RUN) > $(BOUND_DIR)/fault_gds.log 2>&1; then \
+	    echo "fill-bound-fault: the GDS without fill passed"; exit 1; \
+	fi
+	@report=$(BOUND_DIR)/fault_gds/fill_bound.rpt; \
+	if grep -qx 'FAIL  fill shapes: none on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1' $$report && \
+	   test "$$(grep -c '^FAIL' $$report)" -eq 1; then \
+	    echo "fill-bound-fault: the GDS without fill was caught"; \
+	else \
+	    echo "fill-bound-fault: the GDS without fill failed otherwise"; exit 1; \
+	fi
+	@if BOUND_GDS=$(BOUND_GDS) BOUND_DIR=$(BOUND_DIR)/fault_objects BOUND_OPEN_DIR=$(BOUND_DIR) \
+	    $(BOUND_RUN) --objects > $(BOUND_DIR)/fault_objects.log 2>&1; then \
+	    echo "fill-bound-fault: the fill objects passed"; exit 1; \
+	fi
+	@report=$(BOUND_DIR)/fault_objects/fill_bound.rpt; \
+	if grep -q '^FAIL  capacitance: the total at ' $$report && \
+	   ! grep '^FAIL' $$report | grep -v '^FAIL  capacitance: '; then \
+	    echo "fill-bound-fault: the fill objects were caught"; \
+	else \
+	    echo "fill-bound-fault: the fill objects failed otherwise"; exit 1; \
+	fi
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 

@@ -446,7 +446,11 @@ The following are open or were not checked:
 * Timing in shift and capture modes through the models at the chip. The
   models hold the shift arcs, and the read-back compares func mode only.
 * The models hold no power, and no typical-corner model is written.
-* The parasitics and the timing leave out the Activ and metal fill, which
-  is in the GDS alone. Metal1 and Metal2 fill lie 0.42 um from cell pins
-  and routes in the logic.
+* The parasitics, the timing and the models leave out the Activ and metal
+  fill, which is in the GDS alone. Metal1 and Metal2 fill lie 0.42 um from
+  cell pins and routes in the logic. With the metal fill drawn as one
+  grounded net, a bound from above, setup at the slow corner falls from
+  +0.199 to -0.359 ns on five paths inside the line buffer, and hold stays
+  met (+0.031 ns at the fast corner). Output setup at the slow corner
+  falls from +1.880 to +1.792 ns. The views were not built with fill.
 * Crosstalk and current density at the boundary.

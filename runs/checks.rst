@@ -15,7 +15,8 @@ power-ratio faults run in ``make signoff``, and were seen in run full-1 at
 daf5f8d; the verdict script was tried by hand on a verdict list with and
 without its pending row. The read-back and fill checks failed as planted in
 run views-1. The scan faults were run again on the placed database of
-full-3 once the capture probe took wide cones to the SAT solver.
+full-3 once the capture probe took wide cones to the SAT solver. The fill
+bound's faults were seen in run fill-bound-1.
 
 .. list-table:: Table 1. Fault demonstrations
    :header-rows: 1
@@ -94,3 +95,11 @@ full-3 once the capture probe took wide cones to the SAT solver.
        fill alone
      - exit 1, "no fill on Activ, Metal1, Metal2, Metal3, Metal4, Metal5,
        TopMetal1", and exit 1, "no fill on Activ"
+   * - ``make fill-bound-fault``
+     - full-4's unfilled stream (``6_1_merged.gds``) as the filled GDS, and
+       full-4's fill written as the kit's fill objects, which the
+       extraction skips
+     - "fill shapes: none on Metal1, Metal2, Metal3, Metal4, Metal5,
+       TopMetal1" alone; total wire capacitance +0.00% at every corner and
+       every sample net +0.00%, with capacitance failures alone; the target
+       passes only because exactly these fail

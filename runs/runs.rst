@@ -149,3 +149,15 @@ floorplan, then the placed cell area over the core area.
      - 0 (router, deck)
      - 2.12 (53.4% / 64.4%)
      - Fourth full pass
+   * - fill-bound-1
+     - full-4's ECO database and filled GDS; fill scripts and make targets
+       committed with the record
+     - sign-off timing with the metal fill as fill objects (not
+       extracted) and as one grounded net
+     - -0.359 (grounded fill)
+     - -0.666
+     - +0.031
+     -
+     -
+     - as full-4
+     - Metal fill in the extraction

@@ -32,6 +32,7 @@ is in `runs/`.
 |---|---|---|---|
 | Core clock, setup | 8.70 ns, 0.26 ns uncertainty, 5% derates | met: WNS +0.199 ns in func and capture at the slow corner, +1.682 ns typical, +2.415 ns fast; shift +15.309 ns; TNS 0 everywhere | full-4 sign-off |
 | Hold | 0 | met: +0.139 ns slow, +0.085 ns typical, +0.042 ns fast, in every mode | full-4 sign-off |
+| Setup and hold with the metal fill grounded | 0 (own bound) | missed: setup -0.359 ns at the slow corner (TNS -0.666 ns, 5 endpoints), +1.624 ns typical, +2.387 ns fast; hold met, +0.031 ns fast | fill-bound-1 |
 | Slew, capacitance, fanout | Liberty and SDC | no miss at any corner | full-4 sign-off |
 | DRC, LVS | clean | DRC clean on the filled GDS (density not checked by the sign-off configuration); LVS clean | full-4 sign-off |
 | Routing | no violation | 0 after detailed routing and after the ECO, 0 antenna violations | full-4 |
@@ -73,7 +74,12 @@ is in `runs/`.
   sign-off run's own DRC of the same GDS found no marker.
 - The metal fill is in the GDS alone, so the extraction and the sign-off's
   timing leave out its coupling to the routes (fill keeps 0.42 um from
-  them).
+  them). Written into the database as fill objects it is still not
+  extracted. With the fill drawn as one grounded net, which bounds its
+  effect from above, setup at the slow corner falls to -0.359 ns on five
+  line-buffer paths of minimum-size drivers on long routes, and `make
+  fill-bound` fails (see "Metal fill in the timing" below). The floating
+  fill's own effect lies between the two and is not measured.
 - insert_buffer numbers buffers and nets from one counter, so the clock-tree
   stage can leave a buffer with the name of a net (root_delay36599 and
   root_delay36600 after the tree of run full-3). Verilog refuses such a
@@ -252,6 +258,46 @@ read-back` places the macro from its views in a small die and checks its
 pins, obstructions, antenna data and port timing. `make density` runs the
 kit's density rules on the filled GDS. The notes for the chip are the
 document "sandspit_yc integration" in `doc/`.
+
+## Metal fill in the timing
+
+    make fill-bound fill-bound-fault
+
+The sign-off extracts its parasitics from the routed database, which holds
+no fill, and its extraction skips fill objects as well. `make fill-bound`
+therefore draws the metal fill of the filled GDS (datatype 22 of Metal1 to
+Metal5 and TopMetal1) into a copy of the database as special wires of one
+ground net, FILL_GND, and runs the sign-off's timing checks on that copy
+and on the database without fill. Grounded fill loads the routes more than
+the real floating fill does, so its slacks bound the effect of the fill.
+`BOUND_ODB` names the routed database (the ECO stage's by default) and
+`BOUND_GDS` its filled GDS. The report is `build/own/fill_bound/fill_bound.rpt`.
+
+The target fails when a layer has no fill, when the database does not hold
+every rectangle of the GDS, when the total wire capacitance gains less than
+1% at a corner, when a sample net does not gain, when a slack with grounded
+fill is negative, or when any check of either run fails. The sample nets
+are those of the worst setup path without fill and the ten nets of largest
+capacitance. The run without fill is kept while the inputs that it recorded
+are unchanged. `make fill-bound-fault` gives the target the unfilled
+stream beside the GDS and the fill written as fill objects, and passes only
+if the first fails on the shape count and the second on capacitance alone.
+
+The following table gives the result on full-4's ECO database, in run
+fill-bound-1.
+
+| Figure | Without fill | Grounded fill |
+|---|---|---|
+| Wire capacitance, slow corner | 1154.8 pF | 1246.2 pF (+7.9%) |
+| Setup WNS, func and capture, slow | +0.199 ns | -0.359 ns, TNS -0.666 ns |
+| Setup WNS, func and capture, typical and fast | +1.682 ns, +2.415 ns | +1.624 ns, +2.387 ns |
+| Hold WNS, slow, typical, fast | +0.139, +0.085, +0.042 ns | +0.143, +0.084, +0.031 ns |
+
+The five endpoints that miss are line-buffer slot registers behind the
+channel 0 window offsets, whose minimum-size drivers (inv_1, buf_1, buf_2
+and the offset flops) carry 90 to 280 fF. The run record "Metal fill in the extraction" gives the paths. The
+flow is not changed for them yet, and `make fill-bound` is not one of the
+checks of `make signoff`.
 
 ## Sign-off
 
