@@ -16,7 +16,8 @@ daf5f8d; the verdict script was tried by hand on a verdict list with and
 without its pending row. The read-back and fill checks failed as planted in
 run views-1. The scan faults were run again on the placed database of
 full-3 once the capture probe took wide cones to the SAT solver. The fill
-bound's faults were seen in run fill-bound-1.
+bound's faults were seen in run fill-bound-1, and the view comparison and the
+restart checks in the commits that the table names.
 
 .. list-table:: Table 1. Fault demonstrations
    :header-rows: 1
@@ -103,3 +104,20 @@ bound's faults were seen in run fill-bound-1.
        TopMetal1" alone; total wire capacitance +0.00% at every corner and
        every sample net +0.00%, with capacitance failures alone; the target
        passes only because exactly these fail
+   * - ``make views-compare-fault``
+     - release 1.1's LEF with comp_data[0] one Metal3 track higher and irq
+       renamed to irq_n, and its slow model without the setup arc of
+       comp_frame_start (at eb9e90c)
+     - four failures: "pin irq is missing", "pin irq_n is new", the moved
+       shape of comp_data[0], "arc comp_frame_start setup_rising from clk
+       is missing"; the target passes only because exactly these fail
+   * - bench, restart sequence
+     - the lock run with ``+restart`` at a read latency of 20 cycles, and a
+       copy of the bench that never allows a meeting (not kept), at 8b17fd3
+     - "no frame-store write met a read", and three "write of ... while a
+       read of it is in flight" errors; ``+read_order=sideways`` is refused
+   * - ``make reset-xcheck-fault``, restart phase
+     - the four-state restart phase at a read latency of 40 cycles (at
+       0fb86d0)
+     - "no frame-store write met a read" with no output unknown; the
+       target passes only because this fails as well as the three patches
