@@ -60,7 +60,7 @@ GDS_INPUTS       = flow/config.mk scripts/metal_fill.py
 
 ECO_INPUTS       = flow/config.mk flow/layer_rc.tcl flow/extract.tcl flow/eco.tcl flow/eco_steps.tcl \
                    flow/route_layers.tcl scripts/eco_rounds.sh flow/cts_report.tcl flow/final_timing.tcl \
-                   scripts/metal_fill.py
+                   scripts/metal_fill.py flow/fill_ground.tcl scripts/fill_shapes.py
 
 # ------------------------------------------------------------------------------
 # Flow stages
@@ -134,7 +134,9 @@ fill:
 
 .PHONY: eco-steps
 eco-steps:
-	ECO_MAX_ROUNDS=$(ECO_MAX_ROUNDS) scripts/eco_rounds.sh $(ECO_SOURCE) $(RESULTS) -- $(LATE_ORFS)
+	ECO_MAX_ROUNDS=$(ECO_MAX_ROUNDS) ECO_FILL_GDS=$(abspath $(dir $(ECO_SOURCE))6_final.gds) \
+	ECO_FILL_SCRIPT=$(abspath scripts/fill_shapes.py) \
+	    scripts/eco_rounds.sh $(ECO_SOURCE) $(RESULTS) -- $(LATE_ORFS)
 	QT_QPA_PLATFORM=offscreen $(LATE_ORFS) do-6_report
 	$(LATE_ORFS) run RUN_SCRIPT=flow/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_slow CORNERS=slow
 	$(LATE_ORFS) run RUN_SCRIPT=flow/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_fast CORNERS=fast

@@ -11,6 +11,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] extract.tcl]
 source [file join [file dirname [info script]] eco_steps.tcl]
+source [file join [file dirname [info script]] fill_ground.tcl]
 
 set round    $::env(ECO_ROUND)
 set work_dir $::env(ECO_DIR)
@@ -165,6 +166,20 @@ if {$round == 0} {
 # ------------------------------------------------------------------------------
 # Extraction and figures
 # ------------------------------------------------------------------------------
+
+# The extraction skips fill, which added up to 0.56 ns to full-4's setup
+# paths when drawn as ground. The fill of the routed source's GDS is drawn
+# so, less the pieces that a changed route or a new cell now takes, and
+# every round repairs and is judged with it.
+if {![file exists $::env(ECO_FILL_GDS)]} {
+    utl::error FLW 964 "eco round $round: no filled GDS $::env(ECO_FILL_GDS)"
+}
+if {$round == 0} {
+    write_cell_list $work_dir/cells.txt
+}
+puts "eco: [write_route_boxes $stem.routes $work_dir/cells.txt] route and cell boxes written"
+exec python3 $::env(ECO_FILL_SCRIPT) $::env(ECO_FILL_GDS) $stem.fill --clear $stem.routes >@ stdout
+puts "eco: [draw_ground_fill $stem.fill] fill rectangles drawn as $::fill_ground_net"
 
 # The database is written, so the extraction may drop the router's patches.
 foreach spef [write_corner_spefs $stem $::env(CORNERS)] corner $::env(CORNERS) {
