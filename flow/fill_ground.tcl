@@ -30,7 +30,7 @@ proc write_route_boxes {path cell_list} {
     set placed {}
     set input [open $cell_list]
     while {[gets $input line] >= 0} {
-        dict set placed [lindex $line 0] $line
+        dict set placed $line 1
     }
     close $input
 
@@ -64,8 +64,7 @@ proc write_route_boxes {path cell_list} {
         if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
             continue
         }
-        set name [$inst getName]
-        if {[dict exists $placed $name] && [dict get $placed $name] eq [cell_entry $inst]} {
+        if {[dict exists $placed [cell_entry $inst]]} {
             continue
         }
         set box [$inst getBBox]
