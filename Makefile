@@ -104,11 +104,13 @@ gds: final
 # Repair rounds on the routed database, as a variant of its own that the
 # stock final report and GDS steps then finish
 # A round took 18 minutes (full-4) to 50 minutes (full-3) on eight threads,
-# most of it in detailed routing and antenna passes, so the stage stops
-# after two.
+# most of it in detailed routing and antenna passes. With the fill in the
+# extraction, run eco-fill-1's round 1 took 30 minutes and its round 2
+# 6 minutes of detailed routing; a round that meets every target ends the
+# stage, and it stops after three.
 ECO_VARIANT    = eco
 ECO_RESULTS    = $(WORK_HOME)/results/ihp-sg13g2/sandspit_yc/$(ECO_VARIANT)
-ECO_MAX_ROUNDS = 2
+ECO_MAX_ROUNDS = 3
 
 eco: gds
 	@$(STAGE) eco gds $(ECO_RESULTS)/6_final.gds $(ECO_INPUTS) -- \
@@ -573,7 +575,8 @@ fill-bound-fault:
 OWN_CHECKS = reset-xcheck reset-xcheck-fault scan-shift scan-shift-fault \
              check-floorplan check-floorplan-fault check-clocks check-clocks-fault \
              gated-share gated-share-fault power-idle power-ratio power-ratio-fault \
-             views read-back read-back-fault views-compare views-compare-fault
+             views read-back read-back-fault views-compare views-compare-fault \
+             fill-bound fill-bound-fault
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
 # figures.

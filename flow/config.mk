@@ -152,5 +152,8 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # round 1 met setup by +0.054 ns on estimates and missed by 0.936 ns after
 # routing, so the margins are wide.
 export ECO_SETUP_MARGIN = 0.2
+# make fill-bound's run fill-bound-1: the GDS fill drawn as one grounded net
+# raised the extracted wire capacitance by 7.92% at every corner.
+export ECO_FILL_CAP_FACTOR = 1.08
 export ECO_SLEW_MARGIN  = 25
 export ECO_CAP_MARGIN   = 25

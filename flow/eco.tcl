@@ -39,6 +39,12 @@ if {$round > 0} {
     # drove 310 fF with a 1.57 ns slew, so new buffers start at buf_2.
     set_dont_use sg13g2_buf_1
 
+    # Changed nets are estimated from placement, without the fill that the
+    # extraction below draws as ground. In run eco-fill-1's round 1 the repair
+    # reached +0.209 ns on such estimates and the filled extraction -0.092 ns.
+    # The estimate's wire capacitance carries the fill's measured share.
+    puts "eco: [scale_wire_capacitance $::env(LAYER_PARASITICS_FILE) $::env(ECO_FILL_CAP_FACTOR)] wire RC lines scaled by $::env(ECO_FILL_CAP_FACTOR)"
+
     # Nets that the repair changes fall back to placement estimates; every
     # other net keeps its extracted parasitics.
     estimate_parasitics -placement

@@ -116,3 +116,25 @@ proc draw_ground_fill {path} {
     close $input
     return $count
 }
+
+# Raises the wire capacitance of the placement estimate (every set_wire_rc
+# line of the layer file, signal and clock, each corner) by a factor, so that
+# nets which a repair changes are estimated with the fill's share that the
+# extraction later draws. Returns the number of lines applied.
+proc scale_wire_capacitance {path factor} {
+    set count 0
+    set input [open $path]
+    while {[gets $input line] >= 0} {
+        if {[regexp {^set_wire_rc -corner (\S+) -(signal|clock) +-resistance (\S+) -capacitance (\S+)$} \
+                 $line -> corner kind resistance capacitance]} {
+            set_wire_rc -corner $corner -$kind -resistance $resistance \
+                -capacitance [expr {$capacitance * $factor}]
+            incr count
+        }
+    }
+    close $input
+    if {$count == 0} {
+        utl::error FLW 965 "fill: no set_wire_rc line in $path"
+    }
+    return $count
+}

@@ -226,7 +226,12 @@ its inputs changes.
 The ECO stage takes the routed database (`6_final.odb` of the base
 variant) into a flow variant of its own, `eco`, and repairs it in rounds.
 Each round reads the parasitics of the sign-off's extraction at the slow
-and fast corners, splits every clock net of more than 8 sinks, buffers each
+and fast corners, with the metal fill of the routed database's filled GDS
+drawn as one grounded net (as `make fill-bound` draws it, less the pieces
+that a changed route or a new cell takes), so that setup and hold are
+repaired and judged with the fill's capacitance; nets that a repair changes are
+estimated from placement with the wire capacitance raised by 8%, the share that
+the grounded fill added in run fill-bound-1. It splits every clock net of more than 8 sinks, buffers each
 SRAM input whose slew is over the SRAM's own limit less the slew margin,
 repairs slew, capacitance and fanout with 25% margins, buffers any driver
 still over the standard cells' limit (cells that the kit makes in one size
@@ -240,8 +245,8 @@ both corners and the counts of slew, capacitance, fanout and router
 misses. The worst slack alone does not decide, because rerouting can
 lengthen a few repaired nets, and the next round repairs them on their
 extracted parasitics. The stage stops when a round meets every target or
-after two rounds, which took 18 to 50 minutes each in runs full-3 and
-full-4. The kept database
+after three rounds; a round took 18 to 50 minutes in runs full-3 and
+full-4, and 30 minutes with the fill drawn (run eco-fill-1's round 1). The kept database
 is finished by the stock final report and GDS steps of the `eco` variant,
 and it is the one that `make signoff` judges. `-D flow_variant=base` on a
 sign-off run judges the routed database ahead of the repair.
