@@ -60,7 +60,7 @@ GDS_INPUTS       = flow/config.mk scripts/metal_fill.py
 
 ECO_INPUTS       = flow/config.mk flow/layer_rc.tcl flow/extract.tcl flow/eco.tcl flow/eco_steps.tcl \
                    flow/route_layers.tcl scripts/eco_rounds.sh flow/cts_report.tcl flow/final_timing.tcl \
-                   scripts/metal_fill.py
+                   scripts/metal_fill.py flow/fill_ground.tcl scripts/fill_shapes.py
 
 # ------------------------------------------------------------------------------
 # Flow stages
@@ -104,11 +104,13 @@ gds: final
 # Repair rounds on the routed database, as a variant of its own that the
 # stock final report and GDS steps then finish
 # A round took 18 minutes (full-4) to 50 minutes (full-3) on eight threads,
-# most of it in detailed routing and antenna passes, so the stage stops
-# after two.
+# most of it in detailed routing and antenna passes. With the fill in the
+# extraction, run eco-fill-1's round 1 took 30 minutes and its round 2
+# 6 minutes of detailed routing; a round that meets every target ends the
+# stage, and it stops after three.
 ECO_VARIANT    = eco
 ECO_RESULTS    = $(WORK_HOME)/results/ihp-sg13g2/sandspit_yc/$(ECO_VARIANT)
-ECO_MAX_ROUNDS = 2
+ECO_MAX_ROUNDS = 3
 
 eco: gds
 	@$(STAGE) eco gds $(ECO_RESULTS)/6_final.gds $(ECO_INPUTS) -- \
@@ -134,7 +136,9 @@ fill:
 
 .PHONY: eco-steps
 eco-steps:
-	ECO_MAX_ROUNDS=$(ECO_MAX_ROUNDS) scripts/eco_rounds.sh $(ECO_SOURCE) $(RESULTS) -- $(LATE_ORFS)
+	ECO_MAX_ROUNDS=$(ECO_MAX_ROUNDS) ECO_FILL_GDS=$(abspath $(dir $(ECO_SOURCE))6_final.gds) \
+	ECO_FILL_SCRIPT=$(abspath scripts/fill_shapes.py) \
+	    scripts/eco_rounds.sh $(ECO_SOURCE) $(RESULTS) -- $(LATE_ORFS)
 	QT_QPA_PLATFORM=offscreen $(LATE_ORFS) do-6_report
 	$(LATE_ORFS) run RUN_SCRIPT=flow/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_slow CORNERS=slow
 	$(LATE_ORFS) run RUN_SCRIPT=flow/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_fast CORNERS=fast
@@ -571,7 +575,8 @@ fill-bound-fault:
 OWN_CHECKS = reset-xcheck reset-xcheck-fault scan-shift scan-shift-fault \
              check-floorplan check-floorplan-fault check-clocks check-clocks-fault \
              gated-share gated-share-fault power-idle power-ratio power-ratio-fault \
-             views read-back read-back-fault views-compare views-compare-fault
+             views read-back read-back-fault views-compare views-compare-fault \
+             fill-bound fill-bound-fault
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
 # figures.

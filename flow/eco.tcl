@@ -11,6 +11,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] extract.tcl]
 source [file join [file dirname [info script]] eco_steps.tcl]
+source [file join [file dirname [info script]] fill_ground.tcl]
 
 set round    $::env(ECO_ROUND)
 set work_dir $::env(ECO_DIR)
@@ -37,6 +38,12 @@ if {$round > 0} {
     # routing lengthens. A buf_1 that repair_timing added in full-3's round 1
     # drove 310 fF with a 1.57 ns slew, so new buffers start at buf_2.
     set_dont_use sg13g2_buf_1
+
+    # Changed nets are estimated from placement, without the fill that the
+    # extraction below draws as ground. In run eco-fill-1's round 1 the repair
+    # reached +0.209 ns on such estimates and the filled extraction -0.092 ns.
+    # The estimate's wire capacitance carries the fill's measured share.
+    puts "eco: [scale_wire_capacitance $::env(LAYER_PARASITICS_FILE) $::env(ECO_FILL_CAP_FACTOR)] wire RC lines scaled by $::env(ECO_FILL_CAP_FACTOR)"
 
     # Nets that the repair changes fall back to placement estimates; every
     # other net keeps its extracted parasitics.
@@ -165,6 +172,20 @@ if {$round == 0} {
 # ------------------------------------------------------------------------------
 # Extraction and figures
 # ------------------------------------------------------------------------------
+
+# The extraction skips fill, which added up to 0.56 ns to full-4's setup
+# paths when drawn as ground. The fill of the routed source's GDS is drawn
+# so, less the pieces that a changed route or a new cell now takes, and
+# every round repairs and is judged with it.
+if {![file exists $::env(ECO_FILL_GDS)]} {
+    utl::error FLW 964 "eco round $round: no filled GDS $::env(ECO_FILL_GDS)"
+}
+if {$round == 0} {
+    write_cell_list $work_dir/cells.txt
+}
+puts "eco: [write_route_boxes $stem.routes $work_dir/cells.txt] route and cell boxes written"
+exec python3 $::env(ECO_FILL_SCRIPT) $::env(ECO_FILL_GDS) $stem.fill --clear $stem.routes >@ stdout
+puts "eco: [draw_ground_fill $stem.fill] fill rectangles drawn as $::fill_ground_net"
 
 # The database is written, so the extraction may drop the router's patches.
 foreach spef [write_corner_spefs $stem $::env(CORNERS)] corner $::env(CORNERS) {
