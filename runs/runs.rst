@@ -161,3 +161,13 @@ floorplan, then the placed cell area over the core area.
      -
      - as full-4
      - Metal fill in the extraction
+   * - eco-fill-1
+     - ea5d5e4 ECO stage on full-4's routed database; cut off in round 2
+     - ECO rounds with the grounded fill in the extraction
+     - -0.092 (round 1, grounded fill)
+     - -0.111
+     - +0.048
+     -
+     -
+     - as full-4
+     - ECO rounds with the metal fill
