@@ -155,5 +155,8 @@ export ECO_SETUP_MARGIN = 0.2
 # make fill-bound's run fill-bound-1: the GDS fill drawn as one grounded net
 # raised the extracted wire capacitance by 7.92% at every corner.
 export ECO_FILL_CAP_FACTOR = 1.08
+# Output slew over which the ECO sizes up a buf_1, buf_2, inv_1 or inv_2 on a
+# setup path within the margin; full-5's worst path had 0.57 to 1.18 ns there.
+export ECO_SIZE_SLEW = 0.5
 export ECO_SLEW_MARGIN  = 25
 export ECO_CAP_MARGIN   = 25

@@ -62,6 +62,11 @@ if {$round > 0} {
 
     set before [eco_snapshot]
 
+    # Weak drivers on the paths that the fill makes critical are sized up on
+    # their extracted loads first (run full-5, section 4).
+    size_up_slow_drivers $::env(ECO_SETUP_MARGIN) $::env(ECO_SIZE_SLEW)
+    eco_step size_up
+
     # Global routing follows every edit from here on, so that it reroutes
     # exactly the changed nets.
     source [file join [file dirname [info script]] route_layers.tcl]

@@ -513,3 +513,40 @@ proc trim_lite_chain {tolerance} {
     }
     puts [format "eco: %d lite_clk chain buffers removed, lite_clk %.3f ns after core_clk" $removed $gap]
 }
+
+# ------------------------------------------------------------------------------
+# Weak drivers on setup paths
+# ------------------------------------------------------------------------------
+
+# Drivers of the two smallest buffer and inverter sizes on a setup path within
+# the margin, whose output slew is over the limit, become the size-4 cell of
+# their family. They are judged on the extracted parasitics with the fill,
+# before any edit: a net that a repair changes falls back to a placement
+# estimate, which on run full-5's worst path was 1.6 ns more optimistic than
+# the routes, so repair_timing's own sizing there is not to be trusted.
+proc size_up_slow_drivers {margin limit} {
+    set larger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4
+                sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4}
+    set sized [dict create]
+    set paths 0
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 \
+                          -endpoint_path_count 1 -slack_max $margin] {
+        incr paths
+        foreach pin [[$path_end path] pins] {
+            if {![$pin is_driver] || [$pin is_top_level_port]} {
+                continue
+            }
+            set inst [$pin instance]
+            set name [get_full_name $inst]
+            set cell [get_property $inst ref_name]
+            if {[dict exists $sized $name] || ![dict exists $larger $cell] ||
+                [get_property $pin slew_max] <= $limit} {
+                continue
+            }
+            dict set sized $name $cell
+            replace_cell $inst [dict get $larger $cell]
+        }
+    }
+    puts "eco: [dict size $sized] drivers over $limit ns on $paths paths within $margin ns sized up"
+    return [dict size $sized]
+}
