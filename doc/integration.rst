@@ -453,4 +453,9 @@ The following are open or were not checked:
   +0.199 to -0.359 ns on five paths inside the line buffer, and hold stays
   met (+0.031 ns at the fast corner). Output setup at the slow corner
   falls from +1.880 to +1.792 ns. The views were not built with fill.
+  A chip whose extraction includes the floating fill should expect slacks
+  between the two figures: the block's own paths at the slow corner
+  between +0.199 and -0.359 ns, so release 1.1 does not promise setup at
+  the slow corner once the fill is extracted, and hold at the fast corner
+  between +0.042 and +0.031 ns (run fill-bound-1).
 * Crosstalk and current density at the boundary.

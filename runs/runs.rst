@@ -171,3 +171,26 @@ floorplan, then the placed cell area over the core area.
      -
      - as full-4
      - ECO rounds with the metal fill
+   * - full-5
+     - e193850, make signoff from a clean checkout; stopped after the ECO
+       stage
+     - ECO round 1 discarded (a capacitance miss grew); round 0 kept
+     - -0.136 (round 1, grounded fill)
+     - -0.136
+     - +0.019
+     - 0
+     - not run
+     - 2.12 (53.4% / as full-4)
+     - Fifth full pass
+   * - eco-trials-1
+     - full-5's routed database; round 1 with global-route estimates
+       (five orders, none repaired) and with weak drivers sized up on the
+       extracted loads (trials A and B)
+     - ECO rounds
+     - see record
+     -
+     -
+     -
+     -
+     - as full-5
+     - ECO trials on full-5's routed database

@@ -76,10 +76,18 @@ is in `runs/`.
   timing leave out its coupling to the routes (fill keeps 0.42 um from
   them). Written into the database as fill objects it is still not
   extracted. With the fill drawn as one grounded net, which bounds its
-  effect from above, setup at the slow corner falls to -0.359 ns on five
-  line-buffer paths of minimum-size drivers on long routes, and `make
-  fill-bound` fails (see "Metal fill in the timing" below). The floating
-  fill's own effect lies between the two and is not measured.
+  effect from above, setup of release 1.1 (run full-4) at the slow corner
+  falls to -0.359 ns on five line-buffer paths of minimum-size drivers on
+  long routes, and `make fill-bound` fails on it (see "Metal fill in the
+  timing" below). The floating fill's own effect lies between the two and
+  is not measured. The grounded fill bounds setup only: it also raises the
+  capacitance of clock nets and so moves hold either way, and the fast
+  corner's hold with it (+0.031 ns on full-4) is a measurement, not a bound.
+  The hand-off views are built without fill.
+- Release 1.2 is not made. Its first run, full-5, stopped after the ECO
+  stage kept the unrepaired database (record "Fifth full pass"); the
+  repair that followed is in the record "ECO trials on full-5's routed
+  database". Release 1.1 stays the signed-off release.
 - insert_buffer numbers buffers and nets from one counter, so the clock-tree
   stage can leave a buffer with the name of a net (root_delay36599 and
   root_delay36600 after the tree of run full-3). Verilog refuses such a
@@ -231,7 +239,13 @@ drawn as one grounded net (as `make fill-bound` draws it, less the pieces
 that a changed route or a new cell takes), so that setup and hold are
 repaired and judged with the fill's capacitance; nets that a repair changes are
 estimated from placement with the wire capacitance raised by 8%, the share that
-the grounded fill added in run fill-bound-1. It splits every clock net of more than 8 sinks, buffers each
+the grounded fill added in run fill-bound-1. Placement estimates can miss a
+net's route by far (the worst path of run full-5 looked 1.6 ns better on
+them than extracted), so before any other edit the round sizes up, on the
+extracted loads with the fill, every buf_1, buf_2, inv_1 and inv_2 on a setup
+path within the setup margin whose output slew is over 0.5 ns (to buf_4 or
+inv_4), and reads the extraction again for the sized nets, whose routes stay.
+It then splits every clock net of more than 8 sinks, buffers each
 SRAM input whose slew is over the SRAM's own limit less the slew margin,
 repairs slew, capacitance and fanout with 25% margins, buffers any driver
 still over the standard cells' limit (cells that the kit makes in one size
@@ -319,9 +333,14 @@ fill-bound-1.
 
 The five endpoints that miss are line-buffer slot registers behind the
 channel 0 window offsets, whose minimum-size drivers (inv_1, buf_1, buf_2
-and the offset flops) carry 90 to 280 fF. The run record "Metal fill in the extraction" gives the paths. The
-flow is not changed for them yet, and `make fill-bound` is not one of the
-checks of `make signoff`.
+and the offset flops) carry 90 to 280 fF. The run record "Metal fill in the
+extraction" gives the paths. `make signoff` runs `make fill-bound` and its
+planted fault among the own checks, so a negative slack with the grounded
+fill fails the own verdict, and the ECO stage repairs with the fill drawn the
+same way (see "Repair after routing"). Run full-5, the first `make signoff`
+with that stage, discarded its only repair round and was stopped before its
+GDS (record "Fifth full pass"); no full run of the present stage has
+reached `make fill-bound` yet.
 
 ## Sign-off
 
