@@ -75,3 +75,39 @@ before routing::
     trial A: repair_setup   slow setup +0.219 on estimates
     trial A: repair_hold    slow hold +0.142, fast hold +0.050; 637 touched nets
     trial B: repair_setup   slow setup +0.303 on estimates; 672 touched nets
+
+Trial A was stopped during its detailed routing, to free the cores for
+other jobs, and has no result. Trial B's round 1 routed its 672 touched
+nets in 2,052 s and took 3,486 s in all, beside trial A. Extracted with
+the fill, drawn as 768,901 rectangles::
+
+    trial B round 1: slow setup -0.139 (-0.139, 1)  hold +0.143  fast setup +2.416  fast hold +0.021  slew 1  cap 0
+    eco round 1: converged
+
+Setup TNS fell from -0.634 to -0.139 ns and no miss grew, so the round was
+kept. Repair had again reached +0.303 ns on estimates and lost 0.44 ns to
+routing. Round 2 began from that database::
+
+    trial B round 2: 12 drivers over 0.5 ns on 4 paths within 0.3 ns sized up
+    trial B round 2: size_up, then clock_split  slow setup +0.290 (extracted, with the fill)
+
+Round 2 was still running when this record was written, so it has no
+routed result.
+
+4. Reading
+==========
+
+Sizing weak drivers on their extracted loads is the step that holds: in
+both rounds it alone brought the slack with the fill to about +0.1 and
++0.3 ns, while the gains of repair_timing on estimates were lost in
+routing (0.34 ns in full-5, 0.44 ns in trial B). Whether a round that sizes
+and then routes ends at or above 0 with the fill, and so whether ``make
+fill-bound`` passes, is not known yet: no round of this stage has been
+routed and extracted without a remaining miss.
+
+5. Not checked
+==============
+
+- Trial A (the committed setup margin of 0.2 ns) has no result.
+- Round 2 of trial B has no routed result.
+- No trial reached the GDS, the sign-off or the own checks.

@@ -187,9 +187,9 @@ floorplan, then the placed cell area over the core area.
        (five orders, none repaired) and with weak drivers sized up on the
        extracted loads (trials A and B)
      - ECO rounds
-     - see record
-     -
-     -
+     - -0.139 (trial B, round 1, grounded fill)
+     - -0.139
+     - +0.021
      -
      -
      - as full-5
