@@ -155,8 +155,12 @@ export ECO_SETUP_MARGIN = 0.2
 # make fill-bound's run fill-bound-1: the GDS fill drawn as one grounded net
 # raised the extracted wire capacitance by 7.92% at every corner.
 export ECO_FILL_CAP_FACTOR = 1.08
-# Output slew over which the ECO sizes up a buf_1, buf_2, inv_1 or inv_2 on a
-# setup path within the margin; full-5's worst path had 0.57 to 1.18 ns there.
+# Output slew over which the ECO sizes up a driver on a setup path within
+# ECO_SIZE_MARGIN; full-5's worst path had 0.57 to 1.18 ns there. The size-up
+# is judged on the extraction, so its margin is wider: in the ECO trials'
+# round 1 a path at +0.093 ns or better before the repair ended at -0.139 ns
+# after routing.
 export ECO_SIZE_SLEW = 0.5
+export ECO_SIZE_MARGIN = 0.4
 export ECO_SLEW_MARGIN  = 25
 export ECO_CAP_MARGIN   = 25

@@ -64,14 +64,7 @@ if {$round > 0} {
 
     # Weak drivers on the paths that the fill makes critical are sized up on
     # their extracted loads first (run full-5, section 4).
-    # replace_cell leaves the estimator inconsistent (EST-0104 at the next
-    # insert_buffer), and the sized nets keep their routes, so the estimate
-    # and the extraction are read again.
-    size_up_slow_drivers $::env(ECO_SETUP_MARGIN) $::env(ECO_SIZE_SLEW)
-    estimate_parasitics -placement
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner ${previous}_$corner.spef
-    }
+    size_up_slow_drivers $::env(ECO_SIZE_MARGIN) $::env(ECO_SIZE_SLEW) $previous
     eco_step size_up
 
     # Global routing follows every edit from here on, so that it reroutes

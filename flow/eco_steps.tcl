@@ -518,35 +518,113 @@ proc trim_lite_chain {tolerance} {
 # Weak drivers on setup paths
 # ------------------------------------------------------------------------------
 
-# Drivers of the two smallest buffer and inverter sizes on a setup path within
-# the margin, whose output slew is over the limit, become the size-4 cell of
+# The next larger drive strength of each cell family in the libraries, for
+# the sizes that the flow may use. Buffers and inverters of sizes 1 and 2 go
+# to size 4, since a size 2 on a long route still gave 0.75 ns of slew on
+# run full-5's worst path. Clock gates, delay cells and physical cells are
+# left alone.
+proc larger_cell_map {} {
+    set dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1]
+    set sizes [dict create]
+    foreach cell [get_lib_cells *] {
+        set name [get_name $cell]
+        if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $name -> family size] ||
+            [regexp {^sg13g2_(s?lgcp|dlygate|fill|decap|sighold|antenna|tie)} $name]} {
+            continue
+        }
+        set usable 1
+        foreach pattern $dont_use {
+            if {[string match $pattern $name]} {
+                set usable 0
+            }
+        }
+        if {$usable} {
+            dict set sizes $family $size 1
+        }
+    }
+    set larger [dict create]
+    dict for {family present} $sizes {
+        set ordered [lsort -integer [dict keys $present]]
+        foreach size [lrange $ordered 0 end-1] next [lrange $ordered 1 end] {
+            if {$family in {sg13g2_buf sg13g2_inv} && $size < 4 && [dict exists $present 4]} {
+                set next 4
+            }
+            dict set larger ${family}_$size ${family}_$next
+        }
+        # a size below the smallest usable one, such as buf_1
+        foreach size {1 2} {
+            if {$size < [lindex $ordered 0]} {
+                dict set larger ${family}_$size [dict get $larger ${family}_[lindex $ordered 0]]
+            }
+        }
+    }
+    return $larger
+}
+
+# Extracted parasitics back on every net after cells were replaced:
+# replace_cell leaves the estimator inconsistent (EST-0104 at the next
+# insert_buffer), and the replaced cells keep their routes.
+proc reread_extraction {spef_stem} {
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner ${spef_stem}_$corner.spef
+    }
+}
+
+# Drivers on a setup path within the margin whose output slew is over the
+# limit, launching flops included, take the next larger drive strength of
 # their family. They are judged on the extracted parasitics with the fill,
 # before any edit: a net that a repair changes falls back to a placement
 # estimate, which on run full-5's worst path was 1.6 ns more optimistic than
 # the routes, so repair_timing's own sizing there is not to be trusted.
-proc size_up_slow_drivers {margin limit} {
-    set larger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4
-                sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4}
-    set sized [dict create]
-    set paths 0
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 \
-                          -endpoint_path_count 1 -slack_max $margin] {
-        incr paths
-        foreach pin [[$path_end path] pins] {
-            if {![$pin is_driver] || [$pin is_top_level_port]} {
-                continue
+# Sizing one endpoint's worst path exposes the next path to it: in the ECO
+# trials' round 1 (runs/eco_trials1.rst) a path that a single pass had left
+# alone ended the round at -0.139 ns with an inv_1 on 175 fF. So passes repeat
+# on the extraction until no driver qualifies, and a pass that lowers the
+# worst slack is undone.
+proc size_up_slow_drivers {margin limit spef_stem {max_passes 8}} {
+    set larger [larger_cell_map]
+    set total 0
+    for {set pass 1} {$pass <= $max_passes} {incr pass} {
+        set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        set sized [dict create]
+        set paths 0
+        foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 \
+                              -endpoint_path_count 1 -slack_max $margin] {
+            incr paths
+            foreach pin [[$path_end path] pins] {
+                if {![$pin is_driver] || [$pin is_top_level_port]} {
+                    continue
+                }
+                set inst [$pin instance]
+                set name [get_full_name $inst]
+                set cell [get_property $inst ref_name]
+                if {[dict exists $sized $name] || ![dict exists $larger $cell] ||
+                    [get_property $pin slew_max] <= $limit} {
+                    continue
+                }
+                dict set sized $name $cell
             }
-            set inst [$pin instance]
-            set name [get_full_name $inst]
-            set cell [get_property $inst ref_name]
-            if {[dict exists $sized $name] || ![dict exists $larger $cell] ||
-                [get_property $pin slew_max] <= $limit} {
-                continue
-            }
-            dict set sized $name $cell
-            replace_cell $inst [dict get $larger $cell]
         }
+        if {![dict size $sized]} {
+            puts "eco: size-up pass $pass, no driver over $limit ns on $paths paths within $margin ns"
+            break
+        }
+        dict for {name cell} $sized {
+            replace_cell [get_cells $name] [dict get $larger $cell]
+        }
+        reread_extraction $spef_stem
+        set reached [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        if {$reached < $worst - 0.001} {
+            dict for {name cell} $sized {
+                replace_cell [get_cells $name] $cell
+            }
+            reread_extraction $spef_stem
+            puts "eco: size-up pass $pass undone, [dict size $sized] drivers took the worst slack from [format %.3f $worst] to [format %.3f $reached] ns"
+            break
+        }
+        incr total [dict size $sized]
+        puts "eco: size-up pass $pass, [dict size $sized] drivers over $limit ns on $paths paths within $margin ns sized up, worst slack [format %.3f $worst] to [format %.3f $reached] ns"
     }
-    puts "eco: [dict size $sized] drivers over $limit ns on $paths paths within $margin ns sized up"
-    return [dict size $sized]
+    return $total
 }
