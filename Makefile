@@ -571,23 +571,28 @@ fill-bound-fault:
 # ------------------------------------------------------------------------------
 
 # Every check runs to its verdict, and scripts/own_verdict.sh then fails on
-# any miss that signoff/pending does not list.
-OWN_CHECKS = reset-xcheck reset-xcheck-fault scan-shift scan-shift-fault \
+# any miss that signoff/pending does not list. The checks that read nothing
+# of the sign-off run go beside it, which saves their half hour; gated-share
+# and power-ratio read its activity and power report, so they follow it.
+OWN_BESIDE = reset-xcheck reset-xcheck-fault scan-shift scan-shift-fault \
              check-floorplan check-floorplan-fault check-clocks check-clocks-fault \
-             gated-share gated-share-fault power-idle power-ratio power-ratio-fault \
-             views read-back read-back-fault views-compare views-compare-fault \
+             power-idle views read-back read-back-fault views-compare views-compare-fault \
              fill-bound fill-bound-fault
+OWN_AFTER  = gated-share gated-share-fault power-ratio power-ratio-fault
+OWN_CHECKS = $(OWN_BESIDE) $(OWN_AFTER)
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
 # figures.
 SIGNOFF_ARGS ?=
 
+OWN_RUN = if $(MAKE) --no-print-directory $$check SCAN_ODB=$(FINAL_ODB) CHECK_ODB=$(FINAL_ODB) \
+              > build/own/$$check.log 2>&1; then echo "$$check pass"; else echo "$$check fail"; fi
+
 signoff: eco
 	mkdir -p build/own
-	signoff run signoff/sandspit_yc.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/full \
-	    > build/own/signoff.log 2>&1; echo $$? > build/own/signoff.status; tail -n 60 build/own/signoff.log
-	@for check in $(OWN_CHECKS); do \
-	    if $(MAKE) --no-print-directory $$check SCAN_ODB=$(FINAL_ODB) CHECK_ODB=$(FINAL_ODB) \
-	        > build/own/$$check.log 2>&1; then echo "$$check pass"; else echo "$$check fail"; fi; \
-	done > build/own/verdicts.txt
+	@{ signoff run signoff/sandspit_yc.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/full \
+	       > build/own/signoff.log 2>&1; echo $$? > build/own/signoff.status; } & \
+	for check in $(OWN_BESIDE); do $(OWN_RUN); done > build/own/verdicts.txt; \
+	wait; tail -n 60 build/own/signoff.log
+	@for check in $(OWN_AFTER); do $(OWN_RUN); done >> build/own/verdicts.txt
 	scripts/own_verdict.sh build/own/signoff.status build/own/verdicts.txt signoff/pending

@@ -242,9 +242,12 @@ estimated from placement with the wire capacitance raised by 8%, the share that
 the grounded fill added in run fill-bound-1. Placement estimates can miss a
 net's route by far (the worst path of run full-5 looked 1.6 ns better on
 them than extracted), so before any other edit the round sizes up, on the
-extracted loads with the fill, every buf_1, buf_2, inv_1 and inv_2 on a setup
-path within the setup margin whose output slew is over 0.5 ns (to buf_4 or
-inv_4), and reads the extraction again for the sized nets, whose routes stay.
+extracted loads with the fill, every driver on a setup path within 0.4 ns
+whose output slew is over 0.5 ns, launching flops included: buf_1, buf_2,
+inv_1 and inv_2 become buf_4 or inv_4, other cells the next drive strength of
+their family. It reads the extraction again for the sized nets, whose routes
+stay, and repeats while a driver qualifies; a pass that lowers the worst
+slack is undone.
 It then splits every clock net of more than 8 sinks, buffers each
 SRAM input whose slew is over the SRAM's own limit less the slew margin,
 repairs slew, capacitance and fanout with 25% margins, buffers any driver
@@ -348,9 +351,11 @@ reached `make fill-bound` yet.
 
 It builds the design to GDS, repairs it after routing (`make eco`), runs
 `signoff run signoff/sandspit_yc.toml` on the repaired database (modes
-func, shift and capture at the slow and fast corners), runs the
-sign-off power check a second time on the bench's idle run, and then the
-project's own checks, each with its planted fault:
+func, shift and capture at the slow and fast corners), and beside it the
+sign-off power check a second time on the bench's idle run and the
+project's own checks, each with its planted fault; `gated-share` and
+`power-ratio` read the sign-off run's activity and power report, so they
+run after it:
 
 | Check | Target | Limit |
 |---|---|---|
