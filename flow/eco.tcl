@@ -202,7 +202,13 @@ set figures [eco_step extracted]
 write_figures $stem.fig $figures
 
 if {$round > 0} {
-    set verdict [converged [read_figures $previous.fig] $figures]
+    # Judged against the last kept round, which is the previous one unless
+    # that one only stepped.
+    set verdict [converged [read_figures $work_dir/round_$::env(ECO_KEPT).fig] $figures]
+    if {[string match "not converged*" $verdict] &&
+        [stepped [read_figures $previous.fig] $figures]} {
+        set verdict "stepped, $verdict"
+    }
 } else {
     set verdict [expr {[met [misses $figures]] ? "met" : "open"}]
 }

@@ -128,6 +128,29 @@ proc converged {before after} {
     return [expr {$better ? "converged" : "not converged, no miss shrank"}]
 }
 
+# A round steps when its setup and hold misses shrink without either
+# growing while a pin count grows: in the ECO trials' round 1 the setup miss
+# went from 0.634 ns to none and three SRAM inputs, whose untouched nets the
+# router had detoured, went over their slew limit. The next round repairs
+# from it, but only a round that converges against the last kept round is
+# kept.
+proc stepped {before after} {
+    set before [misses $before]
+    set after [misses $after]
+    set better 0
+    foreach name {setup hold} {
+        set was [dict get $before $name]
+        set miss [dict get $after $name]
+        if {$miss > $was + 0.001} {
+            return 0
+        }
+        if {$miss < $was - 0.001} {
+            set better 1
+        }
+    }
+    return $better
+}
+
 proc met {misses} {
     return [expr {[tcl::mathop::+ {*}[dict values $misses]] <= 0.0005}]
 }
