@@ -194,3 +194,15 @@ floorplan, then the placed cell area over the core area.
      -
      - as full-5
      - ECO trials on full-5's routed database
+   * - eco-trials-2
+     - full-5's routed database; trial B's round 2 (05bf5ac, 0.3 ns
+       margin) and trial C (2fe14e5, 05073eb: repeated size-up, a round
+       that steps)
+     - ECO rounds
+     - +0.302 (trial B, round 2), +0.264 (trial C, round 2), grounded fill
+     - 0
+     - +0.050
+     -
+     -
+     - as full-5
+     - Second ECO trials on full-5's routed database

@@ -256,14 +256,20 @@ only), repairs setup to +0.2 ns (again while a pass gains) and then hold,
 legalizes only the new and resized cells, and routes the changed nets
 again. buf_1 is kept out of the repair, since routing lengthens the nets
 that it sizes on estimates. A round is kept when
-it converges, that is when none of the misses grows and at least one
-shrinks. The misses are the total negative slack of setup and of hold over
-both corners and the counts of slew, capacitance, fanout and router
-misses. The worst slack alone does not decide, because rerouting can
-lengthen a few repaired nets, and the next round repairs them on their
-extracted parasitics. The stage stops when a round meets every target or
-after three rounds; a round took 18 to 50 minutes in runs full-3 and
-full-4, and 30 minutes with the fill drawn (run eco-fill-1's round 1). The kept database
+it converges against the last kept round, that is when none of the misses
+grows and at least one shrinks. The misses are the total negative slack of
+setup and of hold over both corners and the counts of slew, capacitance,
+fanout and router misses. The worst slack alone does not decide, because
+rerouting can lengthen a few repaired nets, and the next round repairs them
+on their extracted parasitics. A round whose setup and hold misses shrink
+while a pin count grows only steps: the next round repairs from it, but it
+is not kept (in run eco-trials-2 a round 1 met setup with the fill and left
+three SRAM inputs, whose untouched nets the router had detoured, over their
+slew limit; round 2 buffered them and met every figure). The stage stops
+when a round meets every target, when a round neither converges nor steps,
+or after three rounds; a round took 18 to 50 minutes in runs full-3 and
+full-4, and 30 to 60 minutes with the fill drawn (runs eco-fill-1 and
+eco-trials-2). The kept database
 is finished by the stock final report and GDS steps of the `eco` variant,
 and it is the one that `make signoff` judges. `-D flow_variant=base` on a
 sign-off run judges the routed database ahead of the repair.
