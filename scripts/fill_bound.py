@@ -207,6 +207,8 @@ def worst_path_drivers(folder, mode, corner):
     start = next((line.split(":", 1)[1].strip() for line in lines if line.startswith("Startpoint:")), None)
     if start is None:
         raise Unreadable(f"{path} has no path")
+    # an input port's kind follows its name on the same line
+    start = re.sub(r"\s*\(.*\)$", "", start)
     pins = []
     in_data = False
     for line in lines:
@@ -216,7 +218,7 @@ def worst_path_drivers(folder, mode, corner):
         if not match:
             continue
         pin = match.group(1)
-        if pin.startswith(start + "/"):
+        if pin == start or pin.startswith(start + "/"):
             in_data = True
         if in_data:
             pins.append(pin)
