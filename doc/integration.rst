@@ -15,34 +15,34 @@ chip. It holds eight RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs and runs on two
 clocks, core_clk at 115 MHz and lite_clk at half that rate. Its ports and
 registers are specified in the sandspit_yc interface document.
 
-In full-4 the block meets setup and hold at every corner, with a worst
-setup slack of +0.199 ns at the slow corner and hold slacks of +0.139 ns
-slow, +0.085 ns typical and +0.042 ns fast. No slew, capacitance or fanout
-limit is violated. The design is signed off: full-4's sign-off ended
-SIGNOFF PASS, and its release run passed as well.
+In full-6 the block meets setup and hold at every corner, with a worst
+setup slack of +0.389 ns at the slow corner and hold slacks of +0.139 ns
+slow, +0.086 ns typical and +0.043 ns fast. No slew, capacitance or fanout
+limit is violated. The design is signed off as release 1.2: full-6's
+sign-off ended SIGNOFF PASS, and its release run passed as well.
 
 Every figure below names its run. The views of this document are built
-from the ECO stage's routed database of full-4, the fourth full pass, and
+from the ECO stage's routed database of full-6, the sixth full pass, and
 its filled GDS. Run full-1 is the first full pass.
 
 ``make views`` builds the hand-off views into ``build/views/`` from one
 routed database, given by ``VIEWS_ODB`` (by default the ECO variant's
 ``6_final.odb``, any other variant's as well), and the filled
 ``6_final.gds`` beside it. Table 1 lists the views with their sizes in
-full-4.
+full-6.
 
 ================================  ==========================================  ========
 File                              Content                                     Size
 ================================  ==========================================  ========
-sandspit_yc.gds                   layout with Activ and metal fill            121.1 MB
+sandspit_yc.gds                   layout with Activ and metal fill            121.5 MB
 sandspit_yc.lef                   abstract: outline, pins, obstructions,      218 kB
                                   antenna data
 sandspit_yc_slow_1p08V_125C.lib   timing model, slow corner, max RC           310 kB
 sandspit_yc_fast_1p32V_m40C.lib   timing model, fast corner, min RC           310 kB
 sandspit_yc.v                     netlist without supply pins                 10.7 MB
-sandspit_yc.pg.v                  netlist with VDD and VSS                    12.7 MB
-sandspit_yc_rcmax.spef            parasitics, max RC (slow corner)            80.5 MB
-sandspit_yc_rcmin.spef            parasitics, min RC (fast corner)            80.5 MB
+sandspit_yc.pg.v                  netlist with VDD and VSS                    12.8 MB
+sandspit_yc_rcmax.spef            parasitics, max RC (slow corner)            80.9 MB
+sandspit_yc_rcmin.spef            parasitics, min RC (fast corner)            80.9 MB
 sandspit_yc.sdc                   port constraints and clocks, func mode      23 kB
 ================================  ==========================================  ========
 
@@ -95,9 +95,9 @@ Metal5, 0.42 um from metal, pins and other fill. On Metal4 and Metal5 they
 keep 1 um from the kit's squares, because filling the kit's 2 um lanes as
 well takes Metal5 over its 60% maximum. The SRAMs are kept free of fill on
 Metal1 to Metal4, which they draw themselves, and TopMetal2 holds no fill.
-Table 2 gives the density of each layer over the outline, as the kit's
-density rules measure it, and the range over the 800 um windows of the
-fill script's own tally, which covers Metal1 to Metal5.
+Table 2 gives the density of each layer over the outline of full-4's GDS,
+as the kit's density rules measure it, and the range over the 800 um
+windows of the fill script's own tally, which covers Metal1 to Metal5.
 
 ==========  ========  ==================  ==============  ===========
 Layer       Density   Windows             Rule            Run
@@ -117,10 +117,11 @@ On full-4's GDS the kit's density deck marks TM2.c alone. The global rules
 are judged on the whole chip, and the block holds no TopMetal2, so only the
 chip's TopMetal2 fill can meet TM2.c. No window is marked on any layer,
 against the window rules of 25% to 65% on Activ and 25% to 75% on Metal1
-to Metal5. On the filled GDS the sign-off's DRC found no marker under the
-kit's 862 rules, and its LVS compared 182,812 instances, 68,093 nets and
-425 ports with no open or short (full-4). Both read the SRAMs as black
-boxes.
+to Metal5. Density was not measured again on full-6's GDS, whose fill
+comes from the same script. On full-6's filled GDS the sign-off's DRC
+found no marker under the kit's 862 rules, and its LVS found no open,
+short or port fault (full-6; full-4's LVS compared 182,812 instances,
+68,093 nets and 425 ports). Both read the SRAMs as black boxes.
 
 3. Pins
 =======
@@ -195,12 +196,12 @@ on its idle run (every channel disabled, the block drained).
 ===================  ==========  ========  ===========
 Run of the bench     Total       SRAMs     Run
 ===================  ==========  ========  ===========
-workload             48.059 mW   6.840 mW  full-4
-idle                 1.518 mW    0.003 mW  full-4
+workload             48.065 mW   6.840 mW  full-6
+idle                 1.512 mW    0.003 mW  full-6
 ===================  ==========  ========  ===========
 
 The root clock gates stop every tree below them when all channels are
-disabled, and idle standard-cell power is 3.67% of the workload's in full-4,
+disabled, and idle standard-cell power is 3.66% of the workload's in full-6,
 against the block's limit of 15% (full-1, before the root gates: 42.2%).
 
 5. Clocks
@@ -216,11 +217,11 @@ and the range that the Liberty models give as ``min_clock_tree_path`` and
 balance against.
 
 ==========  ======  ==================  =====================
-Clock       Corner  Mean (full-4)       Model range (full-4)
+Clock       Corner  Mean (full-6)       Model range (full-6)
 ==========  ======  ==================  =====================
-core_clk    slow    2.238 ns            1.477 to 2.553 ns
+core_clk    slow    2.241 ns            1.477 to 2.562 ns
 lite_clk    slow    2.294 ns            2.193 to 2.246 ns
-core_clk    fast    1.035 ns            0.660 to 1.134 ns
+core_clk    fast    1.037 ns            0.660 to 1.139 ns
 lite_clk    fast    0.979 ns            0.905 to 0.924 ns
 ==========  ======  ==================  =====================
 
@@ -232,8 +233,8 @@ on top of the block's own clock uncertainty.
 Corner      lite_clk against     Run
             clk at the pins
 ==========  ===================  ===========
-slow        -0.764 to +0.307 ns  full-4
-fast        -0.174 to +0.161 ns  full-4
+slow        -0.764 to +0.314 ns  full-6
+fast        -0.174 to +0.165 ns  full-6
 ==========  ===================  ===========
 
 6. Resets
@@ -294,20 +295,20 @@ func mode, setup at the slow corner and hold at the fast one.
 ==============  ==========  ==========  ===========
 Ports           Setup       Hold        Run
 ==============  ==========  ==========  ===========
-comp\_\*        0.897 ns    0.092 ns    full-4
-ycc\_\*         2.738 ns    0.155 ns    full-4
-m_axi\_\* in    0.398 ns    0.052 ns    full-4
-m_axi\_\* out   1.880 ns    0.221 ns    full-4
-s_axil\_\* in   4.009 ns    0.055 ns    full-4
-s_axil\_\* out  7.579 ns    0.162 ns    full-4
-rst_n           0.591 ns    0.072 ns    full-4
-lite_rst_n      7.105 ns    0.241 ns    full-4
-irq             7.777 ns    0.180 ns    full-4
-scan_in         1.851 ns    0.125 ns    full-4
-scan_out        2.008 ns    0.198 ns    full-4
+comp\_\*        0.898 ns    0.089 ns    full-6
+ycc\_\*         2.771 ns    0.152 ns    full-6
+m_axi\_\* in    0.389 ns    0.047 ns    full-6
+m_axi\_\* out   1.899 ns    0.220 ns    full-6
+s_axil\_\* in   4.009 ns    0.048 ns    full-6
+s_axil\_\* out  7.579 ns    0.162 ns    full-6
+rst_n           0.583 ns    0.074 ns    full-6
+lite_rst_n      7.105 ns    0.241 ns    full-6
+irq             7.777 ns    0.180 ns    full-6
+scan_in         1.838 ns    0.099 ns    full-6
+scan_out        2.053 ns    0.201 ns    full-6
 ==============  ==========  ==========  ===========
 
-In full-4 every port meets setup and hold at both corners. The 14 inputs
+In full-6 every port meets setup and hold at both corners. The 14 inputs
 that the logic never reads are left out.
 
 The Liberty models hold the arcs of func and shift together, since scan_en
@@ -320,25 +321,25 @@ clock to output at 20 fF, by interface.
 ==============  ======  ========  ========  ==================
 Ports           Corner  Setup     Hold      Clock to output
 ==============  ======  ========  ========  ==================
-comp\_\*        slow    1.591     1.745
-comp\_\*        fast    0.375     0.772
-ycc\_\*         slow                        2.555 to 3.667
-ycc\_\*         fast                        1.146 to 1.486
-m_axi\_\*       slow    1.052     1.859     2.661 to 3.930
-m_axi\_\*       fast    0.317     0.836     1.140 to 1.550
-s_axil\_\*      slow    2.089     1.856     2.734 to 2.949
-s_axil\_\*      fast    0.719     0.768     1.126 to 1.201
-rst_n           slow    1.209     1.742
-rst_n           fast    0.376     0.788
+comp\_\*        slow    1.590     1.754
+comp\_\*        fast    0.373     0.777
+ycc\_\*         slow                        2.550 to 3.648
+ycc\_\*         fast                        1.143 to 1.479
+m_axi\_\*       slow    1.056     1.860     2.663 to 3.731
+m_axi\_\*       fast    0.318     0.836     1.141 to 1.491
+s_axil\_\*      slow    2.089     1.880     2.734 to 2.949
+s_axil\_\*      fast    0.719     0.775     1.126 to 1.201
+rst_n           slow    1.213     1.742
+rst_n           fast    0.378     0.788
 lite_rst_n      slow    -1.005    1.425
 lite_rst_n      fast    -0.424    0.581
 irq             slow                        2.824 to 2.844
 irq             fast                        1.154 to 1.162
-scan\_\*        slow    5.945     1.596     2.574 to 4.047
-scan\_\*        fast    1.917     0.782     1.125 to 1.630
+scan\_\*        slow    6.026     1.736     2.569 to 4.009
+scan\_\*        fast    1.899     0.779     1.126 to 1.617
 ==============  ======  ========  ========  ==================
 
-All figures are in ns, from full-4. The largest scan setup arc is scan_en's
+All figures are in ns, from full-6. The largest scan setup arc is scan_en's
 to the clock gates, which shift mode alone times.
 
 8. Test
@@ -450,12 +451,12 @@ The following are open or were not checked:
   fill, which is in the GDS alone. Metal1 and Metal2 fill lie 0.42 um from
   cell pins and routes in the logic. With the metal fill drawn as one
   grounded net, a bound from above, setup at the slow corner falls from
-  +0.199 to -0.359 ns on five paths inside the line buffer, and hold stays
-  met (+0.031 ns at the fast corner). Output setup at the slow corner
-  falls from +1.880 to +1.792 ns. The views were not built with fill.
+  +0.389 to +0.165 ns, on a path inside the line buffer, and hold stays
+  met (+0.050 ns at the fast corner). Output setup at the slow corner
+  falls from +1.899 to +1.795 ns. The views were not built with fill.
   A chip whose extraction includes the floating fill should expect slacks
   between the two figures: the block's own paths at the slow corner
-  between +0.199 and -0.359 ns, so release 1.1 does not promise setup at
-  the slow corner once the fill is extracted, and hold at the fast corner
-  between +0.042 and +0.031 ns (run fill-bound-1).
+  between +0.389 and +0.165 ns, and hold at the fast corner between
+  +0.043 and +0.050 ns (run full-6, ``make fill-bound``). Release 1.1 fell
+  to -0.359 ns of setup the same way (run fill-bound-1).
 * Crosstalk and current density at the boundary.

@@ -206,3 +206,16 @@ floorplan, then the placed cell area over the core area.
      -
      - as full-5
      - Second ECO trials on full-5's routed database
+   * - full-6
+     - 05073eb (stages of abfce50 before the ECO), make signoff from a
+       clean checkout on fourteen threads; release 1.2
+     - ECO round 1 stepped, round 2 met with the grounded fill; SIGNOFF
+       PASS in make signoff and in the release run; own verdict failed on
+       fill-bound's script, which passes after its fix (ddc385a)
+     - +0.389 (+0.165 with the grounded fill)
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 2.12 (53.4% / 64.5%)
+     - Sixth full pass

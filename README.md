@@ -8,53 +8,59 @@ Y with Cb/Cr 4:2:2. Frame stores lie in DRAM behind a 64-bit AXI4 master, and
 registers are reached over AXI4-Lite. The block is one flat level in IHP
 SG13G2 with eight RM_IHPSG13_1P_512x64_c2_bm_bist line-buffer SRAMs.
 
-![Routed layout, run full-4](doc/images/layout.png)
+![Routed layout, run full-6](doc/images/layout.png)
 
-The design is signed off at 115 MHz. Release 1.1 is run full-4, a `make
-signoff` from a clean checkout with an empty build folder: the sign-off's
-verdict is SIGNOFF PASS (28 checks passed and none open; in the clone the
-lock had no locked files to compare, and `--record` renewed the record
-rather than comparing it),
-every own check passed with its planted fault, and `make signoff` ended
-with own-verdict PASS. `signoff run --release` on the same build passed
-with 30 checks, the lock and the record among them. Setup is
-met at every corner with +0.199 ns at the slow one, hold with +0.042 ns at
-the fast one, and there is no slew, capacitance or fanout miss. Release 1.0
-(run full-3) missed setup by 0.484 ns and was not signed off.
+The design is signed off at 115 MHz. Release 1.2 is run full-6, a `make
+signoff` from a clean checkout with an empty build folder, and `signoff run
+--release` on the same build passed with 30 checks, the lock and the record
+among them. Setup is met at every corner with +0.389 ns at the slow one,
+hold with +0.043 ns at the fast one, and there is no slew, capacitance or
+fanout miss. With the metal fill drawn as one grounded net, its upper
+bound, setup keeps +0.165 ns at the slow corner and hold +0.050 ns at
+the fast one (`make fill-bound`). `make signoff`'s own sign-off run
+ended SIGNOFF PASS, but its own verdict failed on `fill-bound`, whose
+script could not read a worst path that starts at an input port; fixed in
+ddc385a, `fill-bound` and its planted faults pass on the same build, and
+every other own check passed in the run. Until a `make signoff` of ddc385a
+or later ends with own-verdict PASS, release 1.2 stands on that rerun
+(record "Sixth full pass", section 5). Release 1.1 (run full-4) met setup by
++0.199 ns without the fill and missed it by 0.359 ns with the grounded
+fill; release 1.0 (run full-3) missed setup by 0.484 ns and was not signed
+off.
 
 ## Targets and results
 
-Figures are from run full-4 unless a row names another. Its stages are
-those of commit 417ecf0 (RTL of 6f1779f), and the record "Fourth full pass"
+Figures are from run full-6 unless a row names another. Its stages are
+those of commit 05073eb (RTL of 6f1779f), and the record "Sixth full pass"
 is in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 8.70 ns, 0.26 ns uncertainty, 5% derates | met: WNS +0.199 ns in func and capture at the slow corner, +1.682 ns typical, +2.415 ns fast; shift +15.309 ns; TNS 0 everywhere | full-4 sign-off |
-| Hold | 0 | met: +0.139 ns slow, +0.085 ns typical, +0.042 ns fast, in every mode | full-4 sign-off |
-| Setup and hold with the metal fill grounded | 0 (own bound) | missed: setup -0.359 ns at the slow corner (TNS -0.666 ns, 5 endpoints), +1.624 ns typical, +2.387 ns fast; hold met, +0.031 ns fast | fill-bound-1 |
-| Slew, capacitance, fanout | Liberty and SDC | no miss at any corner | full-4 sign-off |
-| DRC, LVS | clean | DRC clean on the filled GDS (density not checked by the sign-off configuration); LVS clean | full-4 sign-off |
-| Routing | no violation | 0 after detailed routing and after the ECO, 0 antenna violations | full-4 |
-| Static IR drop | at most 3% | 0.15% (1.79 mV worst) | full-4 sign-off |
-| Clock insertion delay | at most 2.7 ns | core_clk mean 2.238 ns, max 2.602 ns; lite_clk mean 2.294 ns, max 2.315 ns (slow) | full-4 check-clocks |
-| Clock trees matched | within 0.1 ns (own limit) | 0.056 ns apart (slow), 0.056 ns (fast) | full-4 check-clocks |
-| SRAM clock lead | 0.5 to 1.1 ns | 0.748 to 0.805 ns (slow); 0.318 to 0.357 ns at the fast corner | full-4 check-clocks |
+| Core clock, setup | 8.70 ns, 0.26 ns uncertainty, 5% derates | met: WNS +0.389 ns in func and capture at the slow corner, +1.677 ns typical, +2.412 ns fast; shift +15.309 ns; TNS 0 everywhere | full-6 sign-off |
+| Hold | 0 | met: +0.139 ns slow, +0.086 ns typical, +0.043 ns fast, in every mode | full-6 sign-off |
+| Setup and hold with the metal fill grounded | 0 (own bound) | met: setup +0.165 ns in func and capture at the slow corner, +1.620 ns typical, +2.385 ns fast, shift +15.142 ns; hold +0.142 ns slow, +0.089 ns typical, +0.050 ns fast (release 1.1: setup -0.359 ns slow in run fill-bound-1) | full-6 fill-bound |
+| Slew, capacitance, fanout | Liberty and SDC | no miss at any corner | full-6 sign-off |
+| DRC, LVS | clean | DRC clean on the filled GDS under the kit's 862 rules (density not checked by the sign-off configuration); LVS clean | full-6 sign-off |
+| Routing | no violation | 0 after detailed routing and after the ECO, 0 antenna violations | full-6 |
+| Static IR drop | at most 3% | 0.15% (1.80 mV worst) | full-6 sign-off |
+| Clock insertion delay | at most 2.7 ns | core_clk mean 2.241 ns, max 2.610 ns; lite_clk mean 2.294 ns, max 2.315 ns (slow) | full-6 check-clocks |
+| Clock trees matched | within 0.1 ns (own limit) | 0.052 ns apart (slow), 0.058 ns (fast) | full-6 check-clocks |
+| SRAM clock lead | 0.5 to 1.1 ns | 0.746 to 0.809 ns (slow); 0.317 to 0.358 ns at the fast corner | full-6 check-clocks |
 | Idle power | at most 15% of workload, standard cells | 3.67% (1.515 of 41.218 mW in standard cells) | full-4 power-ratio |
 | Gated flops | at least 90%, from activity | 97.13% in the workload (11,547 of 11,888 flops); 99.80% behind a gate by structure | full-4 gated-share |
-| Power, workload | none | 48.059 mW at the typical corner, 6.840 mW of it in the SRAMs | full-4 sign-off |
+| Power, workload | none | 48.065 mW at the typical corner, 6.840 mW of it in the SRAMs | full-6 sign-off |
 | Metal density | the kit's rules | every density rule met but TM2.c, which TopMetal2 left to the chip misses: Activ 36.49%, Metal1 to Metal5 36.95% to 46.67%, lowest window 30.04% (Metal2); TopMetal2 is left to the chip | full-4 density deck |
-| Dropped samples, PAL workload, 80-cycle read latency | 0 | 0 | full-4 sign-off, bench run `workload` |
-| Workload cycles | at most 100,000 | 88,337 | full-4 sign-off, bench run `workload` |
-| Input load | at least 61.6% | 61.68% | full-4 sign-off, bench run `workload` |
-| Input buffer peak | 64 entries | 1 | full-4 sign-off, bench run `workload` |
-| Latency D + P | at most 32 samples | 24 at most in the runs without stalls | full-4 sign-off, bench runs |
-| Outline | frozen, 3:2 | core 2438.40 x 1629.18 um (3.973 mm^2), die 2458.56 x 1644.30 um (4.043 mm^2) | full-4 floorplan |
-| Starting utilization | 52%, from which the outline was set at the RTL freeze | 51.9% at the freeze (860,097 um^2 of cells and 1,200,819 um^2 of SRAMs in the frozen core); 53.4% at the same outline since the changes after the freeze (922,065 um^2 of cells), a deviation of 1.4 points caused by the root clock gates, the filter-bank reset and the per-lane window selects (specification section 10); 64.4% after routing | full-1 floorplan, full-4 |
-| Planned size | about 32,000 cells | 41,417 logic cells and 11,888 flops after synthesis; 67,853 cells after the ECO | full-4 |
-| Mutants caught | 85% of 30, 70% of 20 | 93.3%, 90.0% (four survivors, see open items) | full-4 sign-off |
-| Coverage | 90% lines and branches | 99.65% lines, 98.93% branches, no exclusion | full-4 sign-off |
-| Scan | 8 chains, no chain across a clock | 8 chains shift back on the final netlist; all 231 input boundary flops capture both values of their port, in 13 patterns | full-4 scan-shift |
+| Dropped samples, PAL workload, 80-cycle read latency | 0 | 0 | full-6 sign-off, bench run `workload` |
+| Workload cycles | at most 100,000 | 88,337 | full-6 sign-off, bench run `workload` |
+| Input load | at least 61.6% | 61.68% | full-6 sign-off, bench run `workload` |
+| Input buffer peak | 64 entries | 1 | full-6 sign-off, bench run `workload` |
+| Latency D + P | at most 32 samples | 24 at most in the runs without stalls | full-6 sign-off, bench runs |
+| Outline | frozen, 3:2 | core 2438.40 x 1629.18 um (3.973 mm^2), die 2458.56 x 1644.30 um (4.043 mm^2) | full-6 floorplan |
+| Starting utilization | 52%, from which the outline was set at the RTL freeze | 51.9% at the freeze (860,097 um^2 of cells and 1,200,819 um^2 of SRAMs in the frozen core); 53.4% at the same outline since the changes after the freeze (922,065 um^2 of cells), a deviation of 1.4 points caused by the root clock gates, the filter-bank reset and the per-lane window selects (specification section 10); 64.5% after routing | full-1 floorplan, full-6 |
+| Planned size | about 32,000 cells | 41,417 logic cells and 11,888 flops after synthesis; 68,034 cells after the ECO | full-6 |
+| Mutants caught | 85% of 30, 70% of 20 | 93.3%, 90.0% (four survivors, see open items) | full-6 sign-off |
+| Coverage | 90% lines and branches | 99.65% lines, 98.93% branches, no exclusion | full-6 sign-off |
+| Scan | 8 chains, no chain across a clock | 8 chains shift back on the final netlist; all 231 input boundary flops capture both values of their port, in 13 patterns | full-6 scan-shift |
 
 ## Open items
 
@@ -75,19 +81,22 @@ is in `runs/`.
 - The metal fill is in the GDS alone, so the extraction and the sign-off's
   timing leave out its coupling to the routes (fill keeps 0.42 um from
   them). Written into the database as fill objects it is still not
-  extracted. With the fill drawn as one grounded net, which bounds its
-  effect from above, setup of release 1.1 (run full-4) at the slow corner
-  falls to -0.359 ns on five line-buffer paths of minimum-size drivers on
-  long routes, and `make fill-bound` fails on it (see "Metal fill in the
-  timing" below). The floating fill's own effect lies between the two and
-  is not measured. The grounded fill bounds setup only: it also raises the
-  capacitance of clock nets and so moves hold either way, and the fast
-  corner's hold with it (+0.031 ns on full-4) is a measurement, not a bound.
-  The hand-off views are built without fill.
-- Release 1.2 is not made. Its first run, full-5, stopped after the ECO
-  stage kept the unrepaired database (record "Fifth full pass"); the
-  repair that followed is in the record "ECO trials on full-5's routed
-  database". Release 1.1 stays the signed-off release.
+  extracted. `make fill-bound` draws it as one grounded net, which bounds
+  its effect on setup from above: release 1.2 (run full-6) keeps +0.165 ns
+  of setup at the slow corner that way, against +0.389 ns without fill
+  (release 1.1 fell from +0.199 to -0.359 ns). The floating fill's own
+  effect lies between the two and is not measured. The grounded fill does
+  not bound hold: it also raises the capacitance of clock nets and so moves
+  hold either way, and the fast corner's hold with it (+0.050 ns on full-6,
+  +0.043 ns without) is a measurement, not a bound. The hand-off views are
+  built without fill.
+- `make signoff` of release 1.2 (run full-6) ended with own-verdict FAIL on
+  `fill-bound` and its fault, whose script could not read a worst path that
+  starts at an input port and judged sample nets too small for any fill to
+  reach. The fixed check (ddc385a) passes with both planted faults caught
+  on the same build, but no `make signoff` of ddc385a or later has run.
+  Density was not measured on full-6's GDS; the integration notes keep
+  full-4's densities.
 - insert_buffer numbers buffers and nets from one counter, so the clock-tree
   stage can leave a buffer with the name of a net (root_delay36599 and
   root_delay36600 after the tree of run full-3). Verilog refuses such a
@@ -154,6 +163,56 @@ is in `runs/`.
   the met words differ, and on specification 7.6.
 - The cell count is 29% over the planned 32,000 after the changes after
   freeze (reset of the filter banks and the per-lane selects).
+
+## Release 1.2
+
+Release 1.2 is the commit that brings this section, with the run record
+"Sixth full pass" (`runs/full6.rst`). Its run, full-6, is `make signoff
+NUM_CORES=14` from a clean checkout with an empty build folder, whose
+stages are those of 05073eb (RTL of 6f1779f, as release 1.1). It differs
+from release 1.1 in the ECO stage alone: the base stages built the same
+routed database as full-4 and full-5, and the ECO now repairs and judges
+with the metal fill drawn as one grounded net. The sign-off's verdict
+is SIGNOFF PASS, in `make signoff`'s run (28 checks passed; the clone had
+no locked files beside it, and `--record` renewed the record) and in
+`signoff run --release` on the same build (30 checks, the lock and the
+record among them). `make signoff`'s own verdict failed on `fill-bound`
+alone, a fault of its script; the fixed check passes (see the first
+section). Its views
+were built by `make views` from the ECO stage's database of full-6 and
+read back by `make read-back`.
+
+| View | File | Size |
+|---|---|---|
+| GDS with fill | `sandspit_yc.gds` | 121.5 MB |
+| LEF abstract | `sandspit_yc.lef` | 218 kB |
+| Liberty, slow and fast | `sandspit_yc_slow_1p08V_125C.lib`, `sandspit_yc_fast_1p32V_m40C.lib` | 310 kB each |
+| Netlist, without and with supply pins | `sandspit_yc.v`, `sandspit_yc.pg.v` | 10.7 MB, 12.8 MB |
+| SPEF, max RC and min RC | `sandspit_yc_rcmax.spef`, `sandspit_yc_rcmin.spef` | 80.9 MB each |
+| SDC for the chip | `sandspit_yc.sdc` | 23 kB |
+
+`make views-compare` found that release 1.2 can replace release 1.1: the
+outline, the 425 pins with their directions, layers and shapes and the
+obstructions are the same, and no Liberty pin, arc or table is missing or
+new. Antenna figures changed on 8 of the 409 pins that carry them. The
+timing values moved as the table below gives, largest change per port
+group at the slow corner (fast corner in parentheses); capacitances moved
+by at most 0.056 pF (m_axi_wdata[43], lower).
+
+| Ports | Pins | Arcs | Largest change, slow (fast) |
+|---|---|---|---|
+| clocks | 2 | 4 | +0.009 ns, clk max_clock_tree_path (+0.005 ns) |
+| comp_* | 19 | 38 | +0.011 ns, comp_channel[0] hold (+0.005 ns) |
+| m_axi_* | 250 | 277 | -0.704 ns, m_axi_wdata[34] clock to output (-0.267 ns, m_axi_rdata[16] setup) |
+| resets | 2 | 4 | +0.004 ns, rst_n setup (+0.002 ns) |
+| s_axil_* | 106 | 145 | -0.633 ns, s_axil_wdata[29] setup (-0.263 ns) |
+| scan | 17 | 28 | -0.873 ns, scan_in[6] setup (-0.255 ns) |
+| ycc_* | 26 | 26 | -0.020 ns, ycc_y[5] clock to output (-0.007 ns) |
+
+Every largest change is a faster arc (lower clock to output or smaller
+setup requirement) except for the small rises on the clock tree, comp_*
+hold and rst_n setup. The LEF and both Liberty files of release 1.1 stay
+in `views/release-1.1/` as the reference.
 
 ## Release 1.1
 
@@ -322,7 +381,7 @@ the real floating fill does, so its slacks bound the effect of the fill.
 
 The target fails when a layer has no fill, when the database does not hold
 every rectangle of the GDS, when the total wire capacitance gains less than
-1% at a corner, when a sample net does not gain, when a slack with grounded
+1% at a corner, when a sample net of 10 fF or more does not gain, when a slack with grounded
 fill is negative, or when any check of either run fails. The sample nets
 are those of the worst setup path without fill and the ten nets of largest
 capacitance. The run without fill is kept while the inputs that it recorded
@@ -330,26 +389,32 @@ are unchanged. `make fill-bound-fault` gives the target the unfilled
 stream beside the GDS and the fill written as fill objects, and passes only
 if the first fails on the shape count and the second on capacitance alone.
 
-The following table gives the result on full-4's ECO database, in run
-fill-bound-1.
+The following table gives the result on full-4's ECO database (release
+1.1, run fill-bound-1) and on full-6's (release 1.2, `make fill-bound` in
+run full-6).
 
-| Figure | Without fill | Grounded fill |
-|---|---|---|
-| Wire capacitance, slow corner | 1154.8 pF | 1246.2 pF (+7.9%) |
-| Setup WNS, func and capture, slow | +0.199 ns | -0.359 ns, TNS -0.666 ns |
-| Setup WNS, func and capture, typical and fast | +1.682 ns, +2.415 ns | +1.624 ns, +2.387 ns |
-| Hold WNS, slow, typical, fast | +0.139, +0.085, +0.042 ns | +0.143, +0.084, +0.031 ns |
+| Figure | Full-4 without fill | Full-4 grounded fill | Full-6 without fill | Full-6 grounded fill |
+|---|---|---|---|---|
+| Wire capacitance, slow corner | 1154.8 pF | 1246.2 pF (+7.9%) | 1156.2 pF | 1249.5 pF (+8.1%) |
+| Setup WNS, func and capture, slow | +0.199 ns | -0.359 ns, TNS -0.666 ns | +0.389 ns | +0.165 ns |
+| Setup WNS, func and capture, typical and fast | +1.682 ns, +2.415 ns | +1.624 ns, +2.387 ns | +1.677 ns, +2.412 ns | +1.620 ns, +2.385 ns |
+| Setup WNS, shift, slow | +15.309 ns | +15.142 ns | +15.309 ns | +15.142 ns |
+| Hold WNS, slow, typical, fast | +0.139, +0.085, +0.042 ns | +0.143, +0.084, +0.031 ns | +0.139, +0.086, +0.043 ns | +0.142, +0.089, +0.050 ns |
 
-The five endpoints that miss are line-buffer slot registers behind the
-channel 0 window offsets, whose minimum-size drivers (inv_1, buf_1, buf_2
-and the offset flops) carry 90 to 280 fF. The run record "Metal fill in the
-extraction" gives the paths. `make signoff` runs `make fill-bound` and its
-planted fault among the own checks, so a negative slack with the grounded
-fill fails the own verdict, and the ECO stage repairs with the fill drawn the
-same way (see "Repair after routing"). Run full-5, the first `make signoff`
-with that stage, discarded its only repair round and was stopped before its
-GDS (record "Fifth full pass"); no full run of the present stage has
-reached `make fill-bound` yet.
+On full-4 the five endpoints that missed were line-buffer slot registers
+behind the channel 0 window offsets, whose minimum-size drivers (inv_1,
+buf_1, buf_2 and the offset flops) carried 90 to 280 fF (record "Metal fill
+in the extraction"). `make signoff` runs `make fill-bound` and its planted
+fault among the own checks, so a negative slack with the grounded fill
+fails the own verdict, and the ECO stage repairs with the fill drawn the
+same way (see "Repair after routing"). In full-6 the ECO sized those
+drivers up. The worst path with the grounded fill is again one of them
+(`offset_hot_q[3]` of channel 0's window 0 to `slot_x1[8]`, +0.165 ns),
+while the worst without fill starts at the m_axi_wready input (+0.389 ns).
+The ECO's own extraction with the fill gave +0.264 ns for the same
+database: it draws the fill of the routed database before the repair, less
+the pieces that changed routes take, where `make fill-bound` draws the fill
+that the GDS step made after the repair.
 
 ## Sign-off
 
