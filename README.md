@@ -46,8 +46,8 @@ is in `runs/`.
 | Clock insertion delay | at most 2.7 ns | core_clk mean 2.241 ns, max 2.610 ns; lite_clk mean 2.294 ns, max 2.315 ns (slow) | full-6 check-clocks |
 | Clock trees matched | within 0.1 ns (own limit) | 0.052 ns apart (slow), 0.058 ns (fast) | full-6 check-clocks |
 | SRAM clock lead | 0.5 to 1.1 ns | 0.746 to 0.809 ns (slow); 0.317 to 0.358 ns at the fast corner | full-6 check-clocks |
-| Idle power | at most 15% of workload, standard cells | 3.67% (1.515 of 41.218 mW in standard cells) | full-4 power-ratio |
-| Gated flops | at least 90%, from activity | 97.13% in the workload (11,547 of 11,888 flops); 99.80% behind a gate by structure | full-4 gated-share |
+| Idle power | at most 15% of workload, standard cells | 3.66% (1.509 of 41.224 mW in standard cells) | full-6 power-ratio |
+| Gated flops | at least 90%, from activity | 97.13% in the workload (11,547 of 11,888 flops); 99.80% behind a gate by structure | full-6 gated-share |
 | Power, workload | none | 48.065 mW at the typical corner, 6.840 mW of it in the SRAMs | full-6 sign-off |
 | Metal density | the kit's rules | every density rule met but TM2.c, which TopMetal2 left to the chip misses: Activ 36.49%, Metal1 to Metal5 36.95% to 46.67%, lowest window 30.04% (Metal2); TopMetal2 is left to the chip | full-4 density deck |
 | Dropped samples, PAL workload, 80-cycle read latency | 0 | 0 | full-6 sign-off, bench run `workload` |
