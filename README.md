@@ -173,8 +173,8 @@ stages are those of 05073eb (RTL of 6f1779f, as release 1.1). It differs
 from release 1.1 in the ECO stage alone: the base stages built the same
 routed database as full-4 and full-5, and the ECO now repairs and judges
 with the metal fill drawn as one grounded net. The sign-off's verdict
-is SIGNOFF PASS, in `make signoff`'s run (28 checks passed; the clone had
-no locked files beside it, and `--record` renewed the record) and in
+is SIGNOFF PASS, in `make signoff`'s run (28 checks passed; in the clone the
+lock had no locked files to compare, and `--record` renewed the record) and in
 `signoff run --release` on the same build (30 checks, the lock and the
 record among them). `make signoff`'s own verdict failed on `fill-bound`
 alone, a fault of its script; the fixed check passes (see the first
