@@ -19,7 +19,10 @@ In full-6 the block meets setup and hold at every corner, with a worst
 setup slack of +0.389 ns at the slow corner and hold slacks of +0.139 ns
 slow, +0.086 ns typical and +0.043 ns fast. No slew, capacitance or fanout
 limit is violated. The design is signed off as release 1.2: full-6's
-sign-off ended SIGNOFF PASS, and its release run passed as well.
+sign-off ended SIGNOFF PASS, and its release run passed as well. ``make
+signoff`` of b401f8d on full-6's build (every stage up to date) ended
+SIGNOFF PASS with every own check passed, and ``signoff run --release``
+of b401f8d on it passed with the lock and the record compared.
 
 Every figure below names its run. The views of this document are built
 from the ECO stage's routed database of full-6, the sixth full pass, and

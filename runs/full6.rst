@@ -246,7 +246,9 @@ gated-share and power-ratio after it. It ended::
 Both failures are the script faults of section 5. Every other own check
 passed. With the two rows of the rerun at ddc385a in place of the loop's,
 ``scripts/own_verdict.sh`` over the same sign-off status gives
-own-verdict: PASS.
+own-verdict: PASS. The confirming run of section 7 ran the whole loop
+again at b401f8d, which holds both fixes, and every own check passed
+there with the figures of Table 4.
 
 .. list-table:: Table 4. Own checks of full-6
    :header-rows: 1
@@ -287,17 +289,59 @@ own-verdict: PASS.
        and obstructions the same, no arc missing or new
      - caught
    * - fill-bound
-     - setup +0.165 ns slow with the grounded fill (rerun at ddc385a)
-     - caught (rerun at ddc385a)
+     - setup +0.165 ns slow with the grounded fill (rerun at ddc385a, and
+       the confirming run of section 7)
+     - caught (rerun at ddc385a, and the confirming run)
 
 
-7. Not checked and open
+7. Confirming run
+=================
+
+Commit b401f8d changes, against 05073eb, only files that no stage reads:
+the records, the README, the integration notes and ``scripts/fill_bound.py``,
+which only the own checks run. It was pulled into the clone of section 1
+and ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` started at 00:23
+on 2026-12-22 with the same build folder. Every stage was up to date (the
+stage stamps hash their inputs' content), so it ran only the sign-off run
+and the own checks, and ended at 01:24::
+
+    synth: up to date
+    ...
+    eco: up to date
+    PASS  drc          3 of 3 items passed, 3832 s      ran 862 KLayout rules, no marker
+    PASS  lvs         10 of 10 items passed, 960 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sandspit_yc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    PASS     fill-bound
+    PASS     fill-bound-fault
+    PASS     signoff run (exit 0, PASS or OPEN)
+    own-verdict: PASS
+
+All 21 rows of the own verdict passed. The renewed ``runs/signoff.csv``
+equals the committed one, byte for byte. Slack, power, IR drop, wire
+length, coverage and mutant figures are those of section 4, and the fill
+bound's table those of Table 3, to the last digit.
+
+``signoff run signoff/sandspit_yc.toml --release -j 6`` ran beside it,
+from a worktree of b401f8d with the locked files beside it and its build
+folder linked to the same one, and ended at 01:24::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 1335 s      ran 590 KLayout rules, no marker
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS sandspit_yc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Release 1.2 is therefore run full-6's build, signed off by ``make
+signoff`` of b401f8d (SIGNOFF PASS, own-verdict PASS) and by ``signoff run
+--release`` of b401f8d on the same build (SIGNOFF PASS, 30 checks, lock
+and record among them).
+
+8. Not checked and open
 =======================
 
-* ``make signoff``'s own verdict reads the loop's fill-bound failures;
-  the passing fill-bound and its fault ran by hand afterwards on the same
-  build (section 5). A ``make signoff`` from a clean checkout of ddc385a
-  or later has not been run.
+* The confirming run reused run full-6's stages in place (every stage
+  input unchanged since 05073eb); it is not a rebuild from an empty
+  build folder. Full-6 itself was one, at 05073eb's stages.
 * Density was not measured on full-6's GDS (``make density`` was not
   run); the integration notes keep full-4's densities and say so.
 * The floating fill's own effect lies between the slacks without fill and

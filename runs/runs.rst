@@ -219,3 +219,15 @@ floorplan, then the placed cell area over the core area.
      - 0
      - 2.12 (53.4% / 64.5%)
      - Sixth full pass
+   * - full-6-confirm
+     - b401f8d, make signoff on full-6's build with every stage up to
+       date, and signoff run --release beside it
+     - sign-off run and own checks only: SIGNOFF PASS (28 checks; 30 with
+       the lock and record in the release run), own-verdict PASS
+     - +0.389 (+0.165 with the grounded fill)
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 2.12 (53.4% / 64.5%)
+     - Sixth full pass, section 7

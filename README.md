@@ -17,13 +17,12 @@ among them. Setup is met at every corner with +0.389 ns at the slow one,
 hold with +0.043 ns at the fast one, and there is no slew, capacitance or
 fanout miss. With the metal fill drawn as one grounded net, its upper
 bound, setup keeps +0.165 ns at the slow corner and hold +0.050 ns at
-the fast one (`make fill-bound`). `make signoff`'s own sign-off run
-ended SIGNOFF PASS, but its own verdict failed on `fill-bound`, whose
-script could not read a worst path that starts at an input port; fixed in
-ddc385a, `fill-bound` and its planted faults pass on the same build, and
-every other own check passed in the run. Until a `make signoff` of ddc385a
-or later ends with own-verdict PASS, release 1.2 stands on that rerun
-(record "Sixth full pass", section 5). Release 1.1 (run full-4) met setup by
+the fast one (`make fill-bound`). Full-6's own loop failed `fill-bound` on
+two faults of its script, fixed in 9b75c2c and ddc385a. `make signoff` of
+b401f8d on full-6's build (every stage up to date) then ended SIGNOFF PASS
+and own-verdict PASS with the same figures, and `signoff run --release` of
+b401f8d on that build passed again with 30 checks (record "Sixth full
+pass", section 7). Release 1.1 (run full-4) met setup by
 +0.199 ns without the fill and missed it by 0.359 ns with the grounded
 fill; release 1.0 (run full-3) missed setup by 0.484 ns and was not signed
 off.
@@ -90,11 +89,10 @@ is in `runs/`.
   hold either way, and the fast corner's hold with it (+0.050 ns on full-6,
   +0.043 ns without) is a measurement, not a bound. The hand-off views are
   built without fill.
-- `make signoff` of release 1.2 (run full-6) ended with own-verdict FAIL on
-  `fill-bound` and its fault, whose script could not read a worst path that
-  starts at an input port and judged sample nets too small for any fill to
-  reach. The fixed check (ddc385a) passes with both planted faults caught
-  on the same build, but no `make signoff` of ddc385a or later has run.
+- Release 1.2's own verdict comes from `make signoff` of b401f8d on run
+  full-6's build with every stage up to date, not from an empty build
+  folder: full-6's own loop, from empty, failed `fill-bound` on faults of
+  its script (record "Sixth full pass", sections 5 to 7).
   Density was not measured on full-6's GDS; the integration notes keep
   full-4's densities.
 - insert_buffer numbers buffers and nets from one counter, so the clock-tree
@@ -177,8 +175,10 @@ is SIGNOFF PASS, in `make signoff`'s run (28 checks passed; in the clone the
 lock had no locked files to compare, and `--record` renewed the record) and in
 `signoff run --release` on the same build (30 checks, the lock and the
 record among them). `make signoff`'s own verdict failed on `fill-bound`
-alone, a fault of its script; the fixed check passes (see the first
-section). Its views
+alone, a fault of its script. `make signoff` of b401f8d, which holds the
+fixes, then ran on the same build with every stage up to date and ended
+SIGNOFF PASS and own-verdict PASS, and `signoff run --release` of b401f8d
+on that build passed with 30 checks (the record's section 7). Its views
 were built by `make views` from the ECO stage's database of full-6 and
 read back by `make read-back`.
 
