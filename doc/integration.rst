@@ -98,30 +98,30 @@ Metal5, 0.42 um from metal, pins and other fill. On Metal4 and Metal5 they
 keep 1 um from the kit's squares, because filling the kit's 2 um lanes as
 well takes Metal5 over its 60% maximum. The SRAMs are kept free of fill on
 Metal1 to Metal4, which they draw themselves, and TopMetal2 holds no fill.
-Table 2 gives the density of each layer over the outline of full-4's GDS,
+Table 2 gives the density of each layer over the outline of full-6's GDS,
 as the kit's density rules measure it, and the range over the 800 um
 windows of the fill script's own tally, which covers Metal1 to Metal5.
 
 ==========  ========  ==================  ==============  ===========
 Layer       Density   Windows             Rule            Run
 ==========  ========  ==================  ==============  ===========
-Activ       36.49%                        35% to 55%      full-4
-GatPoly     22.05%                        at least 15%    full-4
-Metal1      46.52%    44.09% to 51.37%    35% to 60%      full-4
-Metal2      36.95%    30.04% to 39.76%    35% to 60%      full-4
-Metal3      42.64%    34.33% to 45.47%    35% to 60%      full-4
-Metal4      43.23%    41.62% to 44.30%    35% to 60%      full-4
-Metal5      46.67%    42.47% to 50.21%    35% to 60%      full-4
-TopMetal1   31.99%                        25% to 70%      full-4
-TopMetal2   0.00%                         25% to 70%      full-4
+Activ       36.51%                        35% to 55%      full-6
+GatPoly     22.03%                        at least 15%    full-6
+Metal1      46.50%    44.06% to 51.35%    35% to 60%      full-6
+Metal2      36.96%    30.05% to 39.80%    35% to 60%      full-6
+Metal3      42.53%    34.13% to 45.52%    35% to 60%      full-6
+Metal4      43.30%    41.88% to 44.34%    35% to 60%      full-6
+Metal5      46.63%    42.40% to 50.27%    35% to 60%      full-6
+TopMetal1   31.99%                        25% to 70%      full-6
+TopMetal2   0.00%                         25% to 70%      full-6
 ==========  ========  ==================  ==============  ===========
 
-On full-4's GDS the kit's density deck marks TM2.c alone. The global rules
-are judged on the whole chip, and the block holds no TopMetal2, so only the
+On full-6's GDS the kit's density deck marks TM2.c alone, and the kit's
+extra decks that ran with it found no marker (``make density`` at
+b401f8d). The global rules are judged on the whole chip, and the block holds no TopMetal2, so only the
 chip's TopMetal2 fill can meet TM2.c. No window is marked on any layer,
 against the window rules of 25% to 65% on Activ and 25% to 75% on Metal1
-to Metal5. Density was not measured again on full-6's GDS, whose fill
-comes from the same script. On full-6's filled GDS the sign-off's DRC
+to Metal5. On full-6's filled GDS the sign-off's DRC
 found no marker under the kit's 862 rules, and its LVS found no open,
 short or port fault (full-6; full-4's LVS compared 182,812 instances,
 68,093 nets and 425 ports). Both read the SRAMs as black boxes.
@@ -182,8 +182,8 @@ workload's power at the typical corner.
 ======  ========  ======  ===========
 Net     Drop      Share   Run
 ======  ========  ======  ===========
-VDD     0.15%     1%      full-4
-VSS     0.15%     1%      full-4
+VDD     0.15%     1%      full-6
+VSS     0.15%     1%      full-6
 ======  ========  ======  ===========
 
 The block's sign-off run holds each net to 3% by itself, as its locked

@@ -336,14 +336,64 @@ signoff`` of b401f8d (SIGNOFF PASS, own-verdict PASS) and by ``signoff run
 --release`` of b401f8d on the same build (SIGNOFF PASS, 30 checks, lock
 and record among them).
 
-8. Not checked and open
+8. Density
+==========
+
+``make density`` (``signoff run signoff/sandspit_yc_density.toml --only
+drc -j 14``) ran at b401f8d on full-6's filled GDS, after the confirming
+run, from 01:25 to 02:18. It ran the kit's 862 rules with the extra decks
+and the density deck, whose density table took 818 s, and ended::
+
+    OPEN  drc          3 of 4 items passed, 3192 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' [open: TopMetal2 is left empty for the chip, ...]
+    SIGNOFF PARTIAL sandspit_yc_density (not signed off): 0 passed; open: drc; ...
+
+TM2.c, listed in ``signoff/pending`` for the density configuration, is the
+only marker: no window rule is marked on any layer, and the extra decks
+found nothing. Table 5 gives the deck's densities over the outline, and the
+range over 800 um windows from the fill script's tally in the ECO stage's
+GDS step (kit's filler 206 s, extra fill 327 s).
+
+.. list-table:: Table 5. Density of full-6's GDS
+   :header-rows: 1
+
+   * - Layer
+     - Density
+     - Windows
+   * - Activ
+     - 36.51%
+     -
+   * - GatPoly
+     - 22.03%
+     -
+   * - Metal1
+     - 46.50%
+     - 44.06% to 51.35%
+   * - Metal2
+     - 36.96%
+     - 30.05% to 39.80%
+   * - Metal3
+     - 42.53%
+     - 34.13% to 45.52%
+   * - Metal4
+     - 43.30%
+     - 41.88% to 44.34%
+   * - Metal5
+     - 46.63%
+     - 42.40% to 50.27%
+   * - TopMetal1
+     - 31.99%
+     -
+   * - TopMetal2
+     - 0.00%
+     -
+
+9. Not checked and open
 =======================
 
 * The confirming run reused run full-6's stages in place (every stage
   input unchanged since 05073eb); it is not a rebuild from an empty
   build folder. Full-6 itself was one, at 05073eb's stages.
-* Density was not measured on full-6's GDS (``make density`` was not
-  run); the integration notes keep full-4's densities and say so.
 * The floating fill's own effect lies between the slacks without fill and
   with the grounded fill; the grounded fill does not bound hold.
 * The base stages shared the machine with trials during CTS and routing,

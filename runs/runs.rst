@@ -231,3 +231,15 @@ floorplan, then the placed cell area over the core area.
      - 0
      - 2.12 (53.4% / 64.5%)
      - Sixth full pass, section 7
+   * - full-6-density
+     - b401f8d, make density on full-6's filled GDS
+     - density configuration's DRC with the extra decks: TM2.c alone
+       (pending, TopMetal2 left to the chip); Metal1 to Metal5 36.96% to
+       46.63%
+     -
+     -
+     -
+     -
+     - TM2.c only
+     -
+     - Sixth full pass, section 8

@@ -48,7 +48,7 @@ is in `runs/`.
 | Idle power | at most 15% of workload, standard cells | 3.66% (1.509 of 41.224 mW in standard cells) | full-6 power-ratio |
 | Gated flops | at least 90%, from activity | 97.13% in the workload (11,547 of 11,888 flops); 99.80% behind a gate by structure | full-6 gated-share |
 | Power, workload | none | 48.065 mW at the typical corner, 6.840 mW of it in the SRAMs | full-6 sign-off |
-| Metal density | the kit's rules | every density rule met but TM2.c, which TopMetal2 left to the chip misses: Activ 36.49%, Metal1 to Metal5 36.95% to 46.67%, lowest window 30.04% (Metal2); TopMetal2 is left to the chip | full-4 density deck |
+| Metal density | the kit's rules | every density rule met but TM2.c, which TopMetal2 left to the chip misses: Activ 36.51%, Metal1 to Metal5 36.96% to 46.63%, lowest window 30.05% (Metal2); TopMetal2 is left to the chip | full-6, make density at b401f8d |
 | Dropped samples, PAL workload, 80-cycle read latency | 0 | 0 | full-6 sign-off, bench run `workload` |
 | Workload cycles | at most 100,000 | 88,337 | full-6 sign-off, bench run `workload` |
 | Input load | at least 61.6% | 61.68% | full-6 sign-off, bench run `workload` |
@@ -73,10 +73,9 @@ is in `runs/`.
   minimum on TopMetal2, since the block leaves TopMetal2 empty. It is
   listed in `signoff/pending` for the density configuration
   (`signoff/sandspit_yc_density.toml`, `make density`). The sign-off
-  configuration runs without density. On full-4's GDS the density deck
-  marked TM2.c alone. The rest of that run, the kit's maximal deck on
-  the filled GDS, had not ended when full-4's record was written; the
-  sign-off run's own DRC of the same GDS found no marker.
+  configuration runs without density. On full-6's GDS the density
+  configuration, with the kit's extra decks, marked TM2.c alone (record
+  "Sixth full pass", section 8).
 - The metal fill is in the GDS alone, so the extraction and the sign-off's
   timing leave out its coupling to the routes (fill keeps 0.42 um from
   them). Written into the database as fill objects it is still not
@@ -93,8 +92,6 @@ is in `runs/`.
   full-6's build with every stage up to date, not from an empty build
   folder: full-6's own loop, from empty, failed `fill-bound` on faults of
   its script (record "Sixth full pass", sections 5 to 7).
-  Density was not measured on full-6's GDS; the integration notes keep
-  full-4's densities.
 - insert_buffer numbers buffers and nets from one counter, so the clock-tree
   stage can leave a buffer with the name of a net (root_delay36599 and
   root_delay36600 after the tree of run full-3). Verilog refuses such a
