@@ -252,11 +252,13 @@ scan-shift-fault:
 reset-xcheck:
 	scripts/reset_xcheck.sh
 
-# The flag banks of yc_blend without their reset must leave ycc_line_start
-# unknown. A window that passes lines not yet written must leave Y or C
+# The flag banks of yc_blend without the reset of their fill count must leave
+# ycc_line_start unknown. A window that passes lines not yet written must leave Y or C
 # unknown in results past the pre-roll, with every control output known. A
 # restart read latency of 40 cycles returns the old reads before the new
-# frame writes, and must fail the restart phase for want of a meeting.
+# frame writes, and must fail the restart phase for want of a meeting. A work
+# term of the root gates stuck at 1, in the top level or in yc_comb2d, must
+# leave run_q high after every channel is disabled.
 XCHECK_FAULTS = build/own/xcheck_fault
 
 reset-xcheck-fault:
@@ -295,6 +297,18 @@ reset-xcheck-fault:
 	else \
 	    echo "reset-xcheck-fault: the short restart latency failure was not the planted one"; exit 1; \
 	fi
+	@for fault in run_stuck comb2d_busy; do \
+	    if scripts/reset_xcheck.sh --fault tests/faults/$$fault.patch; then \
+	        echo "reset-xcheck-fault: the $$fault fault passed"; exit 1; \
+	    fi; \
+	    log=$(XCHECK_FAULTS)/$$fault/sim.log; \
+	    if grep -q '^reset-xcheck: FAIL, run_q is 1 300 cycles after every channel was disabled' $$log && \
+	       ! grep -q '^X on' $$log; then \
+	        echo "reset-xcheck-fault: the $$fault fault was caught"; \
+	    else \
+	        echo "reset-xcheck-fault: the $$fault failure was not the planted one"; exit 1; \
+	    fi; \
+	done
 
 # ------------------------------------------------------------------------------
 # Hand-off views

@@ -121,6 +121,7 @@ module sandspit_yc #(
     logic       framecomb_busy;
     logic       motion_busy;
     logic       blend_busy;
+    logic       unit_work;
     logic       run_work;
     logic [1:0] run_quiet;
     logic       run_q;
@@ -128,10 +129,16 @@ module sandspit_yc #(
     // The enable term is taken from the register domain, one cycle ahead of
     // the core copies, so that the root gates pass the edge that loads a
     // channel's first sample. The port reset opens them for the edge at which
-    // the registered reset acts.
-    assign run_work = !rst_n || !core_reset_n || (|ch_enable)
-                      || input_busy || linebuf_busy || framestore_busy || comb2d_busy
-                      || framecomb_busy || motion_busy || blend_busy;
+    // the registered reset acts. It arrives half a cycle late, so it joins
+    // the other terms last, and the keep stops synthesis from merging it
+    // into their tree.
+    (* keep *) wire unit_work_net;
+
+    assign unit_work_net = !core_reset_n || (|ch_enable)
+                           || input_busy || linebuf_busy || framestore_busy || comb2d_busy
+                           || framecomb_busy || motion_busy || blend_busy;
+    assign unit_work     = unit_work_net;
+    assign run_work      = !rst_n || unit_work;
 
     // run_q falls after four quiet cycles, which lets the last response and
     // the event holds behind it finish.

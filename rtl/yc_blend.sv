@@ -36,6 +36,7 @@ module yc_blend #(
 
     localparam int H = (BPF_TAPS - 1) / 2;
     localparam int D = H + 4;
+    localparam int FLAG_FILL = $clog2(D + 1);
 
     // ------------------------------------------------------------------------
     // Valid chain
@@ -73,6 +74,7 @@ module yc_blend #(
 
     logic [D-1:0][2:0] flag_history [4];
     logic [H-1:0]      negate_history [4];
+    logic [D-1:0]      flag_filled [4];
     logic [2:0]        flags;
     logic              negate;
 
@@ -80,10 +82,15 @@ module yc_blend #(
     assign flags  = {motion_line_start, motion_frame_start, motion_phase[0]};
     assign negate = motion_phase[1] ^ (motion_phase[0] & motion_vswitch);
 
+    // The flag and history banks have no reset. A count of the entries loaded
+    // since rst_n, held at the depth, marks the positions filled, and a
+    // position not yet filled reads as zero.
     for (genvar c = 0; c < 4; c++) begin : g_flag_bank
         logic              flag_clk;
         logic [D-1:0][2:0] channel_flags;
         logic [H-1:0]      channel_negate;
+        logic [D-1:0]      bank_filled;
+        logic [FLAG_FILL-1:0] bank_count;
 
         yc_clock_gate u_gate (
             .clk     (clk),
@@ -94,22 +101,24 @@ module yc_blend #(
 
         always_ff @(posedge flag_clk) begin
             if (!rst_n) begin
-                channel_flags <= '0;
-            end else begin
-                channel_flags <= {channel_flags[D-2:0], flags};
+                bank_count <= '0;
+            end else if (bank_count != FLAG_FILL'(D)) begin
+                bank_count <= bank_count + 1'b1;
             end
         end
 
+        for (genvar k = 0; k <= D-1; k++) begin : g_filled
+            assign bank_filled[k] = bank_count > FLAG_FILL'(k);
+        end
+
         always_ff @(posedge flag_clk) begin
-            if (!rst_n) begin
-                channel_negate <= '0;
-            end else begin
-                channel_negate <= {channel_negate[H-2:0], negate};
-            end
+            channel_flags  <= {channel_flags[D-2:0], flags};
+            channel_negate <= {channel_negate[H-2:0], negate};
         end
 
         assign flag_history[c]   = channel_flags;
         assign negate_history[c] = channel_negate;
+        assign flag_filled[c]    = bank_filled;
     end
 
     // ------------------------------------------------------------------------
@@ -122,6 +131,21 @@ module yc_blend #(
 
     assign mix_total = 18'($signed({motion_chroma, 4'b0}))
                      + 18'($signed({1'b0, motion_blend})) * 18'(motion_mismatch);
+
+    logic       oldest_negate;
+    logic [2:0] oldest_flags;
+
+    always_comb begin
+        oldest_negate = 1'b0;
+        oldest_flags  = '0;
+
+        for (int c = 0; c < 4; c++) begin
+            oldest_negate = oldest_negate
+                          | (negate_history[c][H-1] && motion_channel == 2'(c) && flag_filled[c][H-1]);
+            oldest_flags  = oldest_flags
+                          | (flag_history[c][D-1] & {3{motion_channel == 2'(c) && flag_filled[c][D-1]}});
+        end
+    end
 
     logic               mix_clk;
     logic [1:0]         mix_channel;
@@ -140,8 +164,8 @@ module yc_blend #(
     always_ff @(posedge mix_clk) begin
         mix_channel <= motion_channel;
         mix_sum     <= mix_total;
-        mix_negate  <= negate_history[motion_channel][H-1];
-        mix_flags   <= flag_history[motion_channel][D-1];
+        mix_negate  <= oldest_negate;
+        mix_flags   <= oldest_flags;
         mix_centre  <= motion_centre;
     end
 
@@ -197,11 +221,14 @@ module yc_blend #(
 
     logic [7:0][11:0] chroma_history [4];
     logic [3:0][9:0]  luma_history [4];
+    logic [7:0]       history_filled [4];
 
     for (genvar c = 0; c < 4; c++) begin : g_history_bank
         logic             history_clk;
         logic [7:0][11:0] channel_chroma;
         logic [3:0][9:0]  channel_luma;
+        logic [7:0]       bank_filled;
+        logic [3:0]       bank_count;
 
         yc_clock_gate u_gate (
             .clk     (clk),
@@ -212,16 +239,24 @@ module yc_blend #(
 
         always_ff @(posedge history_clk) begin
             if (!rst_n) begin
-                channel_chroma <= '0;
-                channel_luma   <= '0;
-            end else begin
-                channel_chroma <= {channel_chroma[6:0], demod_chroma};
-                channel_luma   <= {channel_luma[2:0], demod_luma};
+                bank_count <= '0;
+            end else if (bank_count != 4'd8) begin
+                bank_count <= bank_count + 1'b1;
             end
+        end
+
+        for (genvar k = 0; k <= 7; k++) begin : g_filled
+            assign bank_filled[k] = bank_count > 4'(k);
+        end
+
+        always_ff @(posedge history_clk) begin
+            channel_chroma <= {channel_chroma[6:0], demod_chroma};
+            channel_luma   <= {channel_luma[2:0], demod_luma};
         end
 
         assign chroma_history[c] = channel_chroma;
         assign luma_history[c]   = channel_luma;
+        assign history_filled[c] = bank_filled;
     end
 
     // ------------------------------------------------------------------------
@@ -230,8 +265,22 @@ module yc_blend #(
 
     // The newest chroma is d(p + 4) and entry i of the history is d(p + 3 - i).
     logic [7:0][11:0] chroma_line;
+    logic [9:0]       oldest_luma;
 
-    assign chroma_line = chroma_history[demod_channel];
+    always_comb begin
+        chroma_line = '0;
+        oldest_luma = '0;
+
+        for (int c = 0; c < 4; c++) begin
+            for (int i = 0; i < 8; i++) begin
+                chroma_line[i] = chroma_line[i]
+                               | (chroma_history[c][i] & {12{demod_channel == 2'(c) && history_filled[c][i]}});
+            end
+
+            oldest_luma = oldest_luma
+                        | (luma_history[c][3] & {10{demod_channel == 2'(c) && history_filled[c][3]}});
+        end
+    end
 
     logic               filter_clk;
     logic [1:0]         filter_channel;
@@ -253,7 +302,7 @@ module yc_blend #(
         filter_outer   <= 13'($signed(chroma_line[7])) + 13'(demod_chroma);
         filter_inner   <= 13'($signed(chroma_line[5])) + 13'($signed(chroma_line[1]));
         filter_middle  <= chroma_line[3];
-        filter_luma    <= luma_history[demod_channel][3];
+        filter_luma    <= oldest_luma;
         filter_flags   <= demod_flags;
     end
 

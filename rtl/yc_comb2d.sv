@@ -49,6 +49,7 @@ module yc_comb2d #(
     localparam int DEPTH  = H + 2 * M;
     localparam int BAND   = 2 * M + 10;
     localparam int FIELDS = 37;
+    localparam int FILL   = $clog2(DEPTH + 1);
 
     localparam int UP     = 0;
     localparam int CENTRE = 1;
@@ -94,11 +95,17 @@ module yc_comb2d #(
 
     logic [4:0][9:0]            sample;
     logic [4:0][DEPTH-1:0][9:0] history [4];
+    logic [DEPTH-1:0]           filled [4];
 
     assign sample = {slot_x4, slot_x3, slot_x2, slot_x1, slot_x0};
 
+    // The delay lines have no reset. A count of the samples loaded since
+    // rst_n, held at the depth, marks the positions filled, and a position
+    // not yet filled reads as zero.
     for (genvar c = 0; c < 4; c++) begin : g_bank
-        logic bank_clk;
+        logic             bank_clk;
+        logic [DEPTH-1:0] bank_filled;
+        logic [FILL-1:0]  bank_count;
 
         yc_clock_gate u_gate (
             .clk     (clk),
@@ -107,15 +114,25 @@ module yc_comb2d #(
             .gclk    (bank_clk)
         );
 
+        always_ff @(posedge bank_clk) begin
+            if (!rst_n) begin
+                bank_count <= '0;
+            end else if (bank_count != FILL'(DEPTH)) begin
+                bank_count <= bank_count + 1'b1;
+            end
+        end
+
+        for (genvar k = 0; k <= DEPTH-1; k++) begin : g_filled
+            assign bank_filled[k] = bank_count > FILL'(k);
+        end
+
+        assign filled[c] = bank_filled;
+
         for (genvar j = 0; j < 5; j++) begin : g_line
             logic [DEPTH-1:0][9:0] delay_line;
 
             always_ff @(posedge bank_clk) begin
-                if (!rst_n) begin
-                    delay_line <= '0;
-                end else begin
-                    delay_line <= {delay_line[DEPTH-2:0], sample[j]};
-                end
+                delay_line <= {delay_line[DEPTH-2:0], sample[j]};
             end
 
             assign history[c][j] = delay_line;
@@ -134,7 +151,19 @@ module yc_comb2d #(
     logic [FIELDS-1:0]        slot_fields;
 
     for (genvar j = 0; j < 5; j++) begin : g_window
-        assign window[j] = {history[slot_channel][j], sample[j]};
+        logic [DEPTH-1:0][9:0] selected;
+
+        always_comb begin
+            selected = '0;
+            for (int c = 0; c < 4; c++) begin
+                for (int k = 0; k < DEPTH; k++) begin
+                    selected[k] = selected[k]
+                                | (history[c][j][k] & {10{slot_channel == 2'(c) && filled[c][k]}});
+                end
+            end
+        end
+
+        assign window[j] = {selected, sample[j]};
     end
 
     // inverted lines by standard

@@ -41,7 +41,8 @@ module yc_framecomb #(
     output logic               busy
 );
 
-    localparam int H = (BPF_TAPS - 1) / 2;
+    localparam int H    = (BPF_TAPS - 1) / 2;
+    localparam int FILL = $clog2(H + 3);
 
     // ------------------------------------------------------------------------
     // Valid bit
@@ -64,14 +65,20 @@ module yc_framecomb #(
     logic signed [10:0] difference;
     logic [H+1:0][10:0] difference_history [4];
     logic [H-1:0]       fbv_history [4];
+    logic [H+1:0]       filled [4];
 
     assign difference = comb_fbv ? $signed({1'b0, comb_sample}) - $signed({1'b0, comb_frame_back})
                                  : 11'sd0;
 
+    // The banks have no reset. A count of the differences loaded since rst_n,
+    // held at the depth, marks the positions filled, and a position not yet
+    // filled reads as zero.
     for (genvar c = 0; c < 4; c++) begin : g_bank
         logic               bank_clk;
         logic [H+1:0][10:0] channel_differences;
         logic [H-1:0]       channel_fbv;
+        logic [H+1:0]       bank_filled;
+        logic [FILL-1:0]    bank_count;
 
         yc_clock_gate u_gate (
             .clk     (clk),
@@ -82,16 +89,24 @@ module yc_framecomb #(
 
         always_ff @(posedge bank_clk) begin
             if (!rst_n) begin
-                channel_differences <= '0;
-                channel_fbv         <= '0;
-            end else begin
-                channel_differences <= {channel_differences[H:0], difference};
-                channel_fbv         <= {channel_fbv[H-2:0], comb_fbv};
+                bank_count <= '0;
+            end else if (bank_count != FILL'(H + 2)) begin
+                bank_count <= bank_count + 1'b1;
             end
+        end
+
+        for (genvar k = 0; k <= H+1; k++) begin : g_filled
+            assign bank_filled[k] = bank_count > FILL'(k);
+        end
+
+        always_ff @(posedge bank_clk) begin
+            channel_differences <= {channel_differences[H:0], difference};
+            channel_fbv         <= {channel_fbv[H-2:0], comb_fbv};
         end
 
         assign difference_history[c] = channel_differences;
         assign fbv_history[c]        = channel_fbv;
+        assign filled[c]             = bank_filled;
     end
 
     // ------------------------------------------------------------------------
@@ -103,9 +118,19 @@ module yc_framecomb #(
     logic               centre_fbv;
 
     // centre and two back
-    assign centre_difference = difference_history[comb_channel][H-1];
-    assign back_difference   = difference_history[comb_channel][H+1];
-    assign centre_fbv        = fbv_history[comb_channel][H-1];
+    always_comb begin
+        centre_difference = '0;
+        back_difference   = '0;
+        centre_fbv        = 1'b0;
+
+        for (int c = 0; c < 4; c++) begin
+            centre_difference = centre_difference
+                              | (difference_history[c][H-1] & {11{comb_channel == 2'(c) && filled[c][H-1]}});
+            back_difference   = back_difference
+                              | (difference_history[c][H+1] & {11{comb_channel == 2'(c) && filled[c][H+1]}});
+            centre_fbv        = centre_fbv | (fbv_history[c][H-1] && comb_channel == 2'(c) && filled[c][H-1]);
+        end
+    end
 
     logic framecomb_clk;
 

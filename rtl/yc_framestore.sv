@@ -390,24 +390,27 @@ module yc_framestore (
 
         always_ff @(posedge line_clk) begin
             if (!rst_n) begin
-                sequence_q   <= 2'd0;
+                sequence_q <= 2'd0;
                 for (int i = 0; i < 3; i++) begin
-                    back_slot_q[i]  <= 2'd0;
                     back_valid_q[i] <= 1'b0;
-                    back_base_q[i]  <= 8'd0;
                 end
             end else begin
                 sequence_q      <= sequence_q + 2'd1;
-                back_slot_q[2]  <= back_slot_q[1];
-                back_slot_q[1]  <= back_slot_q[0];
-                back_slot_q[0]  <= back_slot_after;
                 back_valid_q[2] <= back_valid_q[1];
                 back_valid_q[1] <= back_valid_q[0];
                 back_valid_q[0] <= back_valid_after;
-                back_base_q[2]  <= back_base_q[1];
-                back_base_q[1]  <= back_base_q[0];
-                back_base_q[0]  <= base_after;
             end
+        end
+
+        // A line's slot and base are read only while its valid bit is set,
+        // so they have no reset.
+        always_ff @(posedge line_clk) begin
+            back_slot_q[2] <= back_slot_q[1];
+            back_slot_q[1] <= back_slot_q[0];
+            back_slot_q[0] <= back_slot_after;
+            back_base_q[2] <= back_base_q[1];
+            back_base_q[1] <= back_base_q[0];
+            back_base_q[0] <= base_after;
         end
 
         assign shadow_standard[c]  = standard_q;
@@ -864,16 +867,25 @@ module yc_framestore (
     assign pop     = queue_ready[queue_head] && aw_free && w_free && !writes_full;
 
     // Writes issued and not yet answered, for the root gates. The writer
-    // waits at the count's limit rather than lose track of a response.
+    // waits at the count's limit rather than lose track of a response. pop
+    // follows AWREADY and WREADY within the cycle, so the count's neighbours
+    // are formed from the register alone and pop only selects among them.
     logic [7:0] writes_open;
 
+    (* keep *) wire [7:0] writes_up;
+    (* keep *) wire [7:0] writes_down;
+
     assign writes_full = writes_open == 8'd255;
+    assign writes_up   = writes_open + 8'd1;
+    assign writes_down = writes_open - 8'd1;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             writes_open <= 8'd0;
-        end else begin
-            writes_open <= writes_open + 8'(pop) - 8'(write_response_valid);
+        end else if (pop && !write_response_valid) begin
+            writes_open <= writes_up;
+        end else if (!pop && write_response_valid) begin
+            writes_open <= writes_down;
         end
     end
 

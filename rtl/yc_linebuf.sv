@@ -466,7 +466,11 @@ module yc_linebuf (
     for (genvar c = 0; c < 4; c++) begin : g_channel
         logic        select;
         logic        offset_clk;
+        logic [5:0]  offset_hot_q;
+        logic        parity_q;
+        logic        first_q;
         logic        beyond_q;
+        logic        partial_head_q;
         logic [3:0]  head_mask_q;
         logic        write_select;
         logic        list_clk;
@@ -837,70 +841,56 @@ module yc_linebuf (
         );
 
         always_ff @(posedge offset_clk) begin
-            beyond_q    <= next_word == PAST_END;
-            head_mask_q <= head_mask;
+            offset_hot_q   <= offset_hot;
+            parity_q       <= next_word[0];
+            first_q        <= next_word == 9'd0;
+            beyond_q       <= next_word == PAST_END;
+            partial_head_q <= line_partial && end_words < 9'd2;
+            head_mask_q    <= head_mask;
+        end
+
+        logic [63:0] head_source [4];
+        logic [63:0] context_word;
+        logic        use_head;
+        logic [3:0]  ok;
+
+        assign use_head = partial_head_q || first_q;
+
+        always_comb begin
+            for (int j = 0; j < 4; j++) begin
+                if (partial_head_q) begin
+                    head_source[j] = (j == 0) ? partial_word : head_q[(j == 0) ? 0 : j - 1];
+                end else begin
+                    head_source[j] = head_q[j];
+                end
+                if (beyond_q) begin
+                    ok[j] = 1'b0;
+                end else if (first_q) begin
+                    ok[j] = head_mask_q[j];
+                end else begin
+                    ok[j] = word_ok_q[{2'(j), parity_q}];
+                end
+            end
         end
 
         for (genvar j = 0; j < 4; j++) begin : g_window
-            logic [5:0]  offset_hot_q;
-            logic        parity_q;
-            logic        first_q;
-            logic        partial_head_q;
-            logic        use_head;
-            logic        ok;
-            logic [63:0] head_source;
-            logic [9:0]  even_sample;
-            logic [9:0]  odd_sample;
-            logic [9:0]  head_sample;
-            logic [9:0]  sample;
-
-            // Each lane has its own copy of the selects, so that a copy
-            // drives only its lane's muxes. The copies are equal flops on one
-            // clock, which opt_merge would fold into one without the keep.
-            (* keep *)
-            always_ff @(posedge offset_clk) begin
-                offset_hot_q   <= offset_hot;
-                parity_q       <= next_word[0];
-                first_q        <= next_word == 9'd0;
-                partial_head_q <= line_partial && end_words < 9'd2;
-            end
-
-            assign use_head = partial_head_q || first_q;
-
-            if (j == 0) begin : g_head_new
-                assign head_source = partial_head_q ? partial_word : head_q[0];
-            end else begin : g_head_older
-                assign head_source = partial_head_q ? head_q[j - 1] : head_q[j];
-            end
-
-            always_comb begin
-                if (beyond_q) begin
-                    ok = 1'b0;
-                end else if (first_q) begin
-                    ok = head_mask_q[j];
-                end else begin
-                    ok = word_ok_q[{2'(j), parity_q}];
-                end
-            end
+            logic [9:0] even_sample;
+            logic [9:0] odd_sample;
+            logic [9:0] head_sample;
+            logic [9:0] sample;
 
             assign even_sample = sample_hot(line_word[j][0], offset_hot_q);
             assign odd_sample  = sample_hot(line_word[j][1], offset_hot_q);
-            assign head_sample = sample_hot(head_source, offset_hot_q);
+            assign head_sample = sample_hot(head_source[j], offset_hot_q);
             assign sample      = use_head ? head_sample : (parity_q ? odd_sample : even_sample);
 
-            assign channel_x[c][j] = ok ? sample : 10'd0;
-
-            // Centre context, from line n-2. A blank centre word has phase 0
-            // whatever the column.
-            if (j == 1) begin : g_context
-                logic [63:0] context_word;
-
-                assign context_word       = use_head ? head_source : line_word[1][parity_q];
-                assign channel_context[c] = ok ? {context_word[63:62], context_word[61:60] + fetch_offset[1:0]}
-                                               : 4'd0;
-            end
+            assign channel_x[c][j] = ok[j] ? sample : 10'd0;
         end
 
+        assign context_word = use_head ? head_source[1] : line_word[1][parity_q];
+
+        // A blank centre word has phase 0 whatever the column.
+        assign channel_context[c] = ok[1] ? {context_word[63:62], context_word[61:60] + fetch_offset[1:0]} : 4'd0;
         assign channel_store[c]   = fetch_partial ? partial_word : new_word;
 
         // SRAM pin checks

@@ -516,6 +516,7 @@ module reset_xcheck_tb;
 
     logic [31:0] value;
     int          bad = 0;
+    logic        idle_run;
     int          restart_results;
     int          restart_reads;
     int          restart_meetings;
@@ -613,6 +614,9 @@ module reset_xcheck_tb;
         lite_write(12'h004, 32'h0000_0000);
         repeat (300) @(negedge clk);
 
+        // Every channel disabled and drained, so the root gates must be shut.
+        idle_run = dut.run_q;
+
         restart_results  = results - restart_results;
         restart_reads    = r_count - restart_reads;
         restart_meetings = meetings - restart_meetings;
@@ -647,6 +651,9 @@ module reset_xcheck_tb;
             $fatal(1);
         end else if (restart_meetings == 0) begin
             $display("reset-xcheck: FAIL, no frame-store write met a read of its address in the restart phase");
+            $fatal(1);
+        end else if (idle_run !== 1'b0) begin
+            $display("reset-xcheck: FAIL, run_q is %b 300 cycles after every channel was disabled", idle_run);
             $fatal(1);
         end else begin
             $display("reset-xcheck: PASS, no control output unknown from cycle %0d to %0d, and Y and C known in all %0d results",
