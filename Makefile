@@ -183,7 +183,7 @@ signoff-early: place
 # Function and CI
 # ------------------------------------------------------------------------------
 
-.PHONY: model cases-check function ci
+.PHONY: model cases-check function ci bench-extra bench-extra-fault latency-miss
 
 model:
 	python3 model/selftest.py
@@ -201,15 +201,74 @@ function:
 	signoff run signoff/sandspit_yc.toml --only lock,design,bench,coverage,mutants \
 	    -j $(FUNCTION_CORES) --out build/signoff/function
 
+# Bench runs beyond the sign-off's twelve. reset_comb must pass, and fail
+# with either of the two fill masks that only it covers removed.
+bench-extra:
+	scripts/bench_extra.sh reset_comb
+
+bench-extra-fault:
+	@for fault in fbv_mask negate_mask; do \
+	    if scripts/bench_extra.sh reset_comb --fault tests/faults/$$fault.patch; then \
+	        echo "bench-extra-fault: the $$fault fault passed"; exit 1; \
+	    fi; \
+	    if grep -q 'fail run/case=reset_comb: BENCH FAIL' build/probe/reset_comb.$$fault.log; then \
+	        echo "bench-extra-fault: the $$fault fault was caught"; \
+	    else \
+	        echo "bench-extra-fault: the $$fault failure was not the planted one"; exit 1; \
+	    fi; \
+	done
+
+# A listed miss: in the reset_short case a long line followed by lines of one
+# or two samples makes results leave up to 35 samples after their own, over
+# the bench's limit of 32. The run fails while the miss stands.
+latency-miss:
+	scripts/bench_extra.sh reset_short
+
 # The function checks run beside the flow; both must pass.
 ci:
 	mkdir -p build
-	$(MAKE) model cases-check reset-xcheck
+	$(MAKE) model cases-check reset-xcheck bench-extra bench-extra-fault
 	$(MAKE) function > build/function.log 2>&1 & function_job=$$!; \
 	$(MAKE) place check-floorplan check-floorplan-fault check-flow-faults signoff-early scan-shift; flow_status=$$?; \
 	wait $$function_job; function_status=$$?; \
 	cat build/function.log; \
 	test $$flow_status -eq 0 && test $$function_status -eq 0
+
+# ------------------------------------------------------------------------------
+# Area by unit and cell class
+# ------------------------------------------------------------------------------
+
+.PHONY: area-report
+
+# Each commit in AREA_REFS has its RTL synthesized beside the checkout's, with
+# the checkout's flow settings, once flat as the flow runs and once with the
+# hierarchy kept for the unit table.
+AREA_REFS ?=
+AREA       = build/own/area
+AREA_LIB   = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+AREA_OUT   = $(WORK_HOME)/results/ihp-sg13g2/sandspit_yc
+
+area-report: $(SRAM_LIBS)
+	mkdir -p $(AREA)
+	@set -e; netlists=""; elaborated=""; \
+	for ref in $(AREA_REFS) checkout; do \
+	    files="$(RTL_FILES)"; \
+	    if [ $$ref != checkout ]; then \
+	        rm -rf $(AREA)/$$ref; mkdir -p $(AREA)/$$ref; \
+	        git archive $$ref rtl | tar -x -C $(AREA)/$$ref; \
+	        files=$$(for file in $(RTL_FILES); do printf '%s ' $(AREA)/$$ref/$$file; done); \
+	    fi; \
+	    $(MAKE) --no-print-directory synth FLOW_VARIANT=area_$$ref RTL_FILES="$$files" \
+	        > $(AREA)/synth_$$ref.log 2>&1 || { tail -5 $(AREA)/synth_$$ref.log; exit 1; }; \
+	    $(MAKE) --no-print-directory synth FLOW_VARIANT=area_$${ref}_hier SYNTH_HIERARCHICAL=1 \
+	        RTL_FILES="$$files" > $(AREA)/synth_$${ref}_hier.log 2>&1 || { tail -5 $(AREA)/synth_$${ref}_hier.log; exit 1; }; \
+	    netlists="$$netlists $$ref=$(AREA_OUT)/area_$$ref/1_2_yosys.v"; \
+	    netlists="$$netlists $${ref}_hier=$(AREA_OUT)/area_$${ref}_hier/1_2_yosys.v"; \
+	    elaborated="$$elaborated $$ref=$(AREA_OUT)/area_$$ref/1_1_yosys_canonicalize.rtlil"; \
+	done; \
+	python3 scripts/area_report.py $(AREA_LIB) $$netlists > $(AREA)/report.txt; \
+	python3 scripts/coarse_ops.py $$elaborated >> $(AREA)/report.txt; \
+	echo "area-report: $(AREA)/report.txt"
 
 # ------------------------------------------------------------------------------
 # Scan shift and reset X-check
@@ -256,7 +315,9 @@ reset-xcheck:
 # ycc_line_start unknown. A window that passes lines not yet written must leave Y or C
 # unknown in results past the pre-roll, with every control output known. A
 # restart read latency of 40 cycles returns the old reads before the new
-# frame writes, and must fail the restart phase for want of a meeting. A work
+# frame writes, and must fail the restart phase for want of a meeting. The
+# demodulation sign of yc_blend read without its fill mask must leave Y or C
+# unknown in the first 2D results. A work
 # term of the root gates stuck at 1, in the top level or in yc_comb2d, must
 # leave run_q high after every channel is disabled.
 XCHECK_FAULTS = build/own/xcheck_fault
@@ -280,14 +341,16 @@ reset-xcheck-fault:
 	else \
 	    echo "reset-xcheck-fault: the window failure was not the planted one"; exit 1; \
 	fi
-	@if scripts/reset_xcheck.sh --fault tests/faults/bank_reset.patch; then \
-	    echo "reset-xcheck-fault: the bank-reset fault passed"; exit 1; \
-	fi
-	@if grep -q '^X on ycc_y or ycc_c with ycc_valid high in the first 2D' $(XCHECK_FAULTS)/bank_reset/sim.log; then \
-	    echo "reset-xcheck-fault: the bank-reset fault was caught"; \
-	else \
-	    echo "reset-xcheck-fault: the bank-reset failure was not the planted one"; exit 1; \
-	fi
+	@for fault in bank_reset negate_mask; do \
+	    if scripts/reset_xcheck.sh --fault tests/faults/$$fault.patch; then \
+	        echo "reset-xcheck-fault: the $$fault fault passed"; exit 1; \
+	    fi; \
+	    if grep -q '^X on ycc_y or ycc_c with ycc_valid high in the first 2D' $(XCHECK_FAULTS)/$$fault/sim.log; then \
+	        echo "reset-xcheck-fault: the $$fault fault was caught"; \
+	    else \
+	        echo "reset-xcheck-fault: the $$fault failure was not the planted one"; exit 1; \
+	    fi; \
+	done
 	@if scripts/reset_xcheck.sh --restart-latency 40; then \
 	    echo "reset-xcheck-fault: the short restart latency passed"; exit 1; \
 	fi
@@ -588,7 +651,7 @@ fill-bound-fault:
 # any miss that signoff/pending does not list. The checks that read nothing
 # of the sign-off run go beside it, which saves their half hour; gated-share
 # and power-ratio read its activity and power report, so they follow it.
-OWN_BESIDE = reset-xcheck reset-xcheck-fault scan-shift scan-shift-fault \
+OWN_BESIDE = reset-xcheck reset-xcheck-fault bench-extra bench-extra-fault scan-shift scan-shift-fault \
              check-floorplan check-floorplan-fault check-clocks check-clocks-fault \
              power-idle views read-back read-back-fault views-compare views-compare-fault \
              fill-bound fill-bound-fault

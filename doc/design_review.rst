@@ -22,6 +22,11 @@ read only the requirements and the specification.
 DR-25 was found after the RTL freeze, when a bench case was written to make
 the meeting of Table 8 of the interface happen. It needed no RTL change.
 
+DR-26 and DR-27 come from a review of the area recovery (commit 51a33dc,
+run record Area recovery) by a reviewer who had no part in it, against the
+requirements, the specification and the interface. DR-28 was found while
+the case for DR-26 was written.
+
 .. list-table:: Table 1. Findings, fixes and coverage
    :header-rows: 1
    :widths: 6 9 35 30 20
@@ -263,3 +268,127 @@ the meeting of Table 8 of the interface happen. It needed no RTL change.
      - Bench case ``restart``, in runs ``lock`` (DRAM data from before the
        write) and ``flags`` (from after it), three meetings each, every
        result bit-exact; the four-state reset simulation.
+   * - DR-26
+     - moderate
+     - The fill masks of the centre fbv in yc_framecomb and of the
+       demodulation sign in yc_blend could be removed without a failing
+       bench run. After an rst_n of one to three cycles the bank positions
+       keep entries from before it, and results 4 to 13 of a channel that
+       restarts with its frame comb in use differ. The bench's resets were
+       4 or 40 cycles long, or came while the frame comb was not in use,
+       and the four-state check hides the unknown fbv.
+     - No RTL change. Case ``reset_comb``, run by ``make bench-extra``
+       because the sign-off allows twelve bench runs: resets of one, two and
+       three cycles in the last line of a frame while channels 0 and 1 use
+       the frame comb, and short lines at the start of each restart frame,
+       so that results within the bank depth read a centre line with
+       samples. The demodulation-sign mask removed is a planted fault of
+       ``make reset-xcheck-fault``.
+     - ``make bench-extra`` passes, and ``make bench-extra-fault`` fails
+       with either mask removed (planted faults ``fbv_mask`` and
+       ``negate_mask``); ``make reset-xcheck-fault`` (``negate_mask``).
+   * - DR-27
+     - minor
+     - The specification (sections 2.2 and 10), the README and a comment
+       of the four-state bench still described the bank reset and 53.4%,
+       and the trials that the commit cites had no record.
+     - Specification 2.2 describes the fill counts and section 10 the
+       recovery; the run record Area recovery gives every trial. The
+       window selects go back to one copy per channel on a placed figure
+       alone, against routed misses on those paths in runs full-1 and
+       full-3.
+     - The next full run judges the routed window paths.
+   * - DR-28
+     - moderate
+     - Two frames after a reset in line 2, a long line followed by lines
+       of one or two samples makes results leave 33 to 35 samples after
+       their own, over the bench's limit of 32, while the reader's lead
+       runs out (specification 7.6). Release 1.2 does the same.
+     - None yet. The case ``reset_short`` is kept as a listed miss outside
+       the sign-off's bench runs.
+     - ``make latency-miss`` fails with 11 errors on 51a33dc and on
+       c1842b2.
+
+2. Surviving mutants
+====================
+
+The sign-off's mutant check inverts or sticks one bit of an operator,
+condition, constant or register at a time. In run full-6 it caught 93.3%
+and 90.0% of its two sets, against limits of 85% of 30 and 70% of 20, and
+four mutants survived. On the RTL of the area recovery (commit 51a33dc) it
+caught 90.0% and 90.0%, and a fifth mutant survives, drawn at the new work
+term of run_q. For three of the survivors no port sequence tells the mutant
+from the design, and two change only power. Table 2 gives each with its
+written argument and the runs behind it.
+
+.. list-table:: Table 2. Surviving mutants
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Mutant
+     - Argument
+     - Runs
+   * - Stall register without its reset (``core_reset_n`` stuck at 1 in
+       u_stall)
+     - The register loads the frame store's waiting and request terms
+       instead of 0. Whenever the registered reset is low, the frame store
+       has been in reset since the edge before, so both terms are 0 and the
+       register takes 0 in every reset cycle either way, also in a
+       one-cycle rst_n during a stall.
+     - Traced in every cycle of bench runs ``reset_core``, ``stalls``,
+       ``overflow`` and ``reset_lite``, stall_q is the same in both.
+   * - Line buffer's ``fetch_start`` stuck at 0
+     - The moves that a disable or lite_rst_n left listed are kept and run
+       after the restart. They write only word W, the old line's last word,
+       and end before any stored word 1 or later. After a restart a line is
+       read at word W only if it stored word W itself, which rewrites word
+       W of every older line.
+     - The ``settings`` case and the lite_rst_n restart of the gating
+       sequence run stale moves, and every result stays exact.
+   * - yc_comb2d work term stuck at 1
+     - The root gates stay open, which changes power and no output.
+     - The testbench cannot see it at the ports. The four-state check
+       (``make reset-xcheck``) requires run_q to be low 300 cycles after
+       every channel is disabled, and fails on this mutant (planted fault
+       ``comb2d_busy``).
+   * - Registered-reset term of ``unit_work_net`` stuck at 1 in the top
+       level
+     - run_q never falls, so the root gates stay open, which changes power
+       and no output.
+     - As above, planted fault ``run_stuck`` of ``make reset-xcheck-fault``.
+   * - Frame store's work term ``fetch_valid || reserve_count != 0 ||
+       m_axi_awvalid || m_axi_wvalid`` stuck at 0
+     - run_q never changes, because each part of the term holds only in
+       cycles in which another work term holds as well. The line buffer
+       keeps its own fetch_valid with the same load and stall, behind a
+       root gate with the same enable, and the frame store is in reset
+       whenever the line buffer is, so the line buffer's copy is set
+       whenever the frame store's is. An AXI4 write valid belongs to the
+       newest write, which cannot have its response yet, because AXI4
+       answers a write only after its address and its data are taken and
+       rst_n resets the DRAM controller as well (specification 2.2). The
+       count of unanswered writes is then at least 1. A reserved word is
+       either in the fetch stage, where fetch_valid is set, or ready in the
+       writer queue. A ready word waits only behind a write valid or at the
+       limit of 255 writes, and it is issued in the first cycle in which
+       neither holds it. With no write valid and no unanswered write, the
+       head word can therefore be ready only in the cycle after its push,
+       and the line buffer's slot_valid is set in that cycle. Reads in
+       flight are a work term of their own and are not part of the mutated
+       term.
+     - A monitor of the term, attached for one trial and not kept in the
+       repository, never saw it hold alone in the twelve bench runs, nine
+       more with random ready and latency, and a case with WREADY held low
+       while every channel was disabled (415 cycles with words reserved
+       and a write valid). The mutant passed all of these runs. The
+       argument leaves out only a DRAM controller that breaks AXI4 with a
+       write response before the write's address or data is taken.
+
+The restart case (Table 8 of the interface, DR-25) passes in both read
+orders, and so does the four-state restart phase, but neither fails when
+the read buffer's discard at a channel start is removed. That was a trial
+on a copy of the RTL, which is not kept. The words that the discard
+removes are freed at later line starts, before the new frame fetches
+anything. That the read order is free rests on the traces of the two
+orders, in which only the three read beats of the met words differ, and on
+specification 7.6.

@@ -16,11 +16,20 @@ each channel into luma and chroma with a motion-adaptive blend of a 2-D comb
 and a frame comb, and delivers 10-bit Y with Cb/Cr 4:2:2. Each channel carries
 NTSC-M or PAL-B/G/D/I, sampled at four times the subcarrier and burst-locked.
 
-The block is one flat level in IHP SG13G2 with about 32,000 standard cells and
-eight RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs. Frame stores lie in external DRAM
+The block is one flat level in IHP SG13G2 with eight
+RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs. Frame stores lie in external DRAM
 behind a 64-bit AXI4 master. Registers are reached over AXI4-Lite on a clock
 of half the core rate. The ports and registers are specified in the
 sandspit_yc interface document.
+
+The requirements estimate about 32,000 standard cells. The planned size is
+corrected to 36,361 logic cells (buffers, ties and SRAMs left out), which
+the first synthesis gave at BPF_TAPS = 11, the accepted setting nearest the
+estimate (run synth-taps). No tap setting reaches 32,000, because the plan's
+unit table counted flops and not the line buffer's window and SRAM
+scheduling multiplexers, which dominate the front end. The count measured
+after the area recovery is 35,757 logic cells (run record Area recovery,
+trial area-9).
 
 Table 1 gives the fixed names.
 
@@ -77,7 +86,11 @@ master. After rst_n a channel restarts only at a frame_start, as at a
 channel start. rst_n is also the ARESETn of the AXI4 interface, so the DRAM
 controller's port is reset with it. SRAM contents are kept. Pipeline data
 registers have no reset, because no result reads them before a valid slot
-has loaded them. Every result that leaves with ycc_valid high is therefore
+has loaded them. A filter bank is cleared through its fill count, the number
+of entries loaded since rst_n held at the bank's depth. An entry beyond the
+count reads as zero, so the bank's data registers have no reset. The frame-back
+slot and base of a line are read only while the line's valid bit is set, and
+have no reset either. Every result that leaves with ycc_valid high is therefore
 defined, including the first 2D results of each channel after rst_n
 (section 5.6).
 
@@ -622,9 +635,14 @@ die adds margins of 10.08 um at the sides and 7.56 um at top and bottom,
 which keeps the 3:2 outline, and is 2458.56 by 1644.30 um (4.043 mm^2). An
 RTL change after the freeze needs a reason from a report, a review or a
 failing test, and keeps the outline. The changes for idle power, the reset
-of the filter banks and the window selects (sections 2.2, 5.6 and 9) bring
+of the filter banks and the window selects (sections 2.2, 5.6 and 9) brought
 the standard cells to 922,065 um^2, so the starting utilization at the
-frozen outline is 53.4%.
+frozen outline was 53.4%. The area recovery that followed, for that reason,
+clears the filter banks through fill counts instead of a reset on every bit
+(section 2.2), keeps one copy of the window selects per channel instead of
+one per window lane, and leaves the frame-back slot and base of a line
+without reset. It brings the standard cells to 862,593 um^2 and the starting
+utilization back to 51.9% (run record Area recovery, trial area-9).
 
 The SRAMs form four facing pairs in the corners, one pair per channel
 (north-west channel 0, north-east 1, south-west 2, south-east 3). In a north

@@ -255,8 +255,9 @@ sharing the machine for part of it. Its last line::
 
 Every other check passed: design, bench, coverage (99.65% of lines,
 98.93% of branches), mutants (93.3% and 90.0%, the four survivors of the
-README), gatesim, size, equiv, rtl, structure, crossings, placement,
-macros, grid, routing, antenna, power, ir (0.162%, 1.944 mV), drc (no
+design review, section 2), gatesim, size, equiv, rtl, structure,
+crossings, placement, macros, grid, routing, antenna, power, ir (0.162%,
+1.944 mV), drc (no
 marker; density not checked), lvs, corners, parasitics, clocks, sdc,
 constrained, exceptions and goals (die area 4,042,610 um^2). The run was
 given ``--record`` and renewed ``runs/signoff.csv``. The clocks check gave
@@ -422,3 +423,8 @@ views hold unique names. The base variant's database keeps the two.
   which equalled the sign-off's in full-2 and in round 0 here.
 * Hold at the SRAM inputs was judged by the sign-off only.
 
+12. Release 1.0
+===============
+
+Full-3 is release 1.0. It missed setup at the slow corner by 0.484 ns
+(section 6), so release 1.0 was not signed off.

@@ -202,8 +202,9 @@ Table 2 gives the slack of each mode at each corner. TNS is 0 everywhere.
      - +0.139, +0.085, +0.042
 
 The other checks: coverage 99.65% of lines and 98.93% of branches,
-mutants 93.3% and 90.0% (the four survivors of the README), IR 0.149%
-(1.789 mV), DRC without a marker on the filled GDS (density not checked),
+mutants 93.3% and 90.0% (the four survivors of the design review,
+section 2), IR 0.149% (1.789 mV), DRC without a marker on the filled GDS
+(density not checked),
 LVS clean on the filled GDS, 48.059 mW at the typical corner, 64.4%
 utilization after the ECO with 67,853 placed cells, 5,444,140 um of wire
 and 507,180 vias. The clocks check gave a mean core_clk arrival of
@@ -364,3 +365,46 @@ extra decks found no marker (section 5).
 * The ECO trials on full-3's database were judged by the ECO's own
   extraction, which equalled the sign-off's on full-4 (section 1).
 * The SRAMs are black boxes to DRC and LVS.
+
+10. Release 1.1
+===============
+
+Full-4 is release 1.1, signed off with the verdicts of section 5. Its
+setup slack of +0.199 ns at the slow corner holds without the metal fill.
+With the fill drawn as one grounded net, full-4's ECO database misses setup
+by 0.359 ns (run fill-bound-1, record "Metal fill in the extraction").
+
+The views were built by ``make views`` from the ECO stage's database of
+full-4 and read back by ``make read-back`` (section 7). Table 5 gives them,
+with sizes in decimal units.
+
+.. list-table:: Table 5. Views of release 1.1
+   :header-rows: 1
+
+   * - View
+     - File
+     - Size
+   * - GDS with fill
+     - ``sandspit_yc.gds``
+     - 121.1 MB
+   * - LEF abstract
+     - ``sandspit_yc.lef``
+     - 218 kB
+   * - Liberty, slow and fast
+     - ``sandspit_yc_slow_1p08V_125C.lib``,
+       ``sandspit_yc_fast_1p32V_m40C.lib``
+     - 310 kB each
+   * - Netlist, without and with supply pins
+     - ``sandspit_yc.v``, ``sandspit_yc.pg.v``
+     - 10.7 MB, 12.7 MB
+   * - SPEF, max RC and min RC
+     - ``sandspit_yc_rcmax.spef``, ``sandspit_yc_rcmin.spef``
+     - 80.5 MB each
+   * - SDC for the chip
+     - ``sandspit_yc.sdc``
+     - 23 kB
+
+``make signoff`` or ``make views`` builds them into ``build/views/``. The
+LEF and both Liberty files are committed, compressed, in
+``views/release-1.1/`` as the reference for later releases. The GDS,
+netlists and SPEF are not committed.

@@ -243,3 +243,93 @@ floorplan, then the placed cell area over the core area.
      - TM2.c only
      -
      - Sixth full pass, section 8
+   * - area-1
+     - RTL of c1842b2 with filter banks masked by fill bits
+     - detailed placement
+     - -0.276
+     - -0.72
+     - -0.327
+     - not run
+     - not run
+     - 2.09 (52.56%)
+     - Area recovery
+   * - area-2
+     - area-1, window selects one copy per channel
+     - detailed placement
+     - +0.371
+     - 0
+     - -0.320
+     - not run
+     - not run
+     - 2.07 (52.04%)
+     - Area recovery
+   * - area-3
+     - area-2, only the sample offset per channel
+     - synthesis
+     -
+     -
+     -
+     - not run
+     - not run
+     - 2.07 (52.06%)
+     - Area recovery
+   * - area-4
+     - area-2, every window select from the fetch stage
+     - detailed placement
+     - +0.488
+     - 0
+     - -0.298
+     - not run
+     - not run
+     - 2.07 (51.98%)
+     - Area recovery
+   * - area-5
+     - area-4, rst_n joins the work terms last
+     - detailed placement
+     - +0.221
+     - 0
+     - -0.320
+     - not run
+     - not run
+     - 2.07 (52.02%)
+     - Area recovery
+   * - area-6
+     - area-4, fill counts
+     - synthesis
+     -
+     -
+     -
+     - not run
+     - not run
+     - 2.06 (51.96%)
+     - Area recovery
+   * - area-7
+     - area-2, flag banks reset, frame-back slot and base without reset
+     - synthesis
+     -
+     -
+     -
+     - not run
+     - not run
+     - 2.07 (52.06%)
+     - Area recovery
+   * - area-8
+     - area-2, fill counts, frame-back slot and base without reset
+     - detailed placement
+     - -0.150
+     - -0.38
+     - -0.328
+     - not run
+     - not run
+     - 2.06 (51.96%)
+     - Area recovery
+   * - area-9
+     - 51a33dc (area-8, late inputs of run_q and writes_open last)
+     - detailed placement
+     - +0.564
+     - 0
+     - -0.350
+     - not run
+     - not run
+     - 2.06 (51.94%)
+     - Area recovery

@@ -73,7 +73,8 @@ close $report
 set utilization [expr {$chip_area / ($core_width * $core_height)}]
 result "outline frozen" [expr {[near $core_width 2438.40 0.005] && [near $core_height 1629.18 0.005]}] \
     [format "core %.2f x %.2f um" $core_width $core_height]
-result "start utilization" [expr {$utilization <= 0.56}] [format "%.1f%% (at most 56%%)" [expr {100 * $utilization}]]
+result "start utilization" [expr {$chip_area > 0 && $utilization <= 0.52}] \
+    [format "%.2f%% (at most 52.00%%)" [expr {100 * $utilization}]]
 
 # ------------------------------------------------------------------------------
 # SRAM pairs

@@ -1003,6 +1003,51 @@ def reset_core():
     return case
 
 
+def short_line_resets(name, short, line):
+    cfg = [PAL_3D, NTSC_3D, PAL_3D, PAL_3D]
+    case = Case(name, 0b0011, 0x0C000000, cfg)
+
+    def pal_length(frame, number):
+        return short[frame] if frame in short and number < 4 else 91
+
+    case.feed(0, Source(frames(17, 5, pal_length), PAL, 91, Picture(110), 0))
+    case.feed(1, Source(frames(17, 5, 90), NTSC, 90, Picture(111), 1))
+    rates = [Fraction(150, 1000), Fraction(140, 1000), 0, 0]
+    stagger(case)
+
+    # Resets of one to three cycles in mid-line while both channels use the
+    # frame comb, so that the banks still hold entries from before each
+    # reset when the channels start again at their next frame.
+    resets = []
+    for frame, width in ((5, 1), (9, 2), (13, 3)):
+        case.run(rates, until=case.until_sample(0, case.sources[0].index(frame, line, 60)))
+        resets.append(case.cycle)
+        case.event(EVENT_RESET_FOR, width)
+    case.run(rates)
+    for cycle in resets:
+        if not case.clear_of_frame_starts(cycle, 100, 100, (1,)):
+            raise RuntimeError(f"{name}: a frame start of channel 1 is near a reset")
+    return case
+
+
+def reset_comb():
+    # The frames after the resets begin with short lines in channel 0, so
+    # that a result's centre line already holds samples within the bank
+    # depth. Each reset comes in the last line of a frame, because words of
+    # the line being written can be lost from the writer queue, and a short
+    # line of the next frame leaves the words of its frame slot past its end
+    # to be read two frames later.
+    return short_line_resets("reset_comb", {6: 1, 10: 2, 14: 3}, 4)
+
+
+def reset_short():
+    # The same resets in line 2, with the frames two later also short so
+    # that no frame comb reads past a short line. A long line followed by
+    # lines of one or two samples makes results leave more than 32 samples
+    # after their own, so this case is a listed miss outside the bench runs.
+    return short_line_resets("reset_short", {6: 1, 8: 1, 10: 2, 12: 2, 14: 3, 16: 3}, 2)
+
+
 # ----------------------------------------------------------------------------
 # Directed sequences after a case
 # ----------------------------------------------------------------------------
@@ -1376,7 +1421,7 @@ def idle():
 
 
 CASES = (workload, mixed, stalls, lock, settings, overflow, flags, errors,
-         reset_core, reset_lite, idle)
+         reset_core, reset_lite, idle, reset_comb, reset_short)
 
 
 # ----------------------------------------------------------------------------

@@ -423,8 +423,8 @@ module reset_xcheck_tb;
     bit       late_seen [4]       = '{0, 0, 0, 0};
 
     // The first 2D results of a channel hold its pre-roll, which rst_n
-    // defines by clearing the filter banks. X there and X later are told
-    // apart in the log.
+    // defines by clearing the fill counts of the filter banks. X there and X
+    // later are told apart in the log.
     localparam int D = (BPF_TAPS - 1) / 2 + 4;
 
     initial begin

@@ -1,0 +1,382 @@
+.. ============================================================================
+.. flow.rst  Repair after routing, fill bound, views and sign-off
+.. ============================================================================
+
+=====================================
+sandspit_yc flow
+=====================================
+
+1. Flow
+=======
+
+sandspit_yc is built by OpenROAD-flow-scripts with the ihp-sg13g2 platform
+and the project's own Tcl hooks. The stock stages, from synthesis to the
+final report and the GDS with metal fill, build the routed database of the
+base variant. The ECO stage then repairs that database in a flow variant of
+its own (section 2), and the sign-off judges the repaired database
+(section 5). Every stage is redone when the content of its inputs changes.
+
+The flow's estimates of wire parasitics (``flow/layer_rc.tcl``) are fitted
+to the sign-off's extraction of a routed database by
+``scripts/fit_layer_rc.py``, with the corner's capacitance scale (1.12 at
+the slow corner, 0.88 at the fast one). The final timing of each corner
+reads the sign-off's extraction as well.
+
+2. Repair after routing
+=======================
+
+2.1 Rounds
+----------
+
+``make eco`` takes the routed database of the base variant
+(``6_final.odb``) into the flow variant ``eco`` and repairs it in rounds.
+Each round reads the parasitics of the sign-off's extraction at the slow
+and fast corners, with the metal fill of the routed database's filled GDS
+drawn as one grounded net. The fill is drawn as ``make fill-bound`` draws it
+(section 3), less the pieces that a changed route or a new cell takes, so
+setup and hold are repaired and judged with the fill's capacitance. Nets
+that a repair changes are estimated from placement with the wire
+capacitance raised by 8%, the share that the grounded fill added in run
+fill-bound-1.
+
+Placement estimates can miss a net's route by far. The worst path of run
+full-5 looked 1.6 ns better on them than extracted. Before any other edit,
+the round therefore sizes up, on the extracted loads with the fill, every
+driver on a setup path within 0.4 ns whose output slew is over 0.5 ns,
+launching flops included. buf_1, buf_2, inv_1 and inv_2 become buf_4 or
+inv_4, and other cells take the next drive strength of their family. The
+sized nets keep their routes and are extracted again, and the size-up
+repeats while a driver qualifies. A pass that lowers the worst slack is
+undone.
+
+The round then makes these edits in order:
+
+#. every clock net of more than 8 sinks is split;
+#. each SRAM input whose slew is over the SRAM's own limit less the slew
+   margin is buffered;
+#. slew, capacitance and fanout are repaired with 25% margins, and any
+   driver still over the standard cells' limit is buffered (cells that the
+   kit makes in one size only);
+#. setup is repaired to +0.2 ns, again while a pass gains, and then hold;
+#. only the new and resized cells are legalized, and the changed nets are
+   routed again.
+
+buf_1 is kept out of the repair, because routing lengthens the nets that it
+sizes on estimates.
+
+2.2 Kept rounds
+---------------
+
+A round is kept when it converges against the last kept round, which means
+that none of the misses grows and at least one shrinks. The misses are the
+total negative slack of setup and of hold over both corners and the counts
+of slew, capacitance, fanout and router misses. The worst slack alone does
+not decide, because rerouting can lengthen a few repaired nets, and the
+next round repairs them on their extracted parasitics.
+
+A round whose setup and hold misses shrink while a pin count grows only
+steps. The next round repairs from it, but it is not kept. In run
+eco-trials-2 a round 1 met setup with the fill and left three SRAM inputs,
+whose untouched nets the router had detoured, over their slew limit. Round
+2 buffered them and met every figure.
+
+The stage stops when a round meets every target, when a round neither
+converges nor steps, or after three rounds. A round took 18 to 50 minutes
+in runs full-3 and full-4, and 30 to 60 minutes with the fill drawn (runs
+eco-fill-1 and eco-trials-2). The kept database is finished by the stock
+final report and GDS steps of the ``eco`` variant, and it is the database
+that ``make signoff`` judges. ``-D flow_variant=base`` on a sign-off run
+judges the routed database ahead of the repair.
+
+2.3 Net names
+-------------
+
+insert_buffer numbers buffers and nets from one counter, so the clock-tree
+stage can leave a buffer with the name of a net (root_delay36599 and
+root_delay36600 after the tree of run full-3). Verilator refuses such a
+netlist (record "Third full pass", section 9). The ECO stage renames those
+nets before anything else, so the final netlist and the views hold unique
+names. The base variant's routed database keeps them, so ``make
+scan-shift`` runs on the ECO stage's database and not on that one.
+
+3. Metal fill in the timing
+===========================
+
+3.1 Bound
+---------
+
+The metal fill is in the filled GDS alone and keeps 0.42 um from the
+routes. The sign-off extracts its parasitics from the routed database,
+which holds no fill, and its extraction skips fill objects as well, so the
+sign-off's timing leaves out the fill's coupling to the routes.
+
+``make fill-bound`` therefore draws the metal fill of the filled GDS
+(datatype 22 of Metal1 to Metal5 and TopMetal1) into a copy of the database
+as special wires of one ground net, FILL_GND, and runs the sign-off's
+timing checks on that copy and on the database without fill. Grounded fill
+loads the routes more than the real floating fill does, so its setup
+slacks bound the effect of the fill from above. The floating fill's own
+effect lies between the two and is not measured. The grounded fill does not
+bound hold, because it also raises the capacitance of the clock nets and so
+moves hold either way. Its hold figures are measurements, not bounds.
+``BOUND_ODB`` names the routed database (the ECO stage's by default) and
+``BOUND_GDS`` its filled GDS. The report is
+``build/own/fill_bound/fill_bound.rpt``.
+
+The target fails when any of the following holds:
+
+* a layer has no fill;
+* the database does not hold every rectangle of the GDS;
+* the total wire capacitance gains less than 1% at a corner;
+* a sample net of 10 fF or more does not gain;
+* a slack with the grounded fill is negative;
+* any check of either run fails.
+
+The sample nets are those of the worst setup path without fill and the ten
+nets of largest capacitance. The run without fill is kept while the inputs
+that it recorded are unchanged. ``make fill-bound-fault`` gives the target
+the unfilled stream beside the GDS and the fill written as fill objects,
+and passes only if the first fails on the shape count and the second on
+capacitance alone.
+
+3.2 Results
+-----------
+
+Table 1 gives the result on full-4's ECO database (release 1.1, run
+fill-bound-1) and on full-6's (release 1.2, ``make fill-bound`` in run
+full-6).
+
+.. list-table:: Table 1. Timing without and with the grounded fill
+   :header-rows: 1
+
+   * - Figure
+     - Full-4 without fill
+     - Full-4 grounded fill
+     - Full-6 without fill
+     - Full-6 grounded fill
+   * - Wire capacitance, slow corner
+     - 1154.8 pF
+     - 1246.2 pF (+7.9%)
+     - 1156.2 pF
+     - 1249.5 pF (+8.1%)
+   * - Setup WNS, func and capture, slow
+     - +0.199 ns
+     - -0.359 ns, TNS -0.666 ns
+     - +0.389 ns
+     - +0.165 ns
+   * - Setup WNS, func and capture, typical and fast
+     - +1.682 ns, +2.415 ns
+     - +1.624 ns, +2.387 ns
+     - +1.677 ns, +2.412 ns
+     - +1.620 ns, +2.385 ns
+   * - Setup WNS, shift, slow
+     - +15.309 ns
+     - +15.142 ns
+     - +15.309 ns
+     - +15.142 ns
+   * - Hold WNS, slow, typical, fast
+     - +0.139, +0.085, +0.042 ns
+     - +0.143, +0.084, +0.031 ns
+     - +0.139, +0.086, +0.043 ns
+     - +0.142, +0.089, +0.050 ns
+
+On full-4 the five endpoints that missed were line-buffer slot registers
+behind the channel 0 window offsets, whose minimum-size drivers (inv_1,
+buf_1, buf_2 and the offset flops) carried 90 to 280 fF (record "Metal fill
+in the extraction"). ``make signoff`` runs ``make fill-bound`` and its
+planted fault among the own checks, so a negative slack with the grounded
+fill fails the own verdict, and the ECO stage repairs with the fill drawn
+the same way (section 2).
+
+In full-6 the ECO sized those drivers up. The worst path with the grounded
+fill is again one of them (``offset_hot_q[3]`` of channel 0's window 0 to
+``slot_x1[8]``, +0.165 ns), while the worst without fill starts at the
+m_axi_wready input (+0.389 ns). The ECO's own extraction with the fill gave
++0.264 ns for the same database. It draws the fill of the routed database
+before the repair, less the pieces that changed routes take, whereas ``make
+fill-bound`` draws the fill that the GDS step made after the repair.
+
+4. Hand-off views
+=================
+
+4.1 Views and read-back
+-----------------------
+
+``make views`` writes GDS, LEF, Liberty at the slow and fast corners,
+netlists, SPEF and the macro's SDC into ``build/views/`` from the routed
+database that ``VIEWS_ODB`` names (the ECO stage's by default). Apart from
+the GDS, the views are built without fill. ``make read-back`` places the
+macro from its views in a small die and checks its pins, obstructions,
+antenna data and port timing. ``make density`` runs the kit's density rules
+on the filled GDS (section 5.2). The views, how they are made and the
+read-back's rules are given in the document "sandspit_yc integration",
+sections 1 and 9.
+
+4.2 Views comparison
+--------------------
+
+A chip that placed release 1.1 must be able to take a new release in its
+place. ``make views-compare`` checks the LEF and Liberty in ``VIEWS``
+(``build/views/`` by default) against release 1.1's, which are committed in
+``views/release-1.1/``. It fails on any of the following:
+
+* a change of the outline, or of a pin, its direction, use, layers or
+  shapes;
+* an obstruction on area that release 1.1 left free;
+* a Liberty pin, timing arc or table that is missing or new.
+
+Obstructions are compared as the union of their rectangles on each layer.
+Changed table values, capacitances and limits are the new timing and are
+only reported, as the largest change per port group at each corner. ``make
+views-compare-fault`` plants three faults in copies of the reference (a pin
+moved by one track, a pin renamed and a setup arc removed) and must see
+exactly those fail.
+
+Table 2 gives the largest change of the timing values per port group for
+release 1.2 against release 1.1 (run full-6), at the slow corner with the
+fast corner in parentheses.
+
+.. list-table:: Table 2. Largest timing change per port group, release 1.2
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - Arcs
+     - Largest change, slow (fast)
+   * - clocks
+     - 2
+     - 4
+     - +0.009 ns, clk max_clock_tree_path (+0.005 ns)
+   * - comp\_\*
+     - 19
+     - 38
+     - +0.011 ns, comp_channel[0] hold (+0.005 ns)
+   * - m_axi\_\*
+     - 250
+     - 277
+     - -0.704 ns, m_axi_wdata[34] clock to output (-0.267 ns,
+       m_axi_rdata[16] setup)
+   * - resets
+     - 2
+     - 4
+     - +0.004 ns, rst_n setup (+0.002 ns)
+   * - s_axil\_\*
+     - 106
+     - 145
+     - -0.633 ns, s_axil_wdata[29] setup (-0.263 ns)
+   * - scan
+     - 17
+     - 28
+     - -0.873 ns, scan_in[6] setup (-0.255 ns)
+   * - ycc\_\*
+     - 26
+     - 26
+     - -0.020 ns, ycc_y[5] clock to output (-0.007 ns)
+
+Every largest change is a faster arc (lower clock to output or smaller
+setup requirement) except for the small rises on the clock tree, comp\_\*
+hold and rst_n setup.
+
+5. Sign-off
+===========
+
+5.1 make signoff
+----------------
+
+``make signoff`` builds the design to GDS, repairs it after routing
+(``make eco``) and runs ``signoff run signoff/sandspit_yc.toml`` on the
+repaired database, in modes func, shift and capture at the slow and fast
+corners. Beside that run it runs the sign-off power check a second time on
+the bench's idle run, and the project's own checks, each with its planted
+fault. ``gated-share`` and ``power-ratio`` read the sign-off run's activity
+and power report, so they run after it. Table 3 gives the own checks.
+
+.. list-table:: Table 3. Own checks of make signoff
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Limit
+   * - Scan shift through every chain of the final netlist, capture at the
+       input boundary flops
+     - ``scan-shift``
+     - every chain shifts back after its length, every probed flop
+       captures its port
+   * - Four-state reset simulation (Icarus), then channel 0 restarted while
+       reads of its old lines are out under an 80-cycle read latency
+     - ``reset-xcheck``
+     - no control output unknown after reset, Y and C known in every
+       result, at least one frame-store write accepted while a read of its
+       address is out, run_q low 300 cycles after every channel is disabled
+   * - The locked testbench on case ``reset_comb``, a run beyond the
+       sign-off's twelve, on the RTL and on two planted faults
+     - ``bench-extra``
+     - BENCH PASS on the RTL, BENCH FAIL with the centre fbv or the
+       demodulation sign read without its fill mask
+   * - Frozen outline, starting utilization, keep-outs, pins, macros,
+       chains
+     - ``check-floorplan``
+     - the frozen core, starting utilization at most 52.00%, the
+       floorplan rules
+   * - Clock insertion, spread and SRAM lead, one corner a session
+     - ``check-clocks``
+     - at most 2.7 ns, spread 1.0 ns, means within 0.1 ns, SRAM lead 0.5
+       to 1.1 ns (slow)
+   * - Share of flops whose clock stopped in the workload's activity,
+       structural share beside it
+     - ``gated-share``
+     - at least 90%
+   * - Standard-cell idle power against workload power
+     - ``power-ratio``
+     - at most 15%
+   * - Hand-off views read back as a macro in a small die (after ``make
+       views``)
+     - ``read-back``
+     - pins on the specified sides, obstructions and antenna data, port
+       timing within 50 ps of the block's
+   * - Hand-off LEF and Liberty against release 1.1's (after ``make
+       views``)
+     - ``views-compare``
+     - same outline, pins and pin shapes, no obstruction on area that
+       release 1.1 left free, no arc missing or new
+   * - Timing with the metal fill drawn as one grounded net (section 3)
+     - ``fill-bound``
+     - every slack with the grounded fill at least 0, and the other
+       conditions of section 3.1
+
+``scripts/own_verdict.sh`` fails the target on any miss that
+``signoff/pending`` does not list. Rows of the own checks use the target's
+name as their key.
+
+The four-state simulation clocks every gate with an unknown enable at
+power-up, so it cannot see a bank whose gate lacks its reset term. Bench
+run ``reset_core`` covers that case with rst_n in mid-traffic. AXI4 IDs have
+no reset and are unknown until the first transfer of their channel. The
+four-state check judges them only while their valid is high, since an ID is
+payload of its address channel.
+
+5.2 Density
+-----------
+
+The sign-off configuration runs without the kit's density rules. They run
+in a configuration of their own (``signoff/sandspit_yc_density.toml``,
+``make density``) on the filled GDS. Only the chip's TopMetal2 fill can meet
+TM2.c, the kit's 25% global minimum on TopMetal2, because the block leaves
+TopMetal2 empty. TM2.c is therefore listed in ``signoff/pending`` for the
+density configuration. On full-6's GDS the density configuration, with the
+kit's extra decks, marked TM2.c alone (record "Sixth full pass",
+section 8).
+
+6. Not checked and open
+=======================
+
+The following are open or were not checked:
+
+* Antenna repair after detailed routing took three rounds of rerouting
+  (255, 31 and 1 diodes, about 3,900 s of the route stage's 7,580 s in run
+  full-4). A ratio margin of 50% in global routing's repair, up from 20%,
+  changed little (159 nets over after detailed routing in full-4, against
+  182 in full-3). The cause lies in how far the detailed routes depart from
+  the global ones and is not found yet.
+* The floating fill's own effect on timing is not measured (section 3.1).
+* TM2.c is not met by the block and is left to the chip (section 5.2).
