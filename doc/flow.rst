@@ -52,6 +52,11 @@ undone.
 The round then makes these edits in order:
 
 #. every clock net of more than 8 sinks is split;
+#. the lite_clk buffer chain ahead of its small tree is matched to
+   core_clk's mean register arrival within 0.05 ns, by removing chain
+   buffers at the port end while lite_clk is later, or adding sg13g2_buf_4
+   stages there while it is earlier (trial area-9-route, Area recovery
+   section 6);
 #. each SRAM input whose slew is over the SRAM's own limit less the slew
    margin is buffered;
 #. slew, capacitance and fanout are repaired with 25% margins, and any

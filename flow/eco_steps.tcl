@@ -499,9 +499,11 @@ proc register_mean {clock} {
 }
 
 # The lite_clk delay chain was matched to core_clk on placement estimates,
-# and the core_clk tree is faster once routed. Buffers of the chain leave
+# and either tree can come out faster once routed. Buffers of the chain leave
 # from the port end while lite_clk stays later than core_clk by more than
-# the tolerance and no removal overshoots by more than it.
+# the tolerance and no removal overshoots by more than it. While lite_clk is
+# earlier by more than the tolerance, buffers join the chain at the port end
+# as the clock-tree stage placed them (trial area-9: 0.324 ns earlier).
 proc trim_lite_chain {tolerance} {
     set block [ord::get_db_block]
     set port_net [[$block findBTerm lite_clk] getNet]
@@ -534,7 +536,22 @@ proc trim_lite_chain {tolerance} {
         odb::dbNet_destroy $output
         incr removed
     }
-    puts [format "eco: %d lite_clk chain buffers removed, lite_clk %.3f ns after core_clk" $removed $gap]
+
+    lassign [[$block findBTerm lite_clk] getFirstPinLocation] ok port_x port_y
+    set location [list [ord::dbu_to_microns $port_x] [expr {[ord::dbu_to_microns $port_y] + 20}]]
+    set added 0
+    set index 0
+    while {$gap < -$tolerance && $added < 16} {
+        while {[$block findInst lite_clock_delay_eco_$index] ne "NULL"} {
+            incr index
+        }
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [$port_net getName] -location $location \
+            -buffer_name lite_clock_delay_eco_$index -net_name lite_clock_delay_eco_$index
+        incr added
+        set gap [expr {[register_mean lite_clk] - [register_mean core_clk]}]
+    }
+    puts [format "eco: %d lite_clk chain buffers removed, %d added, lite_clk %.3f ns after core_clk" \
+        $removed $added $gap]
 }
 
 # ------------------------------------------------------------------------------

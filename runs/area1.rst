@@ -339,9 +339,112 @@ there results left up to 35 samples after their own, over the bench's limit
 of 32, in both RTLs. It is kept as a listed miss (``make latency-miss``,
 DR-28).
 
-6. Not done
+6. Trial route of area-9
+========================
+
+With the area and the placed timing met, area-9's placed database went on
+through the flow's clock tree, routing, final and ECO stages in the same
+build folder (``make eco FLOW_VARIANT=E``, ten threads, beside other work).
+It is a trial, not a release: the checkout was not clean, and the stages
+after placement did not start from an empty folder.
+
+* Clock tree (279 s): mean insertion core_clk 2.376 ns, lite_clk 2.369 ns
+  on placement estimates.
+* Global route: no overflow; after its repair, setup +0.262 ns and hold
+  +0.046 ns on estimates (release 1.2: +0.077 ns).
+* Detailed route (5,215 s for the stage): 0 violations, antenna repair
+  after routing on 164, 24 and 3 nets.
+* Final stage, extracted, without fill: slow setup +0.547 ns, hold
+  +0.107 ns slow and -0.017 ns fast (release 1.2: -0.087 ns and +0.002
+  ns).
+* ECO with the fill grounded: round 0 +0.249 ns slow setup, -0.005 ns fast
+  hold on 3 endpoints, 3 slew misses; round 1 stepped (+0.420 ns, hold
+  +0.140 and +0.050 ns, 4 slew and 2 capacitance misses); round 2 met
+  (+0.420 ns, +0.140 and +0.050 ns, no slew or capacitance miss).
+
+Every routed path, the window paths among them, has at least the +0.547 ns
+of the final stage, so the
+select revert did not bring back the misses of runs full-1 and full-3.
+
+The routed layout after the ECO (``scripts/layout_picture.py`` on the ECO
+stage's DEF) keeps the SRAM pairs in the corners and the standard cells in
+the cross between them.
+
+.. image:: area9_route.png
+   :width: 600
+
+The sign-off's timing checks (``signoff run --only
+corners,parasitics,slack,clocks,electrical``) on that ECO database, without
+the fill, gave the figures of Table 5. Electrical, clocks, corners and
+parasitics passed.
+
+.. list-table:: Table 5. Trial area-9 after the ECO, sign-off timing (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func, capture
+     - slow
+     - +0.565
+     - +0.122
+   * - func, capture
+     - typical
+     - +1.743
+     - +0.084
+   * - func, capture
+     - fast
+     - +2.455
+     - -0.009 (1 endpoint)
+   * - shift
+     - slow, typical, fast
+     - +14.665, +16.742, +17.892
+     - as func
+
+The hold miss is u_csr.ch_enable[2] (lite_clk) to u_input.enable_q[2]
+(core_clk), a crossing that the early lite_clk tree below makes tight. The
+ECO judged hold with the fill grounded (+0.050 ns), which the sign-off
+leaves out.
+
+``make check-clocks`` on the ECO database failed on the match of the two
+trees::
+
+    PASS  slow core_clk insertion mean 2.323, min 2.055, max 2.637 ns over 11717 registers (max at most 2.70)
+    PASS  slow lite_clk insertion mean 1.998, min 1.931, max 2.057 ns over 122 registers (max at most 2.70)
+    FAIL  slow core_clk and lite_clk means differ by 0.324 ns (at most 0.10)
+    FAIL  fast core_clk and lite_clk means differ by 0.213 ns (at most 0.10)
+
+The clock-tree stage matches lite_clk to core_clk with a buffer chain on
+placement estimates, and the ECO only removed chain buffers, for a lite_clk
+that routing had made late. Here routing made it 0.29 ns early. The ECO now
+adds sg13g2_buf_4 stages at the port end while lite_clk is earlier than core_clk
+by more than 0.05 ns.
+
+The ECO measures the trees on its own extraction, with the fill drawn as
+ground, and there the gap was smaller. The register means of the ECO
+database, by the ECO's own procedure, read::
+
+    fill-free extraction (as the sign-off and check-clocks)   lite_clk 2.079  core_clk 2.375 ns
+    extraction with the fill grounded (ECO round 2)            lite_clk 2.291  core_clk 2.438 ns
+
+The grounded fill slows lite_clk by 0.21 ns and core_clk by 0.06 ns, so a
+match on the ECO's parasitics leaves about 0.15 ns on the fill-free ones.
+
+The ECO stage was run again on the same routed database with the two-sided
+match (``make eco FLOW_VARIANT=E ECO_VARIANT=eco2``, 4,553 s). Round 1 added
+one buffer (-0.015 ns on the ECO's parasitics) and stepped on two
+capacitance misses, and round 2 met: slow setup +0.409 ns, hold +0.138 ns
+slow and +0.050 ns fast, with the fill grounded. ``make check-clocks`` still
+fails, with the trees 0.198 ns apart at the slow corner and 0.159 ns at the
+fast one (core_clk max 2.640 ns). The match must be made on the fill-free
+parasitics, or between the two, before release 1.3; that is open. The
+sign-off timing of this second ECO database was not run.
+
+7. Not done
 ===========
 
-Routing, the ECO and the sign-off of the recovered RTL belong to the next
-full run. Scan shift, gate-level simulation and idle power were not run on
-these trials.
+The sign-off of the recovered RTL, its own checks and its views belong to
+the next full run from an empty build folder (release 1.3). Scan shift,
+gate-level simulation, idle power, DRC and LVS were not run on these
+trials.

@@ -333,3 +333,16 @@ floorplan, then the placed cell area over the core area.
      - not run
      - 2.06 (51.94%)
      - Area recovery
+   * - area-9-route
+     - 51a33dc, trial area-9's placed database through clock tree,
+       routing, final and ECO in the same build folder
+     - ECO round 2 met with the grounded fill; sign-off timing without
+       fill: fast hold -0.009 (1 endpoint); check-clocks failed on the
+       match of the trees (0.324 ns apart)
+     - +0.565
+     - 0
+     - -0.009
+     - 0
+     - 0
+     - 2.06 (51.94%)
+     - Area recovery, section 6

@@ -85,9 +85,14 @@ or signed off. The runs are listed in [sandspit_yc runs](runs/runs.rst).
 - The reference model writes DRAM at once, so a case must not read words
   whose write a reset can cut from the writer queue
   ([Area recovery](runs/area1.rst), section 5).
-- The recovered RTL (51a33dc) has not yet been routed, repaired by the ECO
-  or signed off. Release 1.3 is the next full run from an empty build
-  folder ([Area recovery](runs/area1.rst), section 5).
+- The recovered RTL (51a33dc) is not signed off. Release 1.3 is the next
+  full run from an empty build folder. A trial route of it (area-9-route)
+  met setup (+0.565 ns slow) but missed fast hold by 0.009 ns on a
+  lite_clk to core_clk path, and its lite_clk tree came out 0.324 ns
+  earlier than core_clk against the 0.1 ns of `make check-clocks`
+  ([Area recovery](runs/area1.rst), section 6).
+  The ECO now also adds lite_clk chain buffers, which left 0.198 ns; the
+  match on fill-free parasitics is open.
 
 ## Release 1.2
 
