@@ -56,7 +56,10 @@ The round then makes these edits in order:
    core_clk's mean register arrival within 0.05 ns, by removing chain
    buffers at the port end while lite_clk is later, or adding sg13g2_buf_4
    stages there while it is earlier (trial area-9-route, Area recovery
-   section 6);
+   section 6). The round's parasitics carry the grounded fill, which
+   delays lite_clk more than core_clk, so the match subtracts the fill's
+   share of the gap. Round 0 measures that share by extracting the source
+   database without fill and again with it;
 #. each SRAM input whose slew is over the SRAM's own limit less the slew
    margin is buffered;
 #. slew, capacitance and fanout are repaired with 25% margins, and any

@@ -78,7 +78,9 @@ if {$round > 0} {
     split_clock_fanout 8
     eco_step clock_split
 
-    trim_lite_chain 0.05
+    set offset [string trim [read [set input [open $work_dir/lite_fill_offset]]]]
+    close $input
+    trim_lite_chain 0.05 $offset
     eco_step lite_trim
 
     buffer_macro_inputs $::env(ECO_SLEW_MARGIN) sg13g2_buf_2
@@ -187,6 +189,17 @@ if {![file exists $::env(ECO_FILL_GDS)]} {
 }
 if {$round == 0} {
     write_cell_list $work_dir/cells.txt
+
+    # Trial area-9's ECO matched the trees with the fill grounded, and
+    # check-clocks then read lite_clk 0.198 ns early without it. The fill
+    # slowed lite_clk by 0.21 ns and core_clk by 0.06 ns there.
+    foreach spef [write_corner_spefs ${stem}_free $::env(CORNERS)] corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+        file delete $spef
+    }
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    set free_gap [lite_gap]
 }
 puts "eco: [write_route_boxes $stem.routes $work_dir/cells.txt] route and cell boxes written"
 exec python3 $::env(ECO_FILL_SCRIPT) $::env(ECO_FILL_GDS) $stem.fill --clear $stem.routes >@ stdout
@@ -200,6 +213,14 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set figures [eco_step extracted]
 write_figures $stem.fig $figures
+
+if {$round == 0} {
+    set offset [expr {[lite_gap] - $free_gap}]
+    puts [format "eco: lite_clk %.3f ns after core_clk without fill, %.3f ns with it" $free_gap [lite_gap]]
+    set output [open $work_dir/lite_fill_offset w]
+    puts $output [format %.4f $offset]
+    close $output
+}
 
 if {$round > 0} {
     # Judged against the last kept round, which is the previous one unless

@@ -498,18 +498,26 @@ proc register_mean {clock} {
     return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
 }
 
+# How much later lite_clk reaches its registers than core_clk, in ns
+proc lite_gap {} {
+    return [expr {[register_mean lite_clk] - [register_mean core_clk]}]
+}
+
 # The lite_clk delay chain was matched to core_clk on placement estimates,
 # and either tree can come out faster once routed. Buffers of the chain leave
 # from the port end while lite_clk stays later than core_clk by more than
 # the tolerance and no removal overshoots by more than it. While lite_clk is
 # earlier by more than the tolerance, buffers join the chain at the port end
 # as the clock-tree stage placed them (trial area-9: 0.324 ns earlier).
-proc trim_lite_chain {tolerance} {
+# The session holds the grounded-fill parasitics, and the offset is what the
+# fill adds to the gap, so that the trees match without fill as check-clocks
+# and the sign-off read them.
+proc trim_lite_chain {tolerance offset} {
     set block [ord::get_db_block]
     set port_net [[$block findBTerm lite_clk] getNet]
     set removed 0
     while 1 {
-        set gap [expr {[register_mean lite_clk] - [register_mean core_clk]}]
+        set gap [expr {[lite_gap] - $offset}]
         set buffer ""
         foreach iterm [$port_net getITerms] {
             if {[$iterm isInputSignal] && [string match lite_clock_delay* [[$iterm getInst] getName]]} {
@@ -548,9 +556,9 @@ proc trim_lite_chain {tolerance} {
         insert_buffer -buffer_cell sg13g2_buf_4 -net [$port_net getName] -location $location \
             -buffer_name lite_clock_delay_eco_$index -net_name lite_clock_delay_eco_$index
         incr added
-        set gap [expr {[register_mean lite_clk] - [register_mean core_clk]}]
+        set gap [expr {[lite_gap] - $offset}]
     }
-    puts [format "eco: %d lite_clk chain buffers removed, %d added, lite_clk %.3f ns after core_clk" \
+    puts [format "eco: %d lite_clk chain buffers removed, %d added, lite_clk %.3f ns after core_clk without fill" \
         $removed $added $gap]
 }
 

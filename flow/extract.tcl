@@ -29,7 +29,11 @@ proc write_corner_spefs {stem corners} {
     dict for {layer ohms} $::extract_cut_ohms {
         [$tech findLayer $layer] setResistance $ohms
     }
-    define_process_corner -ext_model_index 0 X
+    # The ECO's round 0 extracts twice in one session, without and with fill.
+    if {![info exists ::extract_corner_defined]} {
+        define_process_corner -ext_model_index 0 X
+        set ::extract_corner_defined 1
+    }
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $stem.spef
 

@@ -91,8 +91,10 @@ or signed off. The runs are listed in [sandspit_yc runs](runs/runs.rst).
   lite_clk to core_clk path, and its lite_clk tree came out 0.324 ns
   earlier than core_clk against the 0.1 ns of `make check-clocks`
   ([Area recovery](runs/area1.rst), section 6).
-  The ECO now also adds lite_clk chain buffers, which left 0.198 ns; the
-  match on fill-free parasitics is open.
+  The ECO now also adds lite_clk chain buffers, which left 0.198 ns, and
+  it now matches the trees less the fill's share of the gap
+  ([flow](doc/flow.rst), section 2.1). That match has not yet run through
+  a full ECO.
 
 ## Release 1.2
 
