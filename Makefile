@@ -46,6 +46,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/checks.tcl flow/outline.tcl flow/floorpla
                    flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl
 
 PLACE_INPUTS     = flow/config.mk flow/checks.tcl flow/scan_stitch.tcl flow/pin_place.tcl \
+                   views/release-1.1/sandspit_yc.lef.gz \
                    flow/global_place.tcl flow/place_report.tcl
 
 CTS_INPUTS       = flow/config.mk flow/checks.tcl flow/cts_prepare.tcl flow/cts_skew.tcl \

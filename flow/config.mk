@@ -87,6 +87,7 @@ export SCAN_LITE_CHAIN  = 7
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = flow/pin_place.tcl
+export PIN_REFERENCE_LEF             = views/release-1.1/sandspit_yc.lef.gz
 export POST_GLOBAL_PLACE_TCL         = flow/global_place.tcl
 export POST_DETAIL_PLACE_TCL         = flow/place_report.tcl
 

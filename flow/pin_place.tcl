@@ -53,7 +53,7 @@ proc ports {args} {
     set names {}
     foreach pattern $args {
         foreach bterm [[ord::get_db_block] getBTerms] {
-            if {[string match $pattern [$bterm getName]]} {
+            if {[string match $pattern [$bterm getName]] && ![dict exists $::reference [$bterm getName]]} {
                 lappend names [$bterm getName]
             }
         }
@@ -62,15 +62,77 @@ proc ports {args} {
 }
 
 # ------------------------------------------------------------------------------
+# Pins of the reference views
+# ------------------------------------------------------------------------------
+
+# The outline and the pins are frozen: a release replaces the last one in
+# the chip only if every pin keeps its layer and shape. Each signal pin of
+# the reference LEF abstract is placed where that abstract has it, and
+# place_pins then moves none of them. Run full-7, whose pins the regions
+# below alone placed, moved 366 of them after the area recovery changed the
+# cell placement. The regions below hold only a port that the reference
+# lacks, since place_pins aborts on a region of fixed pins.
+proc reference_pins {path} {
+    set input [open $path rb]
+    set text [zlib gunzip [read $input]]
+    close $input
+    set pins [dict create]
+    set name ""
+    foreach line [split $text \n] {
+        set words [regexp -all -inline {\S+} $line]
+        switch -- [lindex $words 0] {
+            PIN {
+                set name [lindex $words 1]
+                set layer ""
+            }
+            LAYER {
+                set layer [lindex $words 1]
+            }
+            RECT {
+                if {$name ne "" && $layer ne "" && ![dict exists $pins $name]} {
+                    dict set pins $name [list $layer {*}[lrange $words 1 4]]
+                }
+            }
+            END {
+                if {[lindex $words 1] eq $name} {
+                    set name ""
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+set placed 0
+set ::reference [dict create]
+dict for {name shape} [reference_pins $::env(PIN_REFERENCE_LEF)] {
+    if {[$block findBTerm $name] eq "NULL" || $name in {VDD VSS}} {
+        continue
+    }
+    dict set ::reference $name $shape
+    lassign $shape layer x0 y0 x1 y1
+    place_pin -pin_name $name -layer $layer \
+        -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    incr placed
+}
+puts "pin_place: $placed pins placed as in $::env(PIN_REFERENCE_LEF)"
+
+# ------------------------------------------------------------------------------
 # Pin regions
 # ------------------------------------------------------------------------------
 
-set_io_pin_constraint -region [region left   $west_gap]  -pin_names [ports comp_*]
-set_io_pin_constraint -region [region right  $east_gap]  -pin_names [ports ycc_*]
-set_io_pin_constraint -region [region top    $north_gap] -pin_names [ports m_axi_*]
-set_io_pin_constraint -region [region bottom $south_gap] -pin_names \
-    [ports s_axil_* irq rst_n lite_rst_n scan_*]
+proc constrain {region names} {
+    if {[llength $names]} {
+        set_io_pin_constraint -region $region -pin_names $names
+    }
+}
+
+constrain [region left   $west_gap]  [ports comp_*]
+constrain [region right  $east_gap]  [ports ycc_*]
+constrain [region top    $north_gap] [ports m_axi_*]
+constrain [region bottom $south_gap] [ports s_axil_* irq rst_n lite_rst_n scan_*]
 
 # clock roots in the middle of the south edge
 set clock_gap [list [expr {$die_middle_x - [ord::microns_to_dbu 20]}] [expr {$die_middle_x + [ord::microns_to_dbu 20]}]]
-set_io_pin_constraint -region [region bottom $clock_gap] -pin_names [ports clk lite_clk]
+constrain [region bottom $clock_gap] [ports clk lite_clk]
