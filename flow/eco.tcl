@@ -61,10 +61,16 @@ if {$round > 0} {
     # --------------------------------------------------------------------------
 
     set before [eco_snapshot]
+    set held [hold_sram_output_loads]
+    puts "eco: [llength $held] cells at SRAM outputs keep their cell and place"
+
+    # The lite_clk chain is planned on the previous round's extraction
+    # without fill, before any edit, and changed after the clock split.
+    set chain_change [plan_lite_chain 0.05 ${previous}_free $previous]
 
     # Weak drivers on the paths that the fill makes critical are sized up on
     # their extracted loads first (run full-5, section 4).
-    size_up_slow_drivers $::env(ECO_SIZE_MARGIN) $::env(ECO_SIZE_SLEW) $previous
+    size_up_slow_drivers $::env(ECO_SIZE_MARGIN) $::env(ECO_SIZE_SLEW) $previous $held
     eco_step size_up
 
     # Global routing follows every edit from here on, so that it reroutes
@@ -78,9 +84,7 @@ if {$round > 0} {
     split_clock_fanout 8
     eco_step clock_split
 
-    set offset [string trim [read [set input [open $work_dir/lite_fill_offset]]]]
-    close $input
-    trim_lite_chain 0.05 $offset
+    apply_lite_chain $chain_change
     eco_step lite_trim
 
     buffer_macro_inputs $::env(ECO_SLEW_MARGIN) sg13g2_buf_2
@@ -124,6 +128,7 @@ if {$round > 0} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+    release_sram_output_loads $held
     check_placement -verbose
     eco_step detailed_placement
 
@@ -189,18 +194,19 @@ if {![file exists $::env(ECO_FILL_GDS)]} {
 }
 if {$round == 0} {
     write_cell_list $work_dir/cells.txt
-
-    # Trial area-9's ECO matched the trees with the fill grounded, and
-    # check-clocks then read lite_clk 0.198 ns early without it. The fill
-    # slowed lite_clk by 0.21 ns and core_clk by 0.06 ns there.
-    foreach spef [write_corner_spefs ${stem}_free $::env(CORNERS)] corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
-        file delete $spef
-    }
-    read_sdc $::env(FLOW_SDC)
-    set_propagated_clock [all_clocks]
-    set free_gap [lite_gap]
 }
+
+# Every round is extracted without fill too, as check-clocks and the
+# sign-off read it, and the next round matches the lite_clk chain on that.
+# Trial area-9's ECO matched the trees with the fill grounded, and
+# check-clocks then read lite_clk 0.198 ns early without it: the fill slowed
+# lite_clk by 0.21 ns and core_clk by 0.06 ns there.
+foreach spef [write_corner_spefs ${stem}_free $::env(CORNERS)] corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+}
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set free_gaps [lite_gaps]
 puts "eco: [write_route_boxes $stem.routes $work_dir/cells.txt] route and cell boxes written"
 exec python3 $::env(ECO_FILL_SCRIPT) $::env(ECO_FILL_GDS) $stem.fill --clear $stem.routes >@ stdout
 puts "eco: [draw_ground_fill $stem.fill] fill rectangles drawn as $::fill_ground_net"
@@ -214,13 +220,8 @@ set_propagated_clock [all_clocks]
 set figures [eco_step extracted]
 write_figures $stem.fig $figures
 
-if {$round == 0} {
-    set offset [expr {[lite_gap] - $free_gap}]
-    puts [format "eco: lite_clk %.3f ns after core_clk without fill, %.3f ns with it" $free_gap [lite_gap]]
-    set output [open $work_dir/lite_fill_offset w]
-    puts $output [format %.4f $offset]
-    close $output
-}
+puts [format "eco: lite_clk %.3f ns slow, %.3f ns fast after core_clk without fill; %.3f and %.3f ns with it" \
+    {*}$free_gaps {*}[lite_gaps]]
 
 if {$round > 0} {
     # Judged against the last kept round, which is the previous one unless

@@ -483,56 +483,187 @@ proc touched_nets {snapshot} {
 }
 
 # ------------------------------------------------------------------------------
+# Registers at the SRAM outputs
+# ------------------------------------------------------------------------------
+
+# The cells that SRAM A_DOUT pins drive stand within 100 um of the pin
+# (specification section 10, check-floorplan). A larger cell can be legalized
+# away: run full-7's round 2 sized one such flop up, and detailed placement
+# moved it 34 um, to 101.4 um from its pin. They keep their cell, and with it
+# their place, since only new and resized cells move. Returns their names.
+proc hold_sram_output_loads {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    lappend names [[$load getInst] getName]
+                }
+            }
+        }
+    }
+    set names [lsort -unique $names]
+    foreach name $names {
+        [[ord::get_db_block] findInst $name] setDoNotTouch 1
+    }
+    return $names
+}
+
+proc release_sram_output_loads {names} {
+    foreach name $names {
+        [[ord::get_db_block] findInst $name] setDoNotTouch 0
+    }
+}
+
+# ------------------------------------------------------------------------------
 # lite_clk match
 # ------------------------------------------------------------------------------
 
-# Mean late arrival at the registers of a clock, clock gates and SRAMs apart
-proc register_mean {clock} {
+# A session with both corners gives the slow corner's late arrival as a
+# pin's max arrival and the fast corner's early one as its min. check-clocks
+# reads each corner alone and late, so an early figure is scaled by the
+# ratio of the SDC's late to early clock derates (1.05 / 0.95). On run
+# full-7's ECO database this gave check-clocks' fast means to 1 ps.
+set ::late_over_early [expr {1.05 / 0.95}]
+
+proc late_arrival {pin corner} {
+    if {$corner eq "slow"} {
+        return [get_property $pin arrival_max_rise]
+    }
+    return [expr {[get_property $pin arrival_min_rise] * $::late_over_early}]
+}
+
+# Mean late arrival at the registers of a clock at a corner, clock gates and
+# SRAMs apart
+proc register_mean {clock corner} {
     set arrivals {}
     foreach pin [all_registers -clock $clock -clock_pins] {
         set cell [get_property [get_cells -of_objects $pin] ref_name]
         if {![string match *lgcp* $cell] && $cell ne $::env(SRAM_MASTER)} {
-            lappend arrivals [get_property $pin arrival_max_rise]
+            lappend arrivals [late_arrival $pin $corner]
         }
     }
     return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
 }
 
-# How much later lite_clk reaches its registers than core_clk, in ns
-proc lite_gap {} {
-    return [expr {[register_mean lite_clk] - [register_mean core_clk]}]
+# How much later lite_clk reaches its registers than core_clk, in ns, at the
+# slow and the fast corner
+proc lite_gaps {} {
+    return [lmap corner {slow fast} {
+        expr {[register_mean lite_clk $corner] - [register_mean core_clk $corner]}
+    }]
+}
+
+# Delay of a chain buffer at the slow and the fast corner
+proc buffer_delays {inst} {
+    set name [$inst getName]
+    return [lmap corner {slow fast} {
+        expr {[late_arrival [get_pins $name/X] $corner] - [late_arrival [get_pins $name/A] $corner]}
+    }]
+}
+
+# The lite_clk delay chain from the port end
+proc lite_chain {} {
+    set chain {}
+    set net [[[ord::get_db_block] findBTerm lite_clk] getNet]
+    while 1 {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match lite_clock_delay* [[$iterm getInst] getName]]} {
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq ""} {
+            return $chain
+        }
+        lappend chain $next
+        set net [[$next findITerm X] getNet]
+    }
 }
 
 # The lite_clk delay chain was matched to core_clk on placement estimates,
-# and either tree can come out faster once routed. Buffers of the chain leave
-# from the port end while lite_clk stays later than core_clk by more than
-# the tolerance and no removal overshoots by more than it. While lite_clk is
-# earlier by more than the tolerance, buffers join the chain at the port end
-# as the clock-tree stage placed them (trial area-9: 0.324 ns earlier).
-# The session holds the grounded-fill parasitics, and the offset is what the
-# fill adds to the gap, so that the trees match without fill as check-clocks
-# and the sign-off read them.
-proc trim_lite_chain {tolerance offset} {
-    set block [ord::get_db_block]
-    set port_net [[$block findBTerm lite_clk] getNet]
-    set removed 0
-    while 1 {
-        set gap [expr {[lite_gap] - $offset}]
-        set buffer ""
-        foreach iterm [$port_net getITerms] {
-            if {[$iterm isInputSignal] && [string match lite_clock_delay* [[$iterm getInst] getName]]} {
-                set buffer [$iterm getInst]
+# and either tree can come out faster once routed (trial area-9: 0.324 ns
+# earlier). check-clocks holds the two trees' means within 0.10 ns at the
+# slow corner and at the fast one, on the parasitics without fill, and the
+# core_clk tree has more wire than the chain, so buffers move the slow gap
+# about 2.4 times as far as the fast one (run full-7: 0.13 and 0.055 ns for
+# an sg13g2_buf_4). The chain is therefore matched on the previous round's
+# extraction without fill, at both corners: buffers leave from the port end
+# or sg13g2_buf_4 stages join there, in the number that makes the larger of
+# the two gaps smallest, and nothing changes while both are within the
+# tolerance. Added stages are predicted from a buf_4 of the chain, measured
+# in place. The session then reads the grounded-fill parasitics back for the
+# repair. The plan is made before any edit, since a changed net would not
+# match its lines in the SPEF files, and returns the change in chain length.
+proc plan_lite_chain {tolerance free_stem filled_stem} {
+    reread_extraction $free_stem
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    lassign [lite_gaps] slow fast
+    set chain [lite_chain]
+    set stage ""
+    foreach inst $chain {
+        if {[[$inst getMaster] getName] eq "sg13g2_buf_4"} {
+            set stage [buffer_delays $inst]
+            break
+        }
+    }
+    if {$stage eq "" && [llength $chain]} {
+        set stage [buffer_delays [lindex $chain 0]]
+    }
+
+    # Candidates: remove the first k buffers of the chain, or add m stages.
+    set best 0
+    set best_cost [expr {max(abs($slow), abs($fast))}]
+    set best_gaps [list $slow $fast]
+    if {$best_cost > $tolerance} {
+        set gap_slow $slow
+        set gap_fast $fast
+        set count 0
+        foreach inst $chain {
+            lassign [buffer_delays $inst] delay_slow delay_fast
+            set gap_slow [expr {$gap_slow - $delay_slow}]
+            set gap_fast [expr {$gap_fast - $delay_fast}]
+            incr count -1
+            set cost [expr {max(abs($gap_slow), abs($gap_fast))}]
+            if {$cost < $best_cost - 0.001} {
+                lassign [list $count $cost [list $gap_slow $gap_fast]] best best_cost best_gaps
             }
         }
-        if {$gap <= $tolerance || $buffer eq ""} {
-            break
+        if {$stage ne ""} {
+            lassign $stage delay_slow delay_fast
+            for {set count 1} {$count <= 16} {incr count} {
+                set gap_slow [expr {$slow + $count * $delay_slow}]
+                set gap_fast [expr {$fast + $count * $delay_fast}]
+                set cost [expr {max(abs($gap_slow), abs($gap_fast))}]
+                if {$cost < $best_cost - 0.001} {
+                    lassign [list $count $cost [list $gap_slow $gap_fast]] best best_cost best_gaps
+                }
+            }
         }
-        set name [$buffer getName]
-        set delay [expr {[get_property [get_pins $name/X] arrival_max_rise] -
-                         [get_property [get_pins $name/A] arrival_max_rise]}]
-        if {$gap - $delay < -$tolerance} {
-            break
-        }
+    }
+
+    reread_extraction $filled_stem
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    puts [format "eco: lite_clk %.3f ns slow, %.3f ns fast after core_clk without fill; planned %d chain buffers removed, %d added, predicted %.3f and %.3f ns" \
+        $slow $fast [expr {max(0, -$best)}] [expr {max(0, $best)}] {*}$best_gaps]
+    return $best
+}
+
+# Removes chain buffers from the port end (a negative count) or adds
+# sg13g2_buf_4 stages there, as the clock-tree stage placed them.
+proc apply_lite_chain {best} {
+    set block [ord::get_db_block]
+    set port_net [[$block findBTerm lite_clk] getNet]
+    for {set count 0} {$count > $best} {incr count -1} {
+        set buffer [lindex [lite_chain] 0]
         set output [[$buffer findITerm X] getNet]
         foreach iterm [$output getITerms] {
             if {[$iterm getInst] ne $buffer} {
@@ -542,24 +673,20 @@ proc trim_lite_chain {tolerance offset} {
         }
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $output
-        incr removed
     }
-
     lassign [[$block findBTerm lite_clk] getFirstPinLocation] ok port_x port_y
     set location [list [ord::dbu_to_microns $port_x] [expr {[ord::dbu_to_microns $port_y] + 20}]]
-    set added 0
     set index 0
-    while {$gap < -$tolerance && $added < 16} {
+    for {set count 0} {$count < $best} {incr count} {
         while {[$block findInst lite_clock_delay_eco_$index] ne "NULL"} {
             incr index
         }
         insert_buffer -buffer_cell sg13g2_buf_4 -net [$port_net getName] -location $location \
             -buffer_name lite_clock_delay_eco_$index -net_name lite_clock_delay_eco_$index
-        incr added
-        set gap [expr {[lite_gap] - $offset}]
     }
-    puts [format "eco: %d lite_clk chain buffers removed, %d added, lite_clk %.3f ns after core_clk without fill" \
-        $removed $added $gap]
+    lassign [lite_gaps] slow fast
+    puts [format "eco: %d lite_clk chain buffers removed, %d added; lite_clk %.3f ns slow, %.3f ns fast after core_clk on the grounded fill" \
+        [expr {max(0, -$best)}] [expr {max(0, $best)}] $slow $fast]
 }
 
 # ------------------------------------------------------------------------------
@@ -629,9 +756,13 @@ proc reread_extraction {spef_stem} {
 # trials' round 1 (runs/eco_trials1.rst) a path that a single pass had left
 # alone ended the round at -0.139 ns with an inv_1 on 175 fF. So passes repeat
 # on the extraction until no driver qualifies, and a pass that lowers the
-# worst slack is undone.
-proc size_up_slow_drivers {margin limit spef_stem {max_passes 8}} {
+# worst slack is undone. The cells named in held keep their size.
+proc size_up_slow_drivers {margin limit spef_stem held {max_passes 8}} {
     set larger [larger_cell_map]
+    set keep [dict create]
+    foreach name $held {
+        dict set keep $name 1
+    }
     set total 0
     for {set pass 1} {$pass <= $max_passes} {incr pass} {
         set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -647,7 +778,8 @@ proc size_up_slow_drivers {margin limit spef_stem {max_passes 8}} {
                 set inst [$pin instance]
                 set name [get_full_name $inst]
                 set cell [get_property $inst ref_name]
-                if {[dict exists $sized $name] || ![dict exists $larger $cell] ||
+                if {[dict exists $sized $name] || [dict exists $keep [[sta::sta_to_db_inst $inst] getName]] ||
+                    ![dict exists $larger $cell] ||
                     [get_property $pin slew_max] <= $limit} {
                     continue
                 }
