@@ -62,7 +62,7 @@ if {$round > 0} {
 
     set before [eco_snapshot]
     set held [hold_sram_output_loads]
-    puts "eco: [llength $held] cells at SRAM outputs keep their cell and place"
+    puts "eco: [dict size $held] cells at SRAM outputs keep their cell and place"
 
     # The lite_clk chain is planned on the previous round's extraction
     # without fill, before any edit, and changed after the clock split.
@@ -119,6 +119,7 @@ if {$round > 0} {
     # Placement
     # --------------------------------------------------------------------------
 
+    puts "eco: [restore_sram_output_loads $held] cells at SRAM outputs given back their cell"
     # Only new and resized cells may move.
     set locked [lock_unchanged $before]
     set_placement_padding -global \
@@ -128,7 +129,6 @@ if {$round > 0} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    release_sram_output_loads $held
     check_placement -verbose
     eco_step detailed_placement
 

@@ -490,9 +490,12 @@ proc touched_nets {snapshot} {
 # (specification section 10, check-floorplan). A larger cell can be legalized
 # away: run full-7's round 2 sized one such flop up, and detailed placement
 # moved it 34 um, to 101.4 um from its pin. They keep their cell, and with it
-# their place, since only new and resized cells move. Returns their names.
+# their place, since only new and resized cells move: size-up leaves them
+# out, and whatever the resizer gave them is undone before placement.
+# dont_touch would be stronger but stops the resizer buffering their inputs
+# (RSZ-3006). Returns their names with their cells.
 proc hold_sram_output_loads {} {
-    set names {}
+    set held [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} {
             continue
@@ -503,22 +506,24 @@ proc hold_sram_output_loads {} {
             }
             foreach load [[$iterm getNet] getITerms] {
                 if {[$load isInputSignal]} {
-                    lappend names [[$load getInst] getName]
+                    dict set held [[$load getInst] getName] [[[$load getInst] getMaster] getName]
                 }
             }
         }
     }
-    set names [lsort -unique $names]
-    foreach name $names {
-        [[ord::get_db_block] findInst $name] setDoNotTouch 1
-    }
-    return $names
+    return $held
 }
 
-proc release_sram_output_loads {names} {
-    foreach name $names {
-        [[ord::get_db_block] findInst $name] setDoNotTouch 0
+proc restore_sram_output_loads {held} {
+    set restored 0
+    dict for {name master} $held {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            incr restored
+        }
     }
+    return $restored
 }
 
 # ------------------------------------------------------------------------------
@@ -760,7 +765,7 @@ proc reread_extraction {spef_stem} {
 proc size_up_slow_drivers {margin limit spef_stem held {max_passes 8}} {
     set larger [larger_cell_map]
     set keep [dict create]
-    foreach name $held {
+    foreach name [dict keys $held] {
         dict set keep $name 1
     }
     set total 0
