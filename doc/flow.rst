@@ -22,6 +22,14 @@ to the sign-off's extraction of a routed database by
 the slow corner, 0.88 at the fast one). The final timing of each corner
 reads the sign-off's extraction as well.
 
+The pins are frozen with the outline. ``flow/pin_place.tcl`` places each
+signal pin where release 1.1's LEF abstract (``views/release-1.1/``, the
+reference of section 4.2) has it, and the IO placer moves none of them; its
+regions by interface hold only a port that the reference lacks. Before
+this, the regions alone placed the pins, and run full-7 moved 364 of them
+after the area recovery changed the cell placement (Seventh full pass,
+section 6).
+
 2. Repair after routing
 =======================
 
@@ -53,19 +61,26 @@ The round then makes these edits in order:
 
 #. every clock net of more than 8 sinks is split;
 #. the lite_clk buffer chain ahead of its small tree is matched to
-   core_clk's mean register arrival within 0.05 ns, by removing chain
-   buffers at the port end while lite_clk is later, or adding sg13g2_buf_4
-   stages there while it is earlier (trial area-9-route, Area recovery
-   section 6). The round's parasitics carry the grounded fill, which
-   delays lite_clk more than core_clk, so the match subtracts the fill's
-   share of the gap. Round 0 measures that share by extracting the source
-   database without fill and again with it;
+   core_clk's mean register arrival, on the previous round's extraction
+   without fill (each round writes one, and check-clocks reads the same
+   kind), at the slow and the fast corner. Chain buffers leave at the port
+   end, or sg13g2_buf_4 stages join there, in the number that makes the
+   larger of the two gaps smallest; nothing changes while both are within
+   0.05 ns. The plan is made before any edit and applied here. The core_clk
+   tree has more wire than the chain, so a stage moves the slow gap about
+   2.4 times as far as the fast one, and a match at the slow corner alone
+   failed check-clocks at the fast one (run full-7: 0.105 ns against
+   0.10 ns; Seventh full pass, section 6);
 #. each SRAM input whose slew is over the SRAM's own limit less the slew
    margin is buffered;
 #. slew, capacitance and fanout are repaired with 25% margins, and any
    driver still over the standard cells' limit is buffered (cells that the
    kit makes in one size only);
 #. setup is repaired to +0.2 ns, again while a pass gains, and then hold;
+#. the cells that SRAM A_DOUT pins drive, which the size-up leaves out,
+   are given back any cell that the repair gave them, so that they keep
+   their place within 100 um of the pin (run full-7's round 2 sized one up,
+   and legalization moved it to 101.4 um);
 #. only the new and resized cells are legalized, and the changed nets are
    routed again.
 
@@ -386,5 +401,13 @@ The following are open or were not checked:
   changed little (159 nets over after detailed routing in full-4, against
   182 in full-3). The cause lies in how far the detailed routes depart from
   the global ones and is not found yet.
+* The ECO round's antenna loop repairs and reroutes after its third check
+  without a fourth, so a round can end with an antenna violation that only
+  the next round or the sign-off sees (run full-7's round 1 had 1 net at
+  its third check; round 2 ended at 0 and the sign-off's antenna check
+  passed).
+* The frozen pins were placed for release 1.1's cell placement. With them,
+  placement of the recovered RTL gave +0.330 ns of placed setup (run
+  pins-1), against +0.564 ns with free pins; it has not been routed.
 * The floating fill's own effect on timing is not measured (section 3.1).
 * TM2.c is not met by the block and is left to the chip (section 5.2).

@@ -346,3 +346,28 @@ floorplan, then the placed cell area over the core area.
      - 0
      - 2.06 (51.94%)
      - Area recovery, section 6
+   * - full-7
+     - 2fbfb5e (RTL of 51a33dc), make signoff from a clean checkout with
+       an empty build folder on fourteen threads; meant as release 1.3
+     - ECO round 1 stepped, round 2 met with the grounded fill; SIGNOFF
+       PASS (29 checks); own verdict failed on check-floorplan (an A_DOUT
+       load at 101.4 um), check-clocks (fast means 0.105 ns apart) and
+       views-compare (364 pins moved); not released
+     - +0.564 (+0.361 with the grounded fill)
+     - 0
+     - +0.012
+     - 0
+     - 0
+     - 2.06 (51.94% / 63.3%)
+     - Seventh full pass
+   * - pins-1
+     - 4508cd5 (pins placed from release 1.1's LEF), synthesis and
+       placement from an empty build folder, eight threads
+     - detailed placement; 0 of 425 pins differ from the reference
+     - +0.330
+     - 0
+     - -0.331
+     - not run
+     - not run
+     - 2.06 (51.94%)
+     - Seventh full pass, section 7

@@ -16,8 +16,9 @@ Figures are from run full-6, release 1.2, unless a row names another. Its
 stages are those of commit 05073eb (RTL of 6f1779f), and its record is
 [Sixth full pass](runs/full6.rst). The RTL on main has since had its area
 recovered (commit 51a33dc, [Area recovery](runs/area1.rst)). Its rows name
-trial area-9, which was synthesized, placed and simulated but not yet routed
-or signed off. The runs are listed in [sandspit_yc runs](runs/runs.rst).
+trial area-9, which was synthesized, placed and simulated, and run full-7,
+its first release run, which was signed off but failed three own checks
+([Seventh full pass](runs/full7.rst)). The runs are listed in [sandspit_yc runs](runs/runs.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -41,7 +42,7 @@ or signed off. The runs are listed in [sandspit_yc runs](runs/runs.rst).
 | Input buffer peak | 64 entries | 1 | full-6 sign-off, bench run `workload` |
 | Latency D + P | at most 32 samples | 24 at most in the runs without stalls | full-6 sign-off, bench runs |
 | Outline | frozen, 3:2 | core 2438.40 x 1629.18 um (3.973 mm^2), die 2458.56 x 1644.30 um (4.043 mm^2) | full-6 floorplan |
-| Starting utilization | 52%, from which the outline was set at the RTL freeze | 51.94% after the area recovery (862,593 um^2 of cells and 1,200,819 um^2 of SRAMs in the frozen core; release 1.2 had 922,065 um^2, 53.4%, and the freeze 860,097 um^2, 51.9%); 64.5% after routing in release 1.2 | area-9 check-floorplan ([record](runs/area1.rst)), full-1, full-6 |
+| Starting utilization | 52%, from which the outline was set at the RTL freeze | 51.94% after the area recovery (862,593 um^2 of cells and 1,200,819 um^2 of SRAMs in the frozen core; release 1.2 had 922,065 um^2, 53.4%, and the freeze 860,097 um^2, 51.9%); 64.5% after routing in release 1.2; 51.94% again in full-7's check-floorplan, 63.3% after its routing | area-9 check-floorplan ([record](runs/area1.rst)), full-1, full-6, full-7 |
 | Planned size | estimate about 32,000 cells; planned 36,361 logic cells (buffers, ties and SRAMs excluded), the first synthesis at BPF_TAPS = 11, because no tap setting reaches 32,000: the plan's unit table counted flops and not the line buffer's window and SRAM scheduling multiplexers, which dominate the front end | 35,757 logic cells and 11,840 flops after the area recovery (area-9); release 1.2 had 41,417 logic cells and 11,888 flops, 68,034 cells after the ECO (full-6) | synth-taps ([record](runs/synth_taps.rst)), area-9 ([record](runs/area1.rst)), full-6 |
 | Mutants caught | 85% of 30, 70% of 20 | 93.3%, 90.0% (four survivors); 90.0%, 90.0% on the recovered RTL (five survivors, see open items) | full-6 sign-off, area-9 function checks |
 | Coverage | 90% lines and branches | 99.65% lines, 98.93% branches, no exclusion; 99.66% and 98.94% on the recovered RTL | full-6 sign-off, area-9 function checks |
@@ -85,16 +86,19 @@ or signed off. The runs are listed in [sandspit_yc runs](runs/runs.rst).
 - The reference model writes DRAM at once, so a case must not read words
   whose write a reset can cut from the writer queue
   ([Area recovery](runs/area1.rst), section 5).
-- The recovered RTL (51a33dc) is not signed off. Release 1.3 is the next
-  full run from an empty build folder. A trial route of it (area-9-route)
-  met setup (+0.565 ns slow) but missed fast hold by 0.009 ns on a
-  lite_clk to core_clk path, and its lite_clk tree came out 0.324 ns
-  earlier than core_clk against the 0.1 ns of `make check-clocks`
-  ([Area recovery](runs/area1.rst), section 6).
-  The ECO now also adds lite_clk chain buffers, which left 0.198 ns, and
-  it now matches the trees less the fill's share of the gap
-  ([flow](doc/flow.rst), section 2.1). That match has not yet run through
-  a full ECO.
+- The recovered RTL (51a33dc) is not released. Its first release run,
+  full-7 (2fbfb5e, from an empty build folder), ended SIGNOFF PASS with
+  setup +0.564 ns and hold +0.012 ns, but its own verdict failed on three
+  checks: 364 pins had moved (`make views-compare`), an ECO-sized A_DOUT
+  register stood 101.4 um from its pin (`make check-floorplan`, at most
+  100 um), and the clock trees were 0.105 ns apart at the fast corner
+  (`make check-clocks`, at most 0.10 ns)
+  ([Seventh full pass](runs/full7.rst)). The pins are now placed from
+  release 1.1's LEF, and the ECO matches the trees at both corners and
+  keeps the A_DOUT registers' cells ([flow](doc/flow.rst), sections 1 and
+  2.1). Release 1.3 needs the next run from an empty build folder.
+- With the frozen pins, the recovered RTL places at +0.330 ns of setup
+  (run pins-1), below release 1.2's +0.432 ns; it is not yet routed.
 
 ## Release 1.2
 
