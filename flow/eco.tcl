@@ -119,7 +119,7 @@ if {$round > 0} {
     # Placement
     # --------------------------------------------------------------------------
 
-    puts "eco: [restore_sram_output_loads $held] cells at SRAM outputs given back their cell"
+    puts "eco: [restore_sram_output_loads $held] cells at SRAM outputs given back their cell, each output buffered"
     # Only new and resized cells may move.
     set locked [lock_unchanged $before]
     set_placement_padding -global \

@@ -491,9 +491,12 @@ proc touched_nets {snapshot} {
 # away: run full-7's round 2 sized one such flop up, and detailed placement
 # moved it 34 um, to 101.4 um from its pin. They keep their cell, and with it
 # their place, since only new and resized cells move: size-up leaves them
-# out, and whatever the resizer gave them is undone before placement.
-# dont_touch would be stronger but stops the resizer buffering their inputs
-# (RSZ-3006). Returns their names with their cells.
+# out, and a cell that the resizer gave them is undone before placement.
+# The resizer sizes such a flop up for the load on its output, so the output
+# then gets an sg13g2_buf_4 beside the flop instead: run eco-fix-1's round 2
+# undid two sizes and ended with those two flops' outputs over the 0.30 pF
+# limit (0.38 and 0.35 pF). dont_touch would also stop the resizer buffering
+# their inputs (RSZ-3006). Returns their names with their cells.
 proc hold_sram_output_loads {} {
     set held [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -515,12 +518,27 @@ proc hold_sram_output_loads {} {
 }
 
 proc restore_sram_output_loads {held} {
+    set block [ord::get_db_block]
     set restored 0
+    set index 0
     dict for {name master} $held {
-        set inst [[ord::get_db_block] findInst $name]
-        if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
-            $inst swapMaster [[ord::get_db] findMaster $master]
-            incr restored
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] eq $master} {
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        incr restored
+        lassign [$inst getLocation] x y
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            while {[$block findInst sram_output_buffer_$index] ne "NULL"} {
+                incr index
+            }
+            insert_buffer -buffer_cell sg13g2_buf_4 -net [[$iterm getNet] getName] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name sram_output_buffer_$index -net_name sram_output_buffer_$index
         }
     }
     return $restored
