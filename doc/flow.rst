@@ -80,7 +80,9 @@ The round then makes these edits in order:
 #. the cells that SRAM A_DOUT pins drive, which the size-up leaves out,
    are given back any cell that the repair gave them, so that they keep
    their place within 100 um of the pin (run full-7's round 2 sized one up,
-   and legalization moved it to 101.4 um);
+   and legalization moved it to 101.4 um), and each such output gets an
+   sg13g2_buf_4 at the cell for the load that the size was for (run
+   eco-fix-1; not yet run through a round);
 #. only the new and resized cells are legalized, and the changed nets are
    routed again.
 

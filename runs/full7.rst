@@ -218,8 +218,28 @@ The causes, found on this run's databases:
   gave them is undone before placement. A first test with dont_touch on
   them stopped at RSZ-3006, since dont_touch also forbids buffering their
   inputs.
-* The ECO test of 3867c9b on this run's routed database (run eco-fix-1,
-  ``make eco ECO_VARIANT=eco3``) is recorded in the run table.
+* Run eco-fix-1 is ``make eco ECO_VARIANT=eco3 NUM_CORES=14`` of 3867c9b's
+  ECO files on this run's routed database (the base stages up to date).
+
+  - Round 0 read lite_clk -0.297 ns slow and -0.219 ns fast after core_clk
+    without fill. Round 1 planned three stages, predicted +0.063 and
+    -0.067 ns, and after routing read +0.089 and -0.057 ns on the
+    corner-scaled extraction; round 2 kept the chain. ``check_clocks.tcl``
+    on round 2's routed database with its fill-free extraction at the
+    nominal capacitance, as ``make check-clocks`` reads it, passed every
+    item: 0.060 ns apart at the slow corner, 0.050 ns at the fast one,
+    core_clk max 2.640 ns. No A_DOUT load of round 2 stood over 95 um.
+  - Round 1 stepped (+0.377 ns slow with the fill, 4 slew and 2 capacitance
+    misses). Round 2 reached +0.402 ns, hold +0.139 and +0.050 ns, slew 0,
+    but gave back two A_DOUT flops the cells that the resizer had sized up
+    for their load, and their outputs then drove 0.38 and 0.35 pF against
+    0.30 pF. Against round 0 the round did not converge, so the stage kept
+    round 0, which fails the clock match. The stage's own verdict was
+    therefore a miss.
+  - Commit 8b17712 gives such a flop's output an sg13g2_buf_4 at the flop
+    instead. On round 2's database a probe session inserted it where
+    intended (the flop keeps sg13g2_sdfrbpq_1 and its place, and the buffer
+    takes the four loads); it has not run through an ECO round.
 
 8. Not checked and open
 =======================

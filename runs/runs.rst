@@ -371,3 +371,16 @@ floorplan, then the placed cell area over the core area.
      - not run
      - 2.06 (51.94%)
      - Seventh full pass, section 7
+   * - eco-fix-1
+     - 3867c9b's ECO files on full-7's routed database, make eco
+       ECO_VARIANT=eco3, fourteen threads
+     - round 1 stepped; round 2 +0.402 with the fill, trees 0.060 and
+       0.050 ns apart (check-clocks' measure), but 2 capacitance misses on
+       the A_DOUT flops given back their cells, so round 0 was kept
+     - +0.402 (round 2, grounded fill)
+     - 0
+     - +0.050 (round 2, grounded fill)
+     - 0
+     - 0
+     - as full-7
+     - Seventh full pass, section 7

@@ -96,7 +96,11 @@ its first release run, which was signed off but failed three own checks
   ([Seventh full pass](runs/full7.rst)). The pins are now placed from
   release 1.1's LEF, and the ECO matches the trees at both corners and
   keeps the A_DOUT registers' cells ([flow](doc/flow.rst), sections 1 and
-  2.1). Release 1.3 needs the next run from an empty build folder.
+  2.1). A test of the ECO on full-7's routed database (eco-fix-1) matched
+  the trees within 0.060 and 0.050 ns, but giving two A_DOUT flops back
+  their cells left two capacitance misses and the stage kept round 0; the
+  output buffer that now replaces those sizes has not run through an ECO.
+  Release 1.3 needs the next run from an empty build folder.
 - With the frozen pins, the recovered RTL places at +0.330 ns of setup
   (run pins-1), below release 1.2's +0.432 ns; it is not yet routed.
 
