@@ -69,7 +69,7 @@ proc ports {args} {
 # the chip only if every pin keeps its layer and shape. Each signal pin of
 # the reference LEF abstract is placed where that abstract has it, and
 # place_pins then moves none of them. Run full-7, whose pins the regions
-# below alone placed, moved 366 of them after the area recovery changed the
+# below alone placed, moved 364 of them after the area recovery changed the
 # cell placement. The regions below hold only a port that the reference
 # lacks, since place_pins aborts on a region of fixed pins.
 proc reference_pins {path} {
