@@ -70,7 +70,9 @@ The round then makes these edits in order:
    tree has more wire than the chain, so a stage moves the slow gap about
    2.4 times as far as the fast one, and a match at the slow corner alone
    failed check-clocks at the fast one (run full-7: 0.105 ns against
-   0.10 ns; Seventh full pass, section 6);
+   0.10 ns; Seventh full pass, section 6). In run full-8 one stage left
+   the trees 0.046 and 0.094 ns apart by check-clocks' measure (Eighth
+   full pass, section 6);
 #. each SRAM input whose slew is over the SRAM's own limit less the slew
    margin is buffered;
 #. slew, capacitance and fanout are repaired with 25% margins, and any
@@ -82,7 +84,8 @@ The round then makes these edits in order:
    their place within 100 um of the pin (run full-7's round 2 sized one up,
    and legalization moved it to 101.4 um), and each such output gets an
    sg13g2_buf_4 at the cell for the load that the size was for (run
-   eco-fix-1; not yet run through a round);
+   eco-fix-1; run full-8's round 2 did so for one register, and every
+   A_DOUT load stood within 69.6 um of its pin);
 #. only the new and resized cells are legalized, and the changed nets are
    routed again.
 
@@ -399,7 +402,8 @@ The following are open or were not checked:
 
 * Antenna repair after detailed routing took three rounds of rerouting
   (255, 31 and 1 diodes, about 3,900 s of the route stage's 7,580 s in run
-  full-4). A ratio margin of 50% in global routing's repair, up from 20%,
+  full-4), and four in run full-8 (278, 52, 3 and 1 diodes, about 2,200 s
+  of 5,387 s). A ratio margin of 50% in global routing's repair, up from 20%,
   changed little (159 nets over after detailed routing in full-4, against
   182 in full-3). The cause lies in how far the detailed routes depart from
   the global ones and is not found yet.
@@ -409,7 +413,11 @@ The following are open or were not checked:
   its third check; round 2 ended at 0 and the sign-off's antenna check
   passed).
 * The frozen pins were placed for release 1.1's cell placement. With them,
-  placement of the recovered RTL gave +0.330 ns of placed setup (run
-  pins-1), against +0.564 ns with free pins; it has not been routed.
+  placement of the recovered RTL gave +0.330 ns of placed setup (runs
+  pins-1 and full-8), against +0.564 ns with free pins and release 1.2's
+  +0.432 ns. Run full-8 routed it and signed off at +0.492 ns.
+* The fast-corner clock match of run full-8 has 6 ps to spare: check-clocks
+  reads the nominal extraction at both corners, where the ECO plans on
+  the corner-scaled one (-0.104 against -0.094 ns at the fast corner).
 * The floating fill's own effect on timing is not measured (section 3.1).
 * TM2.c is not met by the block and is left to the chip (section 5.2).

@@ -384,3 +384,16 @@ floorplan, then the placed cell area over the core area.
      - 0
      - as full-7
      - Seventh full pass, section 7
+   * - full-8
+     - 8abcf9a (RTL of 51a33dc), make signoff from a clean checkout with
+       an empty build folder on fourteen threads; release 1.3
+     - ECO round 1 stepped (one capacitance miss), round 2 met with the
+       grounded fill; SIGNOFF PASS (29 checks), own verdict PASS, signoff
+       run --release PASS (30 checks)
+     - +0.492 (+0.249 with the grounded fill)
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 2.06 (51.94% / 63.29%)
+     - Eighth full pass

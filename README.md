@@ -8,60 +8,63 @@ Y with Cb/Cr 4:2:2. Frame stores lie in DRAM behind a 64-bit AXI4 master, and
 registers are reached over AXI4-Lite. The block is one flat level in IHP
 SG13G2 with eight RM_IHPSG13_1P_512x64_c2_bm_bist line-buffer SRAMs.
 
-<img src="runs/full6_route.png" width="400" alt="Routed layout of run full-6">
+<img src="runs/full8_route.png" width="400" alt="Routed layout of run full-8">
 
 ## Targets and results
 
-Figures are from run full-6, release 1.2, unless a row names another. Its
-stages are those of commit 05073eb (RTL of 6f1779f), and its record is
-[Sixth full pass](runs/full6.rst). The RTL on main has since had its area
-recovered (commit 51a33dc, [Area recovery](runs/area1.rst)). Its rows name
-trial area-9, which was synthesized, placed and simulated, and run full-7,
-its first release run, which was signed off but failed three own checks
-([Seventh full pass](runs/full7.rst)). The runs are listed in [sandspit_yc runs](runs/runs.rst).
+Figures are from run full-8, release 1.3, unless a row names another. Its
+stages are those of commit 8abcf9a (RTL of 51a33dc, the area recovery of
+[Area recovery](runs/area1.rst)), and its record is
+[Eighth full pass](runs/full8.rst). The runs are listed in
+[sandspit_yc runs](runs/runs.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 8.70 ns, 0.26 ns uncertainty, 5% derates | WNS +0.389 ns in func and capture at the slow corner, +1.677 ns typical, +2.412 ns fast; shift +15.309 ns; TNS 0 everywhere | full-6 sign-off |
-| Hold | 0 | +0.139 ns slow, +0.086 ns typical, +0.043 ns fast, in every mode | full-6 sign-off |
-| Setup and hold with the metal fill grounded | 0 (own bound) | setup +0.165 ns in func and capture at the slow corner, +1.620 ns typical, +2.385 ns fast, shift +15.142 ns; hold +0.142 ns slow, +0.089 ns typical, +0.050 ns fast (release 1.1: setup -0.359 ns slow, run fill-bound-1) | full-6 fill-bound |
-| Slew, capacitance, fanout | Liberty and SDC | no miss at any corner | full-6 sign-off |
-| DRC, LVS | clean | DRC clean on the filled GDS under the kit's 862 rules (density not in this configuration); LVS clean | full-6 sign-off |
-| Routing | no violation | 0 after detailed routing and after the ECO, 0 antenna violations | full-6 |
-| Static IR drop | at most 3% | 0.15% (1.80 mV worst) | full-6 sign-off |
-| Clock insertion delay | at most 2.7 ns | core_clk mean 2.241 ns, max 2.610 ns; lite_clk mean 2.294 ns, max 2.315 ns (slow) | full-6 check-clocks |
-| Clock trees matched | within 0.1 ns (own limit) | 0.052 ns apart (slow), 0.058 ns (fast) | full-6 check-clocks |
-| SRAM clock lead | 0.5 to 1.1 ns | 0.746 to 0.809 ns (slow); 0.317 to 0.358 ns (fast) | full-6 check-clocks |
-| Idle power | at most 15% of workload, standard cells | 3.66% (1.509 of 41.224 mW in standard cells) | full-6 power-ratio |
-| Gated flops | at least 90%, from activity | 97.13% in the workload (11,547 of 11,888 flops); 99.80% behind a gate by structure | full-6 gated-share |
-| Power, workload | none | 48.065 mW at the typical corner, 6.840 mW of it in the SRAMs | full-6 sign-off |
-| Metal density | the kit's rules | every rule met but TM2.c (TopMetal2 is left to the chip); Activ 36.51%, Metal1 to Metal5 36.96% to 46.63%, lowest window 30.05% (Metal2) | full-6, make density at b401f8d |
-| Dropped samples, PAL workload, 80-cycle read latency | 0 | 0 | full-6 sign-off, bench run `workload` |
-| Workload cycles | at most 100,000 | 88,337 | full-6 sign-off, bench run `workload` |
-| Input load | at least 61.6% | 61.68% | full-6 sign-off, bench run `workload` |
-| Input buffer peak | 64 entries | 1 | full-6 sign-off, bench run `workload` |
-| Latency D + P | at most 32 samples | 24 at most in the runs without stalls | full-6 sign-off, bench runs |
-| Outline | frozen, 3:2 | core 2438.40 x 1629.18 um (3.973 mm^2), die 2458.56 x 1644.30 um (4.043 mm^2) | full-6 floorplan |
-| Starting utilization | 52%, from which the outline was set at the RTL freeze | 51.94% after the area recovery (862,593 um^2 of cells and 1,200,819 um^2 of SRAMs in the frozen core; release 1.2 had 922,065 um^2, 53.4%, and the freeze 860,097 um^2, 51.9%); 64.5% after routing in release 1.2; 51.94% again in full-7's check-floorplan, 63.3% after its routing | area-9 check-floorplan ([record](runs/area1.rst)), full-1, full-6, full-7 |
-| Planned size | estimate about 32,000 cells; planned 36,361 logic cells (buffers, ties and SRAMs excluded), the first synthesis at BPF_TAPS = 11, because no tap setting reaches 32,000: the plan's unit table counted flops and not the line buffer's window and SRAM scheduling multiplexers, which dominate the front end | 35,757 logic cells and 11,840 flops after the area recovery (area-9); release 1.2 had 41,417 logic cells and 11,888 flops, 68,034 cells after the ECO (full-6) | synth-taps ([record](runs/synth_taps.rst)), area-9 ([record](runs/area1.rst)), full-6 |
-| Mutants caught | 85% of 30, 70% of 20 | 93.3%, 90.0% (four survivors); 90.0%, 90.0% on the recovered RTL (five survivors, see open items) | full-6 sign-off, area-9 function checks |
-| Coverage | 90% lines and branches | 99.65% lines, 98.93% branches, no exclusion; 99.66% and 98.94% on the recovered RTL | full-6 sign-off, area-9 function checks |
-| Scan | 8 chains, no chain across a clock | 8 chains shift back on the final netlist; all 231 input boundary flops capture both values of their port, in 13 patterns | full-6 scan-shift |
+| Core clock, setup | 8.70 ns, 0.26 ns uncertainty, 5% derates | WNS +0.492 ns in func and capture at the slow corner, +1.719 ns typical, +2.445 ns fast; shift +14.288 ns; TNS 0 everywhere | full-8 sign-off |
+| Hold | 0 | +0.166 ns slow, +0.085 ns typical, +0.031 ns fast, in every mode | full-8 sign-off |
+| Setup and hold with the metal fill grounded | 0 (own bound) | setup +0.249 ns in func and capture at the slow corner, +1.672 ns typical, +2.417 ns fast, shift +13.895 ns; hold +0.135 ns slow, +0.080 ns typical, +0.050 ns fast (release 1.1: setup -0.359 ns slow, run fill-bound-1) | full-8 fill-bound |
+| Slew, capacitance, fanout | Liberty and SDC | no miss at any corner | full-8 sign-off |
+| DRC, LVS | clean | DRC clean on the filled GDS under the kit's 862 rules (density not in this configuration); LVS clean | full-8 sign-off |
+| Routing | no violation | 0 after detailed routing and after the ECO, 0 antenna violations | full-8 |
+| Static IR drop | at most 3% | 0.15% (1.807 mV worst) | full-8 sign-off |
+| Clock insertion delay | at most 2.7 ns | core_clk mean 2.273 ns, max 2.526 ns; lite_clk mean 2.227 ns, max 2.276 ns (slow) | full-8 check-clocks |
+| Clock trees matched | within 0.1 ns (own limit) | 0.046 ns apart (slow), 0.094 ns (fast) | full-8 check-clocks |
+| SRAM clock lead | 0.5 to 1.1 ns | 0.764 to 0.875 ns (slow); 0.334 to 0.394 ns (fast) | full-8 check-clocks |
+| Idle power | at most 15% of workload, standard cells | 4.23% (1.691 mW idle in standard cells) | full-8 power-ratio |
+| Gated flops | at least 90%, from activity | 97.12% in the workload (11,499 of 11,840 flops); 99.80% behind a gate by structure | full-8 gated-share |
+| Power, workload | none | 46.801 mW at the typical corner, 6.840 mW of it in the SRAMs | full-8 sign-off |
+| Metal density | the kit's rules | every rule met but TM2.c (TopMetal2 is left to the chip); Activ 36.51%, Metal1 to Metal5 36.96% to 46.63%, lowest window 30.05% (Metal2); `make density` on full-8 was started and had not ended when this was written | full-6, make density at b401f8d |
+| Dropped samples, PAL workload, 80-cycle read latency | 0 | 0 | full-8 sign-off, bench run `workload` |
+| Workload cycles | at most 100,000 | 88,337 | full-8 sign-off, bench run `workload` |
+| Input load | at least 61.6% | 61.68% | full-8 sign-off, bench run `workload` |
+| Input buffer peak | 64 entries | 1 | full-8 sign-off, bench run `workload` |
+| Latency D + P | at most 32 samples | 24 at most in the runs without stalls | full-8 sign-off, bench runs |
+| Outline | frozen, 3:2 | core 2438.40 x 1629.18 um (3.973 mm^2), die 2458.56 x 1644.30 um (4.043 mm^2) | full-8 floorplan |
+| Starting utilization | 52%, from which the outline was set at the RTL freeze | 51.94% after the area recovery (862,593 um^2 of cells and 1,200,819 um^2 of SRAMs in the frozen core; release 1.2 had 922,065 um^2, 53.4%, and the freeze 860,097 um^2, 51.9%); 63.29% after routing (release 1.2: 64.5%) | full-8 check-floorplan and sign-off, area-9 ([record](runs/area1.rst)) |
+| Planned size | estimate about 32,000 cells; planned 36,361 logic cells (buffers, ties and SRAMs excluded), the first synthesis at BPF_TAPS = 11, because no tap setting reaches 32,000: the plan's unit table counted flops and not the line buffer's window and SRAM scheduling multiplexers, which dominate the front end | 35,757 logic cells and 11,840 flops after the area recovery; 61,599 placed cells after the ECO (release 1.2: 41,417 logic cells, 68,034 placed) | synth-taps ([record](runs/synth_taps.rst)), full-8 sign-off, full-6 |
+| Mutants caught | 85% of 30, 70% of 20 | 90.0%, 90.0% (five survivors, see open items; release 1.2: 93.3%, 90.0%) | full-8 sign-off |
+| Coverage | 90% lines and branches | 99.66% lines, 98.94% branches, no exclusion | full-8 sign-off |
+| Scan | 8 chains, no chain across a clock | 8 chains shift back on the final netlist; all 231 input boundary flops capture both values of their port, in 12 patterns | full-8 scan-shift |
 
 ## Open items
 
-- Antenna repair after detailed routing takes three rounds (255, 31 and 1
-  diodes, about 3,900 s of the route stage's 7,580 s in full-4), and the
-  cause is not found ([sandspit_yc flow](doc/flow.rst), section 6).
+- Antenna repair after detailed routing takes three or four rounds (full-8:
+  179, 29, 3 and 1 nets, about 2,200 s of the route stage's 5,387 s), and
+  the cause is not found ([sandspit_yc flow](doc/flow.rst), section 6). The
+  ECO's antenna loop ends after its third repair with no check after it.
 - TM2.c, the kit's 25% global TopMetal2 minimum, can be met only by the
-  chip's TopMetal2 fill. It is pending for `make density`, which marked it alone on
-  full-6 ([sandspit_yc flow](doc/flow.rst), section 5.2).
+  chip's TopMetal2 fill. It is pending for `make density`
+  ([sandspit_yc flow](doc/flow.rst), section 5.2).
 - The extraction and the sign-off's timing leave out the metal fill. The
-  grounded fill bounds setup only (+0.165 ns, full-6), and the floating
+  grounded fill bounds setup only (+0.249 ns, full-8), and the floating
   fill's own effect is not measured ([sandspit_yc flow](doc/flow.rst), section 3).
-- Release 1.2's own verdict comes from `make signoff` of b401f8d on
-  full-6's build with every stage up to date, not from an empty build
-  folder ([Sixth full pass](runs/full6.rst), sections 5 to 7).
+- The clock trees are matched with 6 ps to spare at the fast corner (0.094
+  ns apart, full-8). The ECO matches them on its corner-scaled extraction
+  and check-clocks reads the nominal one; whole buf_4 stages move the slow
+  gap 2.4 times as far as the fast one ([Eighth full pass](runs/full8.rst), section 6).
+- With the frozen pins, the recovered RTL placed at +0.330 ns of setup, below
+  release 1.2's placed +0.432 ns; full-8 was routed anyway and signed off at
+  +0.492 ns ([Eighth full pass](runs/full8.rst), section 8).
 - The clock-tree stage can leave a buffer with a net's name. The ECO renames
   such nets, so `make scan-shift` runs on the ECO's database and not on the
   base variant's ([sandspit_yc flow](doc/flow.rst), section 2.3).
@@ -76,76 +79,47 @@ its first release run, which was signed off but failed three own checks
 - The restart case passes in both read orders but does not fail when the
   read buffer's discard at a channel start is removed
   ([sandspit_yc design review](doc/design_review.rst), section 2).
-- After the area recovery, synthesis gives 35,757 logic cells (area-9),
-  12% over the estimate of 32,000 and under the planned 36,361 (run
-  synth-taps).
+- Synthesis gives 35,757 logic cells after the area recovery, 12% over the
+  estimate of 32,000 and under the planned 36,361 (run synth-taps).
 - Listed miss: in case `reset_short`, a long line followed by lines of one
   or two samples makes results leave up to 35 samples after their own, over
-  the bench's limit of 32, in release 1.2 and the recovered RTL alike
-  (`make latency-miss`, [design review](doc/design_review.rst), DR-28).
+  the bench's limit of 32 (`make latency-miss`,
+  [design review](doc/design_review.rst), DR-28).
 - The reference model writes DRAM at once, so a case must not read words
   whose write a reset can cut from the writer queue
   ([Area recovery](runs/area1.rst), section 5).
-- The recovered RTL (51a33dc) is not released. Its first release run,
-  full-7 (2fbfb5e, from an empty build folder), ended SIGNOFF PASS with
-  setup +0.564 ns and hold +0.012 ns, but its own verdict failed on three
-  checks: 364 pins had moved (`make views-compare`), an ECO-sized A_DOUT
-  register stood 101.4 um from its pin (`make check-floorplan`, at most
-  100 um), and the clock trees were 0.105 ns apart at the fast corner
-  (`make check-clocks`, at most 0.10 ns)
-  ([Seventh full pass](runs/full7.rst)). The pins are now placed from
-  release 1.1's LEF, and the ECO matches the trees at both corners and
-  keeps the A_DOUT registers' cells ([flow](doc/flow.rst), sections 1 and
-  2.1). A test of the ECO on full-7's routed database (eco-fix-1) matched
-  the trees within 0.060 and 0.050 ns, but giving two A_DOUT flops back
-  their cells left two capacitance misses and the stage kept round 0; the
-  output buffer that now replaces those sizes has not run through an ECO.
-  Release 1.3 needs the next run from an empty build folder.
-- With the frozen pins, the recovered RTL places at +0.330 ns of setup
-  (run pins-1), below release 1.2's +0.432 ns; it is not yet routed.
 
-## Release 1.2
+## Release 1.3
 
-The design is signed off at 115 MHz as release 1.2. Its run, full-6, is
-`make signoff NUM_CORES=14` from a clean checkout with an empty build
-folder, on the stages of 05073eb (RTL of 6f1779f, as release 1.1). It
-differs from release 1.1 in the ECO stage alone, which now repairs and
-judges with the metal fill drawn as one grounded net. The base stages built
-the same routed database as full-4 and full-5.
-
-The sign-off's verdict is SIGNOFF PASS, in `make signoff`'s run (28 checks
-passed; in the clone the lock had no locked files to compare, and
-`--record` renewed the record) and in `signoff run --release` on the same
-build (30 checks, the lock and the record among them). `make signoff`'s own
-verdict failed on `fill-bound` alone, on two faults of its script, fixed in
-9b75c2c and ddc385a. `make signoff` of b401f8d then ran on the same build
-with every stage up to date and ended SIGNOFF PASS and own-verdict PASS,
-and `signoff run --release` of b401f8d on that build passed with 30 checks
-([Sixth full pass](runs/full6.rst), section 7). Release 1.1 (run full-4)
-and release 1.0 (run full-3) are described in their records,
+The design is signed off at 115 MHz as release 1.3, the RTL of the area
+recovery. Its run, full-8, is `make signoff NUM_CORES=14
+SIGNOFF_ARGS=--record` from a clean checkout of 8abcf9a with an empty build
+folder ([Eighth full pass](runs/full8.rst)). It ended SIGNOFF PASS (29
+checks) and own-verdict PASS, and `signoff run --release` on the same build
+passed with 30 checks, the lock (with the locked testbench) and the
+renewed record among them.
+Releases 1.2 (run full-6), 1.1 (full-4) and 1.0 (full-3) are described in
+their records, [Sixth full pass](runs/full6.rst),
 [Fourth full pass](runs/full4.rst) and [Third full pass](runs/full3.rst).
 
 The views were built by `make views` from the ECO stage's database of
-full-6 and read back by `make read-back`. `make signoff` or `make views`
-builds them into `build/views/`.
+full-8 and read back by `make read-back`. `make signoff` or `make views`
+builds them into `build/views/`: the GDS with fill, the LEF abstract,
+Liberty at the slow and fast corners, the netlist without and with supply
+pins, SPEF at max and min RC, and the SDC for the chip.
 
-| View | File | Size |
-|---|---|---|
-| GDS with fill | `sandspit_yc.gds` | 121.5 MB |
-| LEF abstract | `sandspit_yc.lef` | 218 kB |
-| Liberty, slow and fast | `sandspit_yc_slow_1p08V_125C.lib`, `sandspit_yc_fast_1p32V_m40C.lib` | 310 kB each |
-| Netlist, without and with supply pins | `sandspit_yc.v`, `sandspit_yc.pg.v` | 10.7 MB, 12.8 MB |
-| SPEF, max RC and min RC | `sandspit_yc_rcmax.spef`, `sandspit_yc_rcmin.spef` | 80.9 MB each |
-| SDC for the chip | `sandspit_yc.sdc` | 23 kB |
-
-`make views-compare` found that release 1.2 can replace release 1.1. The
-outline, the 425 pins with their directions, layers and shapes and the
-obstructions are the same, and no Liberty pin, arc or table is missing or
-new. Antenna figures changed on 8 of the 409 pins that carry them, and
-capacitances moved by at most 0.056 pF (m_axi_wdata[43], lower). The
-timing changes per port group are in [sandspit_yc flow](doc/flow.rst),
-section 4.2. The LEF and both Liberty files of release 1.1 stay in
-`views/release-1.1/` as the reference.
+`make views-compare` found that release 1.3 can replace release 1.1. The
+outline, the 425 pins with their directions, layers and 488 shapes, and the
+obstructions on every layer are the same, and no Liberty pin, arc or table
+is missing or new. Antenna figures changed on 396 of the 409 pins that
+carry them. The largest Liberty changes per port group at the slow corner
+are -1.158 ns on m_axi_* (m_axi_wdata[34] from clk), +1.541 ns on s_axil_*
+(s_axil_araddr[10] setup), +1.291 ns on ycc_* (ycc_c[6] from clk), -0.804
+ns on comp_* (comp_valid setup), -1.124 ns on scan, -0.296 ns on the
+resets, -0.066 ns on irq and -0.138 ns on the clocks; pin capacitances
+moved by at most 0.31 pF (ycc_y[7]). Both corners are in
+[Eighth full pass](runs/full8.rst), section 6. The LEF and both Liberty
+files of release 1.1 stay in `views/release-1.1/` as the reference.
 
 ## Layout of the repository
 
