@@ -184,7 +184,7 @@ signoff-early: place
 # Function and CI
 # ------------------------------------------------------------------------------
 
-.PHONY: model cases-check function ci bench-extra bench-extra-fault latency-miss
+.PHONY: model cases-check function ci bench-extra bench-extra-fault latency-miss latency-probe-fault
 
 model:
 	python3 model/selftest.py
@@ -221,9 +221,39 @@ bench-extra-fault:
 
 # A listed miss: in the reset_short case a long line followed by lines of one
 # or two samples makes results leave up to 35 samples after their own, over
-# the bench's limit of 32. The run fails while the miss stands.
+# the bench's limit of 32. The run fails while the miss stands. The probe is
+# bound into the same run, and the classifier then sets each late result
+# against its channel's samples that were accepted during stalls and still
+# wait in the input buffer.
+LATENCY_PROBE = tests/latency/yc_latency_probe.sv
+LATENCY_LOG   = build/signoff/probe/reset_short/bench/run.case=reset_short.log
+LATENCY_FAULT = build/probe/latency_fault
+
 latency-miss:
-	scripts/bench_extra.sh reset_short
+	@status=0; \
+	scripts/bench_extra.sh reset_short --probe $(LATENCY_PROBE) || status=1; \
+	python3 scripts/latency_classify.py $(LATENCY_LOG) || status=1; \
+	exit $$status
+
+# Logs planted from the run of latency-miss must fail: the stalled counts set
+# to 0, one probe line misspelt, and the probe lines left out.
+latency-probe-fault:
+	@mkdir -p $(LATENCY_FAULT)
+	@sed -E 's/^(LATENCY_PROBE .* stalled )[0-9]+/\10/' $(LATENCY_LOG) > $(LATENCY_FAULT)/unstalled.log
+	@sed '0,/^LATENCY_PROBE/s/ stalled / stalld /' $(LATENCY_LOG) > $(LATENCY_FAULT)/misspelt.log
+	@grep -v '^LATENCY_PROBE' $(LATENCY_LOG) > $(LATENCY_FAULT)/unprobed.log || true
+	@for fault in unstalled:'late results stay over 32 samples' misspelt:'unparsed probe line' \
+	              unprobed:'has no probe line'; do \
+	    name=$${fault%%:*}; log=$(LATENCY_FAULT)/$$name.log; \
+	    if python3 scripts/latency_classify.py $$log > $$log.out; then \
+	        cat $$log.out; echo "latency-probe-fault: the $$name log passed"; exit 1; \
+	    fi; \
+	    if grep -q "^latency_classify: FAIL, .*$${fault#*:}" $$log.out; then \
+	        echo "latency-probe-fault: the $$name log was caught"; \
+	    else \
+	        cat $$log.out; echo "latency-probe-fault: the $$name failure was not the planted one"; exit 1; \
+	    fi; \
+	done
 
 # The function checks run beside the flow; both must pass.
 ci:

@@ -25,7 +25,8 @@ the meeting of Table 8 of the interface happen. It needed no RTL change.
 DR-26 and DR-27 come from a review of the area recovery (commit 51a33dc,
 run record Area recovery) by a reviewer who had no part in it, against the
 requirements, the specification and the interface. DR-28 was found while
-the case for DR-26 was written.
+the case for DR-26 was written, and classified later by a probe in the
+same simulation run.
 
 .. list-table:: Table 1. Findings, fixes and coverage
    :header-rows: 1
@@ -302,12 +303,25 @@ the case for DR-26 was written.
      - moderate
      - Two frames after a reset in line 2, a long line followed by lines
        of one or two samples makes results leave 33 to 35 samples after
-       their own, over the bench's limit of 32, while the reader's lead
-       runs out (specification 7.6). Release 1.2 does the same.
-     - None yet. The case ``reset_short`` is kept as a listed miss outside
-       the sign-off's bench runs.
-     - ``make latency-miss`` fails with 11 errors on 51a33dc and on
-       c1842b2.
+       their own, over the bench's limit of 32. The reader's lead runs out
+       at two close line starts (specification 7.6), and two stalls of 65
+       to 79 cycles come about 9 cycles apart. The bench counts samples at
+       the port, so samples accepted during those stalls count too. In the
+       same run, each late result had 15 to 22 samples of its own channel
+       in the input buffer that were accepted while stall_q was asserted.
+       With them excluded the 11 late results stand at 13 to 18 samples,
+       and no result of the run is over 23, so requirement 4 holds in this
+       case. Release 1.2 was seen to give the same 11 errors, without the
+       probe.
+     - None in the RTL, because requirement 4 counts the latency with
+       stalls excluded. The miss belongs to the bench's port-level count,
+       and ``reset_short`` stays a listed miss outside the sign-off's bench
+       runs.
+     - ``make latency-miss`` fails with the bench's 11 errors on 9433c19,
+       and in the same run a probe bound into the design and a classifier
+       explain all 11 by samples accepted during stalls.
+       ``make latency-probe-fault`` shows the classifier failing on three
+       planted logs.
 
 2. Surviving mutants
 ====================

@@ -3,17 +3,28 @@
 # bench_extra.sh  Bench runs beyond the sign-off's twelve
 # ==============================================================================
 
-# Arguments: CASE [--fault PATCH]
+# Arguments: CASE [--fault PATCH] [--probe FILE]
 # The sign-off allows twelve bench runs, and design.json lists twelve. This
 # runs the same locked testbench on one more case through the probe
-# configuration, on the RTL or on a patched copy of it.
+# configuration, on the RTL or on a patched copy of it. A probe file is
+# compiled after the RTL and binds itself into the design.
 
 set -euo pipefail
 
 case_name=$1
+shift
 patch_file=
-if [[ ${2:-} == --fault ]]; then
-    patch_file=$3
+probe_file=
+while [[ $# -gt 0 ]]; do
+    case $1 in
+        --fault) patch_file=$2; shift 2 ;;
+        --probe) probe_file=$2; shift 2 ;;
+        *) echo "bench_extra.sh: unknown argument $1"; exit 2 ;;
+    esac
+done
+if [[ -n $probe_file && ! -f $probe_file ]]; then
+    echo "bench_extra.sh: no probe file $probe_file"
+    exit 2
 fi
 
 name=$case_name
@@ -31,10 +42,12 @@ if [[ -n $patch_file ]]; then
     echo "fault: $(head -1 "$patch_file")"
 fi
 
-PROBE_RTL=${patch_file:+$out/} PROBE_CASE=$case_name python3 -c '
+PROBE_RTL=${patch_file:+$out/} PROBE_CASE=$case_name PROBE_FILE=$probe_file python3 -c '
 import json, os
 design = json.load(open("design.json"))
 design["files"] = [os.environ["PROBE_RTL"] + path for path in design["files"]]
+if os.environ["PROBE_FILE"]:
+    design["files"].append(os.environ["PROBE_FILE"])
 design["bench"]["plusargs"] = ["+case=" + os.environ["PROBE_CASE"]]
 print(json.dumps(design, indent=2))' > "$out/design.json"
 
