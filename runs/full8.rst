@@ -255,9 +255,51 @@ others). Its DRC took 966 s, the passing release run's 801 s and the ``--record`
 run's 3,350 s on the same GDS; the first two runs shared the machine, and
 the cause of the difference was not looked into.
 
-``make density`` on this build was started at 02:39 on six threads and had
-not ended when this record was written; release 1.2's density figures
-(run full-6) stand until it is read.
+``make density`` on this build was started at 02:39 on six threads and was
+cut off by the end of that session. It was run again on the same build at
+9433c19 (``make density NUM_CORES=4``) from 03:46 to 04:50, beside other
+work, and ended::
+
+    OPEN  drc          3 of 4 items passed, 3860 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1229.28, 822.15) in sandspit_yc [open: ...]
+    SIGNOFF PARTIAL sandspit_yc_density (not signed off): 0 passed; open: drc; ...
+
+TM2.c, pending for the density configuration, is the only marker. Table 6
+gives the density deck's figures over the outline, whose table took 968 s.
+
+.. list-table:: Table 6. Density of full-8's GDS
+   :header-rows: 1
+
+   * - Layer
+     - Density
+     - Rule
+   * - Activ
+     - 36.39%
+     - 35% to 55%
+   * - GatPoly
+     - 22.44%
+     - at least 15%
+   * - Metal1
+     - 46.83%
+     - 35% to 60%
+   * - Metal2
+     - 37.42%
+     - 35% to 60%
+   * - Metal3
+     - 42.95%
+     - 35% to 60%
+   * - Metal4
+     - 43.54%
+     - 35% to 60%
+   * - Metal5
+     - 46.48%
+     - 35% to 60%
+   * - TopMetal1
+     - 31.99%
+     - 25% to 70%
+   * - TopMetal2
+     - 0.00%
+     - 25% to 70% (TM2.c, pending)
 
 8. Not checked and open
 =======================

@@ -33,7 +33,7 @@ stages are those of commit 8abcf9a (RTL of 51a33dc, the area recovery of
 | Idle power | at most 15% of workload, standard cells | 4.23% (1.691 mW idle in standard cells) | full-8 power-ratio |
 | Gated flops | at least 90%, from activity | 97.12% in the workload (11,499 of 11,840 flops); 99.80% behind a gate by structure | full-8 gated-share |
 | Power, workload | none | 46.801 mW at the typical corner, 6.840 mW of it in the SRAMs | full-8 sign-off |
-| Metal density | the kit's rules | every rule met but TM2.c (TopMetal2 is left to the chip); Activ 36.51%, Metal1 to Metal5 36.96% to 46.63%, lowest window 30.05% (Metal2); `make density` on full-8 was started and had not ended when this was written | full-6, make density at b401f8d |
+| Metal density | the kit's rules | every rule met but TM2.c (TopMetal2 is left to the chip); Activ 36.39%, Metal1 to Metal5 37.42% to 46.83%, no window rule marked | full-8, make density at 9433c19 |
 | Dropped samples, PAL workload, 80-cycle read latency | 0 | 0 | full-8 sign-off, bench run `workload` |
 | Workload cycles | at most 100,000 | 88,337 | full-8 sign-off, bench run `workload` |
 | Input load | at least 61.6% | 61.68% | full-8 sign-off, bench run `workload` |
