@@ -554,6 +554,7 @@ views-compare-fault:
 # ------------------------------------------------------------------------------
 
 .PHONY: check-clocks check-clocks-fault gated-share gated-share-fault power-idle \
+        clock-power clock-power-estimate clock-enables \
         power-ratio power-ratio-fault signoff
 
 FINAL_ODB  = $(ECO_RESULTS)/6_final.odb
@@ -604,6 +605,31 @@ gated-share-fault:
 	else \
 	    echo "gated-share-fault: the planted fault was caught"; \
 	fi
+
+# Workload clock power by tree segment, on the sign-off's own layout,
+# typical extraction and activity
+POWER_DIR       = build/signoff/full
+CLOCK_POWER_RUN = $(ORFS) run RUN_SCRIPT=scripts/clock_power.tcl CORNERS=typ
+
+clock-power:
+	mkdir -p build/own/power
+	$(CLOCK_POWER_RUN) RUN_LOG_NAME_STEM=clock_power \
+	    POWER_ODB=$(abspath $(POWER_DIR)/layout/final.odb) \
+	    POWER_SPEF=$(abspath $(POWER_DIR)/parasitics/typ_1p20V_25C.spef) \
+	    POWER_ACTIVITY=$(abspath $(POWER_DIR)/activity/activity.tcl) \
+	    POWER_REPORT=$(abspath build/own/power/clock.rpt)
+
+# The same after the tree, with wires from placement and the clock gates'
+# enables of run full-8's workload
+CLOCK_ENABLES = runs/full8_enables.tsv
+
+clock-power-estimate: cts
+	mkdir -p build/own/power
+	$(CLOCK_POWER_RUN) RUN_LOG_NAME_STEM=clock_power_cts POWER_ODB=$(abspath $(RESULTS)/4_cts.odb) \
+	    POWER_SPEF= POWER_ACTIVITY=$(abspath $(CLOCK_ENABLES)) POWER_REPORT=$(abspath build/own/power/cts.rpt)
+
+clock-enables:
+	python3 scripts/clock_enables.py $(POWER_DIR)/activity/activity.tcl $(CLOCK_ENABLES)
 
 # Power of the idle run of the bench, on the final netlist with its
 # parasitics, by the same sign-off check that gives the workload's power

@@ -100,6 +100,30 @@ export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE     = 400
 
+# Clock power (the run record "Clock power of release 1.3 and the tree
+# trials", sections 2 and 4): the tree builder's dummy loads are left out,
+# its delay chains that feed one leaf gate move below that gate, and the
+# buffers two levels up from the registers are sized to their load, with
+# steps of 0.02 ns in the line buffer's tree (the latest, which sets the
+# insertion) and 0.05 ns in the others, which are padded at their tops.
+# CTS_ARGS replaces the three settings above, so it repeats them.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                  -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+                  -dont_use_dummy_load
+export CTS_CHAINS_BELOW_GATES = 1
+export CTS_SIZE_HEIGHT        = 2
+export CTS_SIZE_SLEW          = 0.15
+export CTS_SIZE_DELAY         = 0.02
+export CTS_SIZE_DELAY_EARLY   = 0.05
+export CTS_SIZE_KEEP          = u_root_gate_linebuf.u_cell
+export CTS_SIZE_SPAN          = 300
+# The repair after the tree aims higher than the later stages: with the
+# sized trees it ended 0.399 to 0.449 ns above zero at an aim of 0.45, and
+# 0.355 to 0.399 ns at the stages' 0.4 (trials t23 to t35)
+export CTS_SETUP_SLACK_MARGIN = 0.45
+
 export SRAM_CLOCK_LEAD      = 0.80
 export SRAM_CLOCK_LEAD_MIN  = 0.50
 export SRAM_CLOCK_LEAD_MAX  = 1.10

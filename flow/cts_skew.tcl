@@ -223,6 +223,322 @@ global_connect
 estimate_parasitics -placement
 puts "cts: [llength $root_gates] root gates beside the port on clock_root, $removed buffers above them removed"
 
+# ------------------------------------------------------------------------------
+# Delay chains below the leaf gates
+# ------------------------------------------------------------------------------
+
+# The tree builder balances a leaf gate's branch with a chain of its delay
+# buffers ahead of the gate, where the chain runs at the root gate's rate
+# (open 99.7% of the workload's cycles). Moved below the gate, the same
+# chain delays the same registers but toggles only when the gate is open.
+# The gate then sees the clock that much earlier.
+proc single_load {net} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    return [expr {[llength $loads] == 1 ? [lindex $loads 0] : "NULL"}]
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return "NULL"
+}
+if {[info exists ::env(CTS_CHAINS_BELOW_GATES)] && $::env(CTS_CHAINS_BELOW_GATES)} {
+    set moved_gates 0
+    set moved_buffers 0
+    foreach gate [$block getInsts] {
+        if {![string match {sg13g2_*lgcp*} [[$gate getMaster] getName]] || [is_root_gate $gate]} {
+            continue
+        }
+        set gate_clock [$gate findITerm CLK]
+        set chain {}
+        set net [$gate_clock getNet]
+        while {$net ne "NULL" && [single_load $net] ne "NULL"} {
+            set driver [net_driver $net]
+            if {$driver eq "NULL" || ![string match delaybuf_* [$driver getName]]} {
+                break
+            }
+            set chain [linsert $chain 0 $driver]
+            set net [[$driver findITerm A] getNet]
+        }
+        set gate_out [output_net $gate]
+        if {[llength $chain] == 0 || $gate_out eq "NULL"} {
+            continue
+        }
+        # gate on the chain's input net, chain on the gate's output, the
+        # gate's former loads on the chain's last net
+        set first [lindex $chain 0]
+        set last_net [output_net [lindex $chain end]]
+        set feed [[$first findITerm A] getNet]
+        set loads [lmap iterm [$gate_out getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        $gate_clock disconnect
+        $gate_clock connect $feed
+        [$first findITerm A] disconnect
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $last_net
+        }
+        [$first findITerm A] connect $gate_out
+        # the chain goes beside the gate, where its loads are
+        lassign [$gate getLocation] gate_x gate_y
+        foreach buffer $chain {
+            $buffer setLocation $gate_x $gate_y
+            $buffer setPlacementStatus PLACED
+        }
+        incr moved_gates
+        incr moved_buffers [llength $chain]
+    }
+    estimate_parasitics -placement
+    puts "cts: delay chains of $moved_buffers buffers moved below $moved_gates leaf gates"
+}
+
+# ------------------------------------------------------------------------------
+# Clock buffers sized to their load
+# ------------------------------------------------------------------------------
+
+# The tree builder puts buf_16 everywhere, though most of its buffers drive
+# eight flops within CTS_CLUSTER_DIAMETER, and the buffers' own internal
+# power then takes most of the clock power. With CTS_SIZE_HEIGHT set, each
+# buffer whose subtree is at most that many buffers deep (1: it drives
+# registers alone) takes the smallest of buf_2, buf_4 and buf_8 that keeps
+# the slew at its loads within CTS_SIZE_SLEW at the slow corner and its
+# stage delay within a step of the tree builder's. The line buffer's tree
+# (CTS_SIZE_KEEP) is the latest and sets the insertion, so its step is
+# CTS_SIZE_DELAY; every other tree is padded at its top to the latest one
+# below, so its leaves may take CTS_SIZE_DELAY_EARLY.
+proc clock_buffer_levels {net} {
+    set levels {}
+    set front [list [list $net 0]]
+    while {[llength $front]} {
+        set front [lassign $front entry]
+        lassign $entry net level
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![$iterm isInputSignal] || !([is_clock_buffer $inst] || [string match {sg13g2_*lgcp*} $master])} {
+                continue
+            }
+            set output [output_net $inst]
+            if {$output eq "NULL"} {
+                continue
+            }
+            if {[string match sg13g2_buf_* $master] && ![string match root_drive* [$inst getName]]} {
+                lappend levels [list $inst $level]
+            }
+            lappend front [list $output [expr {$level + 1}]]
+        }
+    }
+    return $levels
+}
+
+# A weaker buffer also slows the stage after it through the slew, so the
+# delay is judged one stage further down, at the outputs of the buffers and
+# gates that it drives.
+proc load_pins {inst} {
+    set loads {}
+    set outputs {}
+    foreach iterm [[output_net $inst] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        lappend loads [get_pins "[$load getName]/[[$iterm getMTerm] getName]"]
+        set output [output_net $load]
+        if {([is_clock_buffer $load] || [string match {sg13g2_*lgcp*} [[$load getMaster] getName]]) && $output ne "NULL"} {
+            foreach pin {X Y GCLK} {
+                if {[$load findITerm $pin] ne "NULL"} {
+                    lappend outputs [get_pins "[$load getName]/$pin"]
+                }
+            }
+        } else {
+            lappend outputs [lindex $loads end]
+        }
+    }
+    return [list $loads $outputs]
+}
+
+proc load_timing {inst pins} {
+    lassign $pins loads outputs
+    set slew [get_property [get_pins "[$inst getName]/X"] slew_max]
+    foreach pin $loads {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    set arrival 0.0
+    foreach pin $outputs {
+        set arrival [expr {max($arrival, [clock_arrival $pin])}]
+    }
+    return [list $slew $arrival]
+}
+
+# The timer does not see a new size in the wire estimate of the nets on
+# the cell, which hides about 25 ps of each step. Each height, lowest first,
+# therefore tries one size at a time for all its buffers with a fresh
+# estimate, and a buffer keeps the smallest size whose stage delay, from its
+# input to the outputs that it drives, grows by at most its tree's step,
+# with the slew at its loads within CTS_SIZE_SLEW.
+proc stage_timing {inst pins} {
+    lassign [load_timing $inst $pins] slew arrival
+    return [list $slew [expr {$arrival - [clock_arrival [get_pins "[$inst getName]/A"]]}]]
+}
+
+proc size_trees {entries} {
+    set levels {}
+    foreach entry $entries {
+        lassign $entry inst level step
+        dict lappend levels $level [list $inst $step]
+    }
+    set undo {}
+    foreach level [lsort -integer -decreasing [dict keys $levels]] {
+        set open {}
+        foreach item [dict get $levels $level] {
+            lassign $item inst step
+            set pins [load_pins $inst]
+            lappend open [list $inst $step $pins [$inst getMaster] [stage_timing $inst $pins]]
+            lappend undo $inst [$inst getMaster]
+        }
+        foreach size $::clock_sizes {
+            set trying [lmap item $open {expr {[$size getWidth] < [[lindex $item 3] getWidth] ? $item : [continue]}}]
+            if {[llength $trying] == 0} {
+                continue
+            }
+            foreach item $trying {
+                [lindex $item 0] swapMaster $size
+            }
+            estimate_parasitics -placement
+            set failed {}
+            foreach item $trying {
+                lassign $item inst step pins original old
+                lassign [stage_timing $inst $pins] slew delay
+                # The timer has been seen to keep a few stages' old figures
+                # after the swap (the register trees below the tree
+                # builder's delay chains): unchanged figures count as a miss.
+                if {$slew > $::env(CTS_SIZE_SLEW) || $delay - [lindex $old 1] > $step ||
+                    ($slew == [lindex $old 0] && $delay == [lindex $old 1])} {
+                    $inst swapMaster $original
+                    lappend failed $inst
+                }
+            }
+            set open [lmap item $open {expr {[lindex $item 0] in $failed ? $item : [continue]}}]
+        }
+        estimate_parasitics -placement
+    }
+    return $undo
+}
+
+# A buffer is judged while its siblings try the same size, so its input
+# slew is then sharper than once some of them have gone back up. Each sized
+# buffer is therefore checked again against its first figures once the
+# whole tree is estimated, and a miss goes one size up, until none is left
+# (16 rounds at most).
+proc check_sizes {entries old_timing} {
+    set sizes [concat $::clock_sizes [list [[ord::get_db] findMaster sg13g2_buf_16]]]
+    for {set round 0} {$round < 16} {incr round} {
+        estimate_parasitics -placement
+        set raised 0
+        foreach entry $entries {
+            lassign $entry inst level step
+            if {![dict exists $old_timing $inst]} {
+                continue
+            }
+            lassign [dict get $old_timing $inst] pins original old
+            if {[$inst getMaster] eq $original} {
+                continue
+            }
+            lassign [stage_timing $inst $pins] slew delay
+            if {$slew > $::env(CTS_SIZE_SLEW) || $delay - [lindex $old 1] > $step + 0.005} {
+                set next [lindex $sizes [expr {[lsearch -exact $sizes [$inst getMaster]] + 1}]]
+                if {[$next getWidth] >= [$original getWidth]} {
+                    set next $original
+                }
+                $inst swapMaster $next
+                incr raised
+            }
+        }
+        puts "cts: size check round $round, $raised buffers one size up"
+        if {$raised == 0} {
+            return
+        }
+    }
+}
+
+# Height of a clock cell: 1 for one that drives registers alone
+proc clock_height {inst} {
+    if {[dict exists $::clock_heights $inst]} {
+        return [dict get $::clock_heights $inst]
+    }
+    set height 0
+    set output [output_net $inst]
+    if {$output ne "NULL"} {
+        foreach iterm [$output getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isInputSignal] && ([is_clock_buffer $load] || [string match {sg13g2_*lgcp*} [[$load getMaster] getName]])} {
+                set height [expr {max($height, [clock_height $load])}]
+            }
+        }
+    }
+    incr height
+    dict set ::clock_heights $inst $height
+    return $height
+}
+
+# Half the perimeter of the box around a net's pins, in um. The timer
+# in this step kept a buf_4's delay at 0.21 ns on such a net whose loads
+# lie 700 um apart (0.48 ns once the layout was read again), so only
+# buffers whose loads lie within CTS_SIZE_SPAN are sized.
+proc net_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] ok x y
+        if {$ok} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] < 2} {
+        return 0.0
+    }
+    return [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                                       [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+set ::cts_size_keep [expr {[info exists ::env(CTS_SIZE_KEEP)] ? $::env(CTS_SIZE_KEEP) : ""}]
+if {[info exists ::env(CTS_SIZE_HEIGHT)] && $::env(CTS_SIZE_HEIGHT) > 0} {
+    set ::clock_sizes [lmap name {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {[ord::get_db] findMaster $name}]
+    set ::clock_heights {}
+    set entries {}
+    set lite_net [[$block findBTerm lite_clk] getNet]
+    foreach iterm [concat [$root_net getITerms] [$lite_net getITerms]] {
+        set top [$iterm getInst]
+        if {![$iterm isInputSignal] || [output_net $top] eq "NULL"} {
+            continue
+        }
+        set step [expr {[$top getName] in $::cts_size_keep || ![info exists ::env(CTS_SIZE_DELAY_EARLY)] ?
+                        $::env(CTS_SIZE_DELAY) : $::env(CTS_SIZE_DELAY_EARLY)}]
+        foreach entry [clock_buffer_levels [output_net $top]] {
+            set inst [lindex $entry 0]
+            set height [clock_height $inst]
+            if {$height <= $::env(CTS_SIZE_HEIGHT) && [net_span [output_net $inst]] <= $::env(CTS_SIZE_SPAN)} {
+                lappend entries [list $inst [expr {-$height}] $step]
+            }
+        }
+    }
+    set old_timing {}
+    foreach entry $entries {
+        set inst [lindex $entry 0]
+        set pins [load_pins $inst]
+        dict set old_timing $inst [list $pins [$inst getMaster] [stage_timing $inst $pins]]
+    }
+    size_trees $entries
+    check_sizes $entries $old_timing
+    set counts {}
+    foreach entry $entries {
+        dict incr counts [[[lindex $entry 0] getMaster] getName]
+    }
+    puts "cts: [llength $entries] clock buffers of height at most $::env(CTS_SIZE_HEIGHT) sized for a slew of $::env(CTS_SIZE_SLEW) ns: $counts"
+}
+
 # Each tree is delayed at its top until its registers' mean arrival meets
 # the latest tree's.
 set tops {}
@@ -545,7 +861,13 @@ read_sdc_strict $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 check_constrained cts
 
+# CTS_SETUP_SLACK_MARGIN, where set, is the aim of this repair alone
+set flow_setup_margin $::env(SETUP_SLACK_MARGIN)
+if {[info exists ::env(CTS_SETUP_SLACK_MARGIN)]} {
+    set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_SLACK_MARGIN)
+}
 repair_timing_helper
+set ::env(SETUP_SLACK_MARGIN) $flow_setup_margin
 detailed_placement
 check_placement -verbose
 global_connect
