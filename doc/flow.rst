@@ -30,6 +30,17 @@ this, the regions alone placed the pins, and run full-7 moved 364 of them
 after the area recovery changed the cell placement (Seventh full pass,
 section 6).
 
+The clock tree stage (``flow/cts_skew.tcl``) builds the tree without the
+tree builder's dummy loads, moves the builder's delay chains that feed one
+leaf gate alone below that gate, and sizes each buffer up to two levels
+above the registers to its load (buf_2, buf_4 or buf_8), within a step of
+its stage delay: 0.02 ns in the line buffer's tree, which is the latest
+and sets the insertion, and 0.05 ns in the others, which are padded at
+their tops to it afterwards. The SRAM taps and the lite_clk chain are then
+set on the sized trees, and the repair after the tree aims at +0.45 ns.
+The measurement, the recoveries and the trials are in the run record
+Clock power of release 1.3 and the tree trials.
+
 2. Repair after routing
 =======================
 
@@ -420,4 +431,9 @@ The following are open or were not checked:
   reads the nominal extraction at both corners, where the ECO plans on
   the corner-scaled one (-0.104 against -0.094 ns at the fast corner).
 * The floating fill's own effect on timing is not measured (section 3.1).
+* In the clock tree stage, the timer's figures stayed unchanged or too
+  fast right after a cell swap on a few long register nets (trials t21 to
+  t31 of Clock power of release 1.3 and the tree trials); the cause is not
+  found. Buffers whose loads span more than 300 um are not sized, and each
+  sized buffer is checked again after the whole tree is estimated.
 * TM2.c is not met by the block and is left to the chip (section 5.2).

@@ -397,3 +397,373 @@ floorplan, then the placed cell area over the core area.
      - 0
      - 2.06 (51.94% / 63.29%)
      - Eighth full pass
+   * - clock-t1
+     - 9433c19 with the previous session's flow/cts_skew.tcl, not kept
+     - clock tree on full-8's placement: buffer list buf_4 buf_8, root buf_8, sink-cluster buf_4, no dummy loads; estimate 12.244 (a) mW; insertion 3.017 / 2.095 / 3.390 ns; insertion over 2.7 ns
+     - +0.369
+     - 0
+     - +0.048
+     - not run
+     - not run
+     - as full-8
+     - Clock power of release 1.3 and the tree trials, Table 5
+   * - clock-t2
+     - 9433c19 with the previous session's flow/cts_skew.tcl, not kept
+     - clock tree on full-8's placement: buffer list buf_2 buf_4; estimate not measured mW; insertion 4.335 / 3.252 / 5.018 ns; insertion over 2.7 ns
+     - +0.172
+     - 0
+     - not read
+     - not run
+     - not run
+     - as full-8
+     - Clock power of release 1.3 and the tree trials, Table 5
+   * - clock-t3
+     - 9433c19 with the previous session's flow/cts_skew.tcl, not kept
+     - clock tree on full-8's placement: buffer list buf_2 buf_4 buf_8; estimate 12.610 (a) mW; insertion 2.694 / 1.799 / 3.035 ns; latest register over 2.7 ns; setup below +0.405
+     - +0.365
+     - 0
+     - +0.050
+     - not run
+     - not run
+     - as full-8
+     - Clock power of release 1.3 and the tree trials, Table 5
+   * - clock-t4
+     - 9433c19 with the previous session's flow/cts_skew.tcl, not kept
+     - clock tree on full-8's placement: buffer list buf_8 buf_16, sink-cluster buf_8; estimate 17.650 (a) mW; insertion 2.521 / 1.640 / 2.837 ns; misses the power target
+     - +0.347
+     - 0
+     - not read
+     - not run
+     - not run
+     - as full-8
+     - Clock power of release 1.3 and the tree trials, Table 5
+   * - clock-t5
+     - 9433c19 with the previous session's flow/cts_skew.tcl, not kept
+     - clock tree on full-8's placement: buffer list buf_4 buf_8 buf_16; estimate 18.616 (a) mW; insertion 2.332 / 1.543 / 2.551 ns; the tree builder keeps buf_16; misses the power target
+     - +0.371
+     - 0
+     - +0.050
+     - not run
+     - not run
+     - as full-8
+     - Clock power of release 1.3 and the tree trials, Table 5
+   * - clock-t6
+     - 9433c19 with the previous session's flow/cts_skew.tcl, not kept
+     - clock tree on full-8's placement: full-8's settings, no dummy loads; estimate 18.616 (a) mW; insertion 2.332 / 1.543 / 2.551 ns; 2.7% below full-8's tree; setup below +0.405
+     - +0.371
+     - 0
+     - +0.050
+     - not run
+     - not run
+     - as full-8
+     - Clock power of release 1.3 and the tree trials, Table 5
+   * - clock-t7
+     - 9433c19 with the previous session's flow/cts_skew.tcl, not kept
+     - clock tree on full-8's placement: buffer list buf_16, sink-cluster buf_4; estimate 17.280 (a) mW; insertion 2.844 / 1.910 / 3.168 ns; insertion over 2.7 ns
+     - +0.324
+     - 0
+     - not read
+     - not run
+     - not run
+     - as full-8
+     - Clock power of release 1.3 and the tree trials, Table 5
+   * - clock-t8
+     - 9433c19 with the previous session's flow/cts_skew.tcl, not kept
+     - clock tree on full-8's placement: t3 with a cluster diameter of 100 um; estimate 12.434 (a) mW; insertion 2.700 / 1.799 / 3.035 ns; latest register over 2.7 ns
+     - +0.392
+     - 0
+     - not read
+     - not run
+     - not run
+     - as full-8
+     - Clock power of release 1.3 and the tree trials, Table 5
+   * - clock-t9
+     - 9433c19 with the previous session's flow/cts_skew.tcl, not kept
+     - clock tree on full-8's placement: t3 with the tree builder's own cluster sizes; estimate 12.746 (a) mW; insertion 2.700 / 1.799 / 3.035 ns; latest register over 2.7 ns
+     - +0.392
+     - 0
+     - not read
+     - not run
+     - not run
+     - as full-8
+     - Clock power of release 1.3 and the tree trials, Table 5
+   * - clock-t10
+     - 9433c19 with the previous session's flow/cts_skew.tcl, not kept
+     - clock tree on full-8's placement: post-tree sizing of every buffer to a slew of 0.20 ns; estimate 7.633 (a) mW; insertion 4.495 / 3.233 / 5.034 ns; insertion over 2.7 ns
+     - -0.174
+     - not read
+     - not read
+     - not run
+     - not run
+     - as full-8
+     - Clock power of release 1.3 and the tree trials, Table 5
+   * - clock-t11
+     - 9433c19 with the previous session's flow/cts_skew.tcl, not kept
+     - clock tree on full-8's placement: post-tree sizing, slew 0.25 ns, step 0.005 ns a stage; estimate 13.086 (a) mW; insertion 3.222 / - / 4.206 ns; insertion over 2.7 ns
+     - -0.036
+     - not read
+     - not read
+     - not run
+     - not run
+     - as full-8
+     - Clock power of release 1.3 and the tree trials, Table 5
+   * - clock-t12
+     - 9433c19 with the previous session's flow/cts_skew.tcl, not kept
+     - clock tree on full-8's placement: as t11, step 0.015 ns; estimate 10.949 (a) mW; insertion 3.973 mean ns; insertion over 2.7 ns
+     - +0.128
+     - 0
+     - not read
+     - not run
+     - not run
+     - as full-8
+     - Clock power of release 1.3 and the tree trials, Table 5
+   * - clock-t13
+     - 9433c19 with the previous session's flow/cts_skew.tcl, not kept
+     - clock tree on full-8's placement: as t11, slew 0.15 ns, delay judged one stage down; estimate 14.068 (a) mW; insertion 2.743 / 1.890 / 3.393 ns; insertion over 2.7 ns
+     - +0.254
+     - 0
+     - not read
+     - not run
+     - not run
+     - as full-8
+     - Clock power of release 1.3 and the tree trials, Table 5
+   * - clock-t14
+     - 9433c19 with the previous session's flow/cts_skew.tcl, not kept
+     - clock tree on full-8's placement: as t13, slew 0.20 ns, step 0.010 ns; estimate 12.831 (a) mW; insertion 2.948 mean ns; insertion over 2.7 ns
+     - +0.181
+     - 0
+     - not read
+     - not run
+     - not run
+     - as full-8
+     - Clock power of release 1.3 and the tree trials, Table 5
+   * - clock-t15
+     - 9433c19 with the previous session's flow/cts_skew.tcl, not kept
+     - clock tree on full-8's placement: as t13, line buffer tree sizes only its leaves, step 0.010 ns; estimate 13.664 (a) mW; insertion 2.525 / 1.746 / 3.034 ns; latest register over 2.7 ns
+     - +0.213
+     - 0
+     - not read
+     - not run
+     - not run
+     - as full-8
+     - Clock power of release 1.3 and the tree trials, Table 5
+   * - clock-t16
+     - 9433c19 with the previous session's flow/cts_skew.tcl, not kept
+     - clock tree on full-8's placement: as t15, slew 0.20 ns, step 0.020 ns; estimate 12.078 (a) mW; insertion 2.626 / - / 3.030 ns; latest register over 2.7 ns
+     - +0.172
+     - 0
+     - not read
+     - not run
+     - not run
+     - as full-8
+     - Clock power of release 1.3 and the tree trials, Table 5
+   * - clock-t17
+     - 9433c19 with the previous session's flow/cts_skew.tcl, not kept
+     - clock tree on full-8's placement: per-tree steps up to 0.020 ns, stale timer figures; estimate 15.445 (a) mW; insertion 2.341 / 1.561 / 2.662 ns; misses the power target
+     - +0.341
+     - 0
+     - +0.050
+     - not run
+     - not run
+     - as full-8
+     - Clock power of release 1.3 and the tree trials, Table 5
+   * - clock-t18
+     - 9433c19 with the previous session's flow/cts_skew.tcl, not kept
+     - clock tree on full-8's placement: as t17, slew 0.20 ns, steps up to 0.040 ns; estimate 11.402 (a) mW; insertion 3.146 / - / 3.729 ns; insertion over 2.7 ns
+     - -0.280
+     - not read
+     - not read
+     - not run
+     - not run
+     - as full-8
+     - Clock power of release 1.3 and the tree trials, Table 5
+   * - clock-t19, clock-t20
+     - 9433c19 with the previous session's flow/cts_skew.tcl, not kept
+     - clock tree on full-8's placement: as t17 and t18 with a fresh estimate at each size; estimate not reached mW; cut off when the machine was shut down
+     - not reached
+     - not reached
+     - not read
+     - not run
+     - not run
+     - as full-8
+     - Clock power of release 1.3 and the tree trials, Table 5
+   * - clock-t0
+     - 9433c19 with this session's flow/cts_skew.tcl before ee4be7a
+     - clock tree on full-8's placement: full-8's settings, four threads; estimate 18.807 mW; insertion 2.356 / 1.543 / 2.567 ns; equal to full-8's tree stage; calibration
+     - +0.405
+     - 0
+     - +0.048
+     - not run
+     - not run
+     - as full-8
+     - Clock power of release 1.3 and the tree trials, Table 5
+   * - clock-t21
+     - 9433c19 with this session's flow/cts_skew.tcl before ee4be7a
+     - clock tree on full-8's placement: height 1 sized (slew 0.15 ns, step 0.02 ns), no dummy loads; estimate 14.703 mW; insertion 2.356 / 1.547 / 3.028 ns; a buf_2 on a 700 um register net (0.76 ns)
+     - +0.355
+     - 0
+     - +0.050
+     - not run
+     - not run
+     - as full-8
+     - Clock power of release 1.3 and the tree trials, Table 5
+   * - clock-t21d to clock-t21h
+     - 9433c19 with this session's flow/cts_skew.tcl before ee4be7a
+     - clock tree on full-8's placement: t21 with figures printed for some buffers; estimate not measured mW; debugging runs: the timer's figures stayed unchanged after the swap on a few nets
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - as full-8
+     - Clock power of release 1.3 and the tree trials, Table 5
+   * - clock-t22
+     - 9433c19 with this session's flow/cts_skew.tcl before ee4be7a
+     - clock tree on full-8's placement: buffer list buf_4 buf_8 buf_16, root buf_16, sink buffer cap derate 0.5, no dummy loads; estimate 17.280 mW; insertion 2.844 / 1.910 / 3.168 ns; insertion over 2.7 ns
+     - +0.324
+     - 0
+     - +0.050
+     - not run
+     - not run
+     - as full-8
+     - Clock power of release 1.3 and the tree trials, Table 5
+   * - clock-t23
+     - 9433c19 with this session's flow/cts_skew.tcl before ee4be7a
+     - clock tree on full-8's placement: t21, unchanged timer figures count as a miss; estimate 14.721 mW; insertion 2.356 / 1.547 / 2.750 ns; latest register over 2.7 ns; setup below +0.405
+     - +0.355
+     - 0
+     - +0.050
+     - not run
+     - not run
+     - as full-8
+     - Clock power of release 1.3 and the tree trials, Table 5
+   * - clock-t24
+     - 9433c19 with this session's flow/cts_skew.tcl before ee4be7a
+     - clock tree on full-8's placement: t23 with a step of 0.05 ns outside the line buffer's tree; estimate 14.020 mW; insertion 2.334 / 1.547 / 2.750 ns; latest register over 2.7 ns
+     - +0.385
+     - 0
+     - +0.050
+     - not run
+     - not run
+     - as full-8
+     - Clock power of release 1.3 and the tree trials, Table 5
+   * - clock-t25
+     - 9433c19 with this session's flow/cts_skew.tcl before ee4be7a
+     - clock tree on full-8's placement: t24 with height 2; estimate 13.297 mW; insertion 2.330 / 1.547 / 2.750 ns; latest register over 2.7 ns
+     - +0.385
+     - 0
+     - +0.050
+     - not run
+     - not run
+     - as full-8
+     - Clock power of release 1.3 and the tree trials, Table 5
+   * - clock-t26
+     - 9433c19 with this session's flow/cts_skew.tcl before ee4be7a
+     - clock tree on full-8's placement: t24 with delay chains below their leaf gates; estimate 13.815 mW; insertion 2.336 / 1.547 / 2.754 ns; latest register over 2.7 ns
+     - +0.399
+     - 0
+     - +0.050
+     - not run
+     - not run
+     - as full-8
+     - Clock power of release 1.3 and the tree trials, Table 5
+   * - clock-t27
+     - 9433c19 with this session's flow/cts_skew.tcl before ee4be7a
+     - clock tree on full-8's placement: no dummy loads, delay chains below their leaf gates, no sizing; estimate 18.421 mW; insertion 2.361 / 1.543 / 2.755 ns; a moved chain left far from its gate
+     - +0.367
+     - 0
+     - +0.050
+     - not run
+     - not run
+     - as full-8
+     - Clock power of release 1.3 and the tree trials, Table 5
+   * - clock-t28
+     - 9433c19 with this session's flow/cts_skew.tcl before ee4be7a
+     - clock tree on full-8's placement: t26 with the size check and a repair aim of 0.45 ns; estimate none mW; two runs wrote one folder; discarded
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - as full-8
+     - Clock power of release 1.3 and the tree trials, Table 5
+   * - clock-t29
+     - 9433c19 with this session's flow/cts_skew.tcl before ee4be7a
+     - clock tree on full-8's placement: t25 with chains, size check of four rounds, repair aim 0.45 ns; estimate 13.654 mW; insertion 2.324 / 1.547 / 2.754 ns; a moved chain left far from its gate
+     - +0.448
+     - 0
+     - +0.050
+     - not run
+     - not run
+     - as full-8
+     - Clock power of release 1.3 and the tree trials, Table 5
+   * - clock-t30
+     - 9433c19 with this session's flow/cts_skew.tcl before ee4be7a
+     - clock tree on full-8's placement: t26 with chains beside their gates, size check, repair aim 0.45 ns; estimate 13.957 mW; insertion 2.330 / 1.547 / 2.750 ns; the 700 um register net again
+     - +0.399
+     - 0
+     - +0.050
+     - not run
+     - not run
+     - as full-8
+     - Clock power of release 1.3 and the tree trials, Table 5
+   * - clock-t31
+     - 9433c19 with this session's flow/cts_skew.tcl before ee4be7a
+     - clock tree on full-8's placement: t30 without the chain move; estimate 14.173 mW; insertion 2.331 / 1.547 / 2.750 ns; the 700 um register net again
+     - +0.399
+     - 0
+     - +0.050
+     - not run
+     - not run
+     - as full-8
+     - Clock power of release 1.3 and the tree trials, Table 5
+   * - clock-t32
+     - 9433c19 with this session's flow/cts_skew.tcl before ee4be7a
+     - clock tree on full-8's placement: t30 sizing only buffers whose loads span at most 120 um; estimate 15.168 mW; insertion 2.328 / 1.543 / 2.539 ns; misses the power target
+     - +0.449
+     - 0
+     - +0.050
+     - not run
+     - not run
+     - as full-8
+     - Clock power of release 1.3 and the tree trials, Table 5
+   * - clock-t33
+     - 9433c19 with this session's flow/cts_skew.tcl before ee4be7a
+     - clock tree on full-8's placement: t32 with height 2; estimate 14.951 mW; insertion 2.349 / 1.543 / 2.578 ns; misses the power target
+     - +0.436
+     - 0
+     - +0.050
+     - not run
+     - not run
+     - as full-8
+     - Clock power of release 1.3 and the tree trials, Table 5
+   * - clock-t34
+     - 9433c19 with this session's flow/cts_skew.tcl before ee4be7a
+     - clock tree on full-8's placement: t30 with a span of at most 300 um; estimate 14.141 mW; insertion 2.329 / 1.547 / 2.530 ns; setup below +0.405
+     - +0.399
+     - 0
+     - +0.050
+     - not run
+     - not run
+     - as full-8
+     - Clock power of release 1.3 and the tree trials, Table 5
+   * - clock-t35
+     - 9433c19 with this session's flow/cts_skew.tcl before ee4be7a
+     - clock tree on full-8's placement: t34 with height 2; estimate 13.881 mW; insertion 2.320 / 1.547 / 2.510 ns; meets the target and the timing after the tree
+     - +0.448
+     - 0
+     - +0.050
+     - not run
+     - not run
+     - as full-8
+     - Clock power of release 1.3 and the tree trials, Table 5
+   * - clock-t36
+     - ee4be7a
+     - clock tree on full-8's placement with the committed settings; estimate 13.885 mW (routed equivalent 13.810 mW, 27.5% below full-8); insertion 2.320 / 1.547 / 2.510 ns; meets the target and the timing after the tree
+     - +0.448
+     - 0
+     - +0.050
+     - not run
+     - not run
+     - as full-8
+     - Clock power of release 1.3 and the tree trials, Tables 5 and 6

@@ -88,6 +88,12 @@ stages are those of commit 8abcf9a (RTL of 51a33dc, the area recovery of
   during stalls and still in the input buffer excluded, the 11 late results
   stand at 13 to 18 samples, so requirement 4 holds in this case (`make
   latency-miss` at 9433c19, [design review](doc/design_review.rst), DR-28).
+- Clock power recovery is built but not yet signed off. Commit ee4be7a's
+  trees estimate 13.810 mW of clock power in the workload after the tree
+  stage, 27.5% below full-8's signed-off 19.039 mW (trial clock-t36, with
+  insertion 2.510 ns at most and setup +0.448 ns after the tree); the
+  release run that signs it off has not finished
+  ([Clock power of release 1.3 and the tree trials](runs/clock_power1.rst)).
 - The reference model writes DRAM at once, so a case must not read words
   whose write a reset can cut from the writer queue
   ([Area recovery](runs/area1.rst), section 5).
@@ -172,7 +178,9 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final`, `make gds` (with metal fill), `make eco`, `make check-floorplan`,
 `make signoff-early`, `make scan-shift`, `make reset-xcheck`, `make
 area-report` (area by unit and cell class), `make latency-miss` (the
-listed miss, which fails, with its stall probe) and `make
-latency-probe-fault`. `build/` may
+listed miss, which fails, with its stall probe), `make
+latency-probe-fault`, `make clock-power` (the workload's clock power by
+tree segment, on the sign-off's folder) and `make clock-power-estimate`
+(the same after the tree stage). `build/` may
 be a link to a folder elsewhere; every stage is redone when the content of
 its inputs changes.
