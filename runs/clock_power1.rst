@@ -806,4 +806,8 @@ routed and signed-off figures are in section 6.
 
 The release run of commit ee4be7a (``make signoff NUM_CORES=14
 SIGNOFF_ARGS=--record`` from a clean checkout with an empty build folder)
-started at 08:04 on 2026-12-23. Its figures are not in yet.
+started at 08:04 on 2026-12-23 (run full-9). It ended SIGNOFF PASS and
+own-verdict PASS with clock_power_mw 13.752 mW (27.8% below full-8's
+19.039 mW) and power_mw 41.398 mW (46.801 mW), 0.058 mW under the
+estimate's routed equivalent. Its split by segment (``make clock-power``)
+is not yet run; the record is Ninth full pass.

@@ -767,3 +767,16 @@ floorplan, then the placed cell area over the core area.
      - not run
      - as full-8
      - Clock power of release 1.3 and the tree trials, Tables 5 and 6
+   * - full-9
+     - ee4be7a, make signoff from a clean checkout with an empty build
+       folder on fourteen threads
+     - ECO round 1 stepped (slew 7, cap 2), round 2 met with the grounded
+       fill; SIGNOFF PASS (29 checks), own verdict PASS; clock_power_mw
+       13.752, power_mw 41.398; --release and density not yet run
+     - +0.479 (+0.249 with the grounded fill, ECO's own figure)
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 2.06 (51.94% / 61.24%)
+     - Ninth full pass

@@ -88,12 +88,12 @@ stages are those of commit 8abcf9a (RTL of 51a33dc, the area recovery of
   during stalls and still in the input buffer excluded, the 11 late results
   stand at 13 to 18 samples, so requirement 4 holds in this case (`make
   latency-miss` at 9433c19, [design review](doc/design_review.rst), DR-28).
-- Clock power recovery is built but not yet signed off. Commit ee4be7a's
-  trees estimate 13.810 mW of clock power in the workload after the tree
-  stage, 27.5% below full-8's signed-off 19.039 mW (trial clock-t36, with
-  insertion 2.510 ns at most and setup +0.448 ns after the tree); the
-  release run that signs it off has not finished
-  ([Clock power of release 1.3 and the tree trials](runs/clock_power1.rst)).
+- Clock power recovery: run full-9 of ee4be7a ended SIGNOFF PASS and
+  own-verdict PASS with clock_power_mw 13.752 (full-8: 19.039, 27.8% lower)
+  and power_mw 41.398 (46.801); setup +0.479 ns slow, hold +0.013 ns fast.
+  Its `--release` run, density run and clock power split are not yet run,
+  so release 1.4 is not declared ([Ninth full pass](runs/full9.rst),
+  [Clock power of release 1.3 and the tree trials](runs/clock_power1.rst)).
 - The reference model writes DRAM at once, so a case must not read words
   whose write a reset can cut from the writer queue
   ([Area recovery](runs/area1.rst), section 5).
