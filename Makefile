@@ -203,9 +203,11 @@ function:
 	    -j $(FUNCTION_CORES) --out build/signoff/function
 
 # Bench runs beyond the sign-off's twelve. reset_comb must pass, and fail
-# with either of the two fill masks that only it covers removed.
+# with either of the two fill masks that only it covers removed. short_lines
+# must pass, and fail when the window takes line n-j from place j.
 bench-extra:
 	scripts/bench_extra.sh reset_comb
+	scripts/bench_extra.sh short_lines
 
 bench-extra-fault:
 	@for fault in fbv_mask negate_mask; do \
@@ -218,6 +220,14 @@ bench-extra-fault:
 	        echo "bench-extra-fault: the $$fault failure was not the planted one"; exit 1; \
 	    fi; \
 	done
+	@if scripts/bench_extra.sh short_lines --fault tests/faults/window_place.patch; then \
+	    echo "bench-extra-fault: the window_place fault passed"; exit 1; \
+	fi
+	@if grep -q 'fail run/case=short_lines: BENCH FAIL' build/probe/short_lines.window_place.log; then \
+	    echo "bench-extra-fault: the window_place fault was caught"; \
+	else \
+	    echo "bench-extra-fault: the window_place failure was not the planted one"; exit 1; \
+	fi
 
 # A listed miss: in the reset_short case a long line followed by lines of one
 # or two samples makes results leave up to 35 samples after their own, over

@@ -15,7 +15,6 @@ MODE_3D       = 0
 MODE_2D       = 1
 
 WORD_SAMPLES  = 6
-LINE_WORDS    = 256
 COLUMN_END    = 1536
 LINE_LAST     = 639
 STORED_LINES  = 4
@@ -135,28 +134,22 @@ class SegmentBreak:
 # ----------------------------------------------------------------------------
 
 class LineStore:
-    """Lines n-1 to n-4 of one channel as SRAM words, plus the newest line."""
+    """Lines n-1 to n-4 of one channel, plus the newest line."""
 
     def __init__(self):
-        self.words     = [[None] * LINE_WORDS for _ in range(STORED_LINES)]
-        self.lengths   = [0] * STORED_LINES
-        self.undefined = 0
+        self.lines = [[] for _ in range(STORED_LINES)]
         self.clear()
 
     def clear(self):
         self.written       = 0
         self.assembly      = 0
         self.assembly_word = -1
-        self.newest_words  = 0
+        self.newest        = []
 
     def read(self, index, word):
-        if self.written <= index or word >= self.lengths[index]:
+        if self.written <= index or word >= len(self.lines[index]):
             return None
-        value = self.words[index][word]
-        if value is None:
-            self.undefined += 1
-            return 0
-        return value
+        return self.lines[index][word]
 
     def window(self, column):
         if column >= COLUMN_END:
@@ -176,12 +169,8 @@ class LineStore:
         return tuple(samples), (phase, vswitch, lock)
 
     def store(self, word, value):
-        # Only word w moves down, so words past a shorter newest line stay
-        # where they are. A word that its line does not hold moves as blank.
-        for index in range(STORED_LINES - 1, 0, -1):
-            held = self.written >= index and word < self.lengths[index - 1]
-            self.words[index][word] = self.words[index - 1][word] if held else 0
-        self.words[0][word] = value
+        assert word == len(self.newest)
+        self.newest.append(value)
 
     def add(self, column, sample, phase, vswitch, lock):
         if column >= COLUMN_END:
@@ -191,7 +180,6 @@ class LineStore:
             self.assembly      = (phase << 60) | (vswitch << 62) | (lock << 63)
             self.assembly_word = word
         self.assembly |= sample << (10 * offset)
-        self.newest_words = word + 1
         if offset < WORD_SAMPLES - 1:
             return None
         stored = (word, self.assembly)
@@ -200,16 +188,16 @@ class LineStore:
         return stored
 
     def finish_line(self):
-        if self.newest_words == 0:
+        if self.assembly_word < 0 and not self.newest:
             return None
         stored = None
         if self.assembly_word >= 0:
             stored = (self.assembly_word, self.assembly)
             self.store(self.assembly_word, self.assembly)
-        self.lengths       = [self.newest_words] + self.lengths[:-1]
+        self.lines         = [self.newest] + self.lines[:-1]
         self.written       = min(STORED_LINES, self.written + 1)
         self.assembly_word = -1
-        self.newest_words  = 0
+        self.newest        = []
         return stored
 
 

@@ -109,6 +109,12 @@ module sandspit_yc #(
 
     assign port_reset_n = rst_n & core_reset_n;
 
+    // The AXI4-Lite valid and ready outputs and irq do the same with
+    // lite_rst_n, for a master that is reset with it.
+    logic lite_port_reset_n;
+
+    assign lite_port_reset_n = lite_rst_n & lite_reset_n;
+
     // ========================================================================
     // Root clock gates
     // ========================================================================
@@ -230,6 +236,7 @@ module sandspit_yc #(
     yc_csr u_csr (
         .lite_clk        (lite_clk),
         .lite_rst_n      (lite_reset_n),
+        .port_rst_n      (lite_port_reset_n),
         .scan_en         (scan_en),
         .s_axil_awaddr   (s_axil_awaddr),
         .s_axil_awvalid  (s_axil_awvalid),

@@ -5,6 +5,7 @@
 module yc_csr (
     input  logic        lite_clk,
     input  logic        lite_rst_n,
+    input  logic        port_rst_n,
     input  logic        scan_en,
 
     input  logic [11:0] s_axil_awaddr,
@@ -77,7 +78,7 @@ module yc_csr (
     assign write_word = s_axil_awaddr[11:2];
 
     always_ff @(posedge lite_clk) begin
-        if (!lite_rst_n) begin
+        if (!port_rst_n) begin
             write_ready   <= 1'b0;
             s_axil_bvalid <= 1'b0;
         end else begin
@@ -309,7 +310,7 @@ module yc_csr (
     end
 
     always_ff @(posedge lite_clk) begin
-        if (!lite_rst_n) begin
+        if (!port_rst_n) begin
             irq <= 1'b0;
         end else begin
             irq <= |(irq_status_next & irq_enable_next);
@@ -329,7 +330,7 @@ module yc_csr (
     assign read_word = s_axil_araddr[11:2];
 
     always_ff @(posedge lite_clk) begin
-        if (!lite_rst_n) begin
+        if (!port_rst_n) begin
             s_axil_arready <= 1'b0;
             s_axil_rvalid  <= 1'b0;
         end else begin

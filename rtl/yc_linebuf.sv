@@ -284,15 +284,43 @@ module yc_linebuf (
     // Centre line and SRAM reads of the next word
     // ------------------------------------------------------------------------
 
+    // At word w the SRAMs hold the four newest lines that reach w, in order,
+    // so line n-j sits at the place given by how many of lines n-1 to n-j
+    // reach w. Reads fill the places in use and the window picks its lines
+    // from them.
+    logic [3:0] next_reaches;
+    logic [3:0] here_reaches;
+    logic [2:0] next_count;
     logic [3:0] read_enable;
-    logic [3:0] head_mask;
+    logic [3:0] place_select [4];
     logic       frame_flag;
 
     always_comb begin
         for (int j = 0; j < 4; j++) begin
-            read_enable[j] = next_written > 3'(j) && ({1'b0, next_word} + 10'd1) < {1'b0, next_length[j]};
-            head_mask[j]   = next_written > 3'(j);
+            next_reaches[j] = next_written > 3'(j) && ({1'b0, next_word} + 10'd1) < {1'b0, next_length[j]};
+            here_reaches[j] = next_written > 3'(j) && next_word < next_length[j];
         end
+        next_count = 3'(next_reaches[0]) + 3'(next_reaches[1]) + 3'(next_reaches[2]) + 3'(next_reaches[3]);
+        for (int i = 0; i < 4; i++) begin
+            read_enable[i] = next_count > 3'(i);
+        end
+        for (int j = 0; j < 4; j++) begin
+            place_select[j] = 4'd0;
+        end
+        place_select[0][0] = here_reaches[0];
+        place_select[1][0] = here_reaches[1] && !here_reaches[0];
+        place_select[1][1] = here_reaches[1] && here_reaches[0];
+        case (here_reaches[1:0])
+            2'b00:   place_select[2][0] = here_reaches[2];
+            2'b11:   place_select[2][2] = here_reaches[2];
+            default: place_select[2][1] = here_reaches[2];
+        endcase
+        case (3'(here_reaches[0]) + 3'(here_reaches[1]) + 3'(here_reaches[2]))
+            3'd0:    place_select[3][0] = here_reaches[3];
+            3'd1:    place_select[3][1] = here_reaches[3];
+            3'd2:    place_select[3][2] = here_reaches[3];
+            default: place_select[3][3] = here_reaches[3];
+        endcase
     end
 
     assign count_centre_ready  = next_written >= 3'd2;
@@ -371,7 +399,6 @@ module yc_linebuf (
     logic       fetch_leftover;
     logic       fetch_move_previous;
     logic [3:0] fetch_read_enable;
-    logic [3:0] fetch_head_mask;
     logic       fetch_frame_flag;
 
     yc_clock_gate u_gate_fetch (
@@ -405,7 +432,6 @@ module yc_linebuf (
         fetch_leftover      <= leftover_new;
         fetch_move_previous <= move_previous;
         fetch_read_enable   <= read_enable;
-        fetch_head_mask     <= head_mask;
         fetch_frame_flag    <= frame_flag;
     end
 
@@ -471,7 +497,7 @@ module yc_linebuf (
         logic        first_q;
         logic        beyond_q;
         logic        partial_head_q;
-        logic [3:0]  head_mask_q;
+        logic [3:0]  place_select_q [4];
         logic        write_select;
         logic        list_clk;
         logic        head_clk;
@@ -750,8 +776,8 @@ module yc_linebuf (
             end
         end
 
-        // SRAM pins. A word that was never read, because it lies past its
-        // line's last word or the line is not written, moves as a blank word.
+        // SRAM pins. A word that was never read, because its place holds no
+        // line of the window, moves as a blank word.
         assign a_access = select && (a_operation == OP_READ ? a_read_enable : a_operation != OP_NONE);
         assign b_access = select && (b_operation == OP_READ ? b_read_enable : b_operation != OP_NONE);
 
@@ -846,13 +872,13 @@ module yc_linebuf (
             first_q        <= next_word == 9'd0;
             beyond_q       <= next_word == PAST_END;
             partial_head_q <= line_partial && end_words < 9'd2;
-            head_mask_q    <= head_mask;
+            place_select_q <= place_select;
         end
 
         logic [63:0] head_source [4];
-        logic [63:0] context_word;
+        logic [9:0]  place_sample [4];
+        logic [3:0]  place_context [2];
         logic        use_head;
-        logic [3:0]  ok;
 
         assign use_head = partial_head_q || first_q;
 
@@ -863,34 +889,45 @@ module yc_linebuf (
                 end else begin
                     head_source[j] = head_q[j];
                 end
-                if (beyond_q) begin
-                    ok[j] = 1'b0;
-                end else if (first_q) begin
-                    ok[j] = head_mask_q[j];
-                end else begin
-                    ok[j] = word_ok_q[{2'(j), parity_q}];
-                end
+            end
+        end
+
+        for (genvar i = 0; i < 4; i++) begin : g_place
+            logic [9:0] even_sample;
+            logic [9:0] odd_sample;
+            logic [9:0] head_sample;
+
+            assign even_sample     = sample_hot(line_word[i][0], offset_hot_q);
+            assign odd_sample      = sample_hot(line_word[i][1], offset_hot_q);
+            assign head_sample     = sample_hot(head_source[i], offset_hot_q);
+            assign place_sample[i] = use_head ? head_sample : (parity_q ? odd_sample : even_sample);
+
+            if (i < 2) begin : g_context
+                assign place_context[i] = use_head ? head_source[i][63:60] : line_word[i][parity_q][63:60];
             end
         end
 
         for (genvar j = 0; j < 4; j++) begin : g_window
-            logic [9:0] even_sample;
-            logic [9:0] odd_sample;
-            logic [9:0] head_sample;
             logic [9:0] sample;
 
-            assign even_sample = sample_hot(line_word[j][0], offset_hot_q);
-            assign odd_sample  = sample_hot(line_word[j][1], offset_hot_q);
-            assign head_sample = sample_hot(head_source[j], offset_hot_q);
-            assign sample      = use_head ? head_sample : (parity_q ? odd_sample : even_sample);
+            always_comb begin
+                sample = 10'd0;
+                for (int i = 0; i <= j; i++) begin
+                    sample = sample | (place_sample[i] & {10{place_select_q[j][i]}});
+                end
+            end
 
-            assign channel_x[c][j] = ok[j] ? sample : 10'd0;
+            assign channel_x[c][j] = sample;
         end
 
-        assign context_word = use_head ? head_source[1] : line_word[1][parity_q];
+        logic [3:0] centre_context;
+
+        assign centre_context = (place_context[0] & {4{place_select_q[1][0]}})
+                              | (place_context[1] & {4{place_select_q[1][1]}});
 
         // A blank centre word has phase 0 whatever the column.
-        assign channel_context[c] = ok[1] ? {context_word[63:62], context_word[61:60] + fetch_offset[1:0]} : 4'd0;
+        assign channel_context[c] = (place_select_q[1][0] || place_select_q[1][1])
+                                  ? {centre_context[3:2], centre_context[1:0] + fetch_offset[1:0]} : 4'd0;
         assign channel_store[c]   = fetch_partial ? partial_word : new_word;
 
         // SRAM pin checks
