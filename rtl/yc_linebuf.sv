@@ -292,7 +292,7 @@ module yc_linebuf (
     logic [3:0] here_reaches;
     logic [2:0] next_count;
     logic [3:0] read_enable;
-    logic [3:0] place_select [4];
+    logic [3:0][3:0] place_select;
     logic       frame_flag;
 
     always_comb begin
@@ -497,7 +497,7 @@ module yc_linebuf (
         logic        first_q;
         logic        beyond_q;
         logic        partial_head_q;
-        logic [3:0]  place_select_q [4];
+        logic [3:0][3:0] place_select_q;
         logic        write_select;
         logic        list_clk;
         logic        head_clk;
