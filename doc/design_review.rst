@@ -28,6 +28,9 @@ requirements, the specification and the interface. DR-28 was found while
 the case for DR-26 was written, and classified later by a probe in the
 same simulation run.
 
+DR-29 and DR-30 were found at the ports of release 1.3's RTL (51a33dc) after
+its release, and were mended at commit 0bf239e.
+
 .. list-table:: Table 1. Findings, fixes and coverage
    :header-rows: 1
    :widths: 6 9 35 30 20
@@ -322,6 +325,42 @@ same simulation run.
        explain all 11 by samples accepted during stalls.
        ``make latency-probe-fault`` shows the classifier failing on three
        planted logs.
+   * - DR-29
+     - serious
+     - After a line shorter than the one before it, the window read the
+       wrong lines past the short line's end for the next three lines.
+       Channel 0 in NTSC 2-D with line P of 36 samples of 600, line A of
+       36 of 200, line B of 6 and line C of 36 gave Y = 300 at columns 14
+       to 27 of line C, where Y = 100 is due (centre line A, v1 = 0). The
+       line store moved word w down only where the newest line stored a
+       word w, while the lengths shifted as whole lines, so L2 still held
+       line n-3 there. Drops that shorten a line, and lines that differ by
+       a word or more, did the same.
+     - The store keeps at each word the newest lines that reach it, and the
+       window takes line n-j from the place that counts the lines among
+       n-1 to n-j reaching that word (specification 4.2). Reads fill only
+       the places in use. The SRAM schedule of specification 8 is kept.
+       The model keeps whole lines, and the committed cases were
+       regenerated from it (``errors``, ``overflow`` and the restart
+       sequence changed).
+     - Case ``short_lines`` (the sequence above, then frames of lines of 1
+       to 91 samples on every channel), run by ``make bench-extra``;
+       ``make bench-extra-fault`` fails it with the old window (planted
+       fault ``window_place``, 61 errors).
+   * - DR-30
+     - moderate
+     - s_axil_bvalid, s_axil_rvalid, s_axil_awready, s_axil_wready,
+       s_axil_arready and irq kept their values for the first lite_clk
+       cycle of lite_rst_n. A write response held with s_axil_bready low
+       across a one-cycle lite_rst_n was taken by a master reset with it,
+       for a write that it never issued. yc_csr reset them on the
+       registered reset only.
+     - They are reset by lite_rst_n and the registered reset together
+       (specification 2.2). The registers stay on the registered reset, so
+       the enable timing of specification 6.1 is unchanged.
+     - Bench run ``reset_lite +gating`` of the locked testbench, which
+       judges these outputs from the first edge of lite_rst_n and holds a
+       write and a read response across it.
 
 2. Surviving mutants
 ====================

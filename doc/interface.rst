@@ -46,7 +46,8 @@ comp_lock           1      subcarrier lock of the line
 
 Table 3 lists the Y/CbCr output, driven from registers on clk. A result is
 presented for one cycle with ycc_valid high, and is never held or repeated.
-The other outputs keep their last value while ycc_valid is low.
+The other outputs keep their last value while ycc_valid is low, except
+during rst_n, when they may change.
 
 ==================  =====  ==================================================
 Port                Width  Description
@@ -208,13 +209,20 @@ CTRL enable cleared while slots of the       they finish with their shadow
 channel are in the buffer                    settings and all leave
 CHn_CFG or BASE written mid-frame            takes effect at the next frame start
                                              of the channel
+CHn_CFG or BASE written within two core      takes effect at that frame start or
+cycles of a frame-start slot leaving the     the next; which one is free
+input buffer
 Input buffer full                            the arriving sample is dropped,
                                              counted and marked (spec section 6)
-Frame-store write and read of one address    cannot occur: reads of the slot
-while the channel runs                       that a new frame writes are of the
-                                             old frame's last two lines, and the
-                                             writer is on lines 0 and 1 then
-                                             (frames of three lines or more)
+Frame-store write and read of one address    a read whose word a slot uses
+while the channel runs                       never meets a write of that word in
+                                             frames of three lines or more. A
+                                             prefetch that no slot uses can, and
+                                             its data is discarded, so the order
+                                             is free
+Frame-store read and the new frame's write   can occur; the order is free, and
+of one word, in frames of one or two lines   the slot uses the data that the read
+                                             returns
 Frame-store write after a channel start and  can occur when the first lines after
 a read of the same word issued before it     the start are short (bench case
                                              restart: three words of frame slot

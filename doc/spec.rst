@@ -97,7 +97,12 @@ defined, including the first 2D results of each channel after rst_n
 lite_rst_n returns every register to its reset value, which disables all
 channels at once. Samples already accepted are still processed with their
 shadow settings (section 7.4), so a register reset never moves a DRAM
-address.
+address. The AXI4-Lite valid and ready output registers and irq are reset by
+the port and the registered reset together, so they are low from the first
+rising edge of lite_clk at which lite_rst_n is low, with a master that is
+reset with it. The registers themselves follow the registered reset only,
+which keeps the enable timing of section 6.1. An event that meets
+lite_rst_n, or the lite_clk cycle after it, may be lost.
 
 While a domain is in reset, none of its ports accepts a transfer. During
 rst_n, comp_valid is ignored, ycc_valid is low and every AXI4 valid and ready
@@ -176,12 +181,12 @@ line within its frame:
   column 0, and the line count increments, saturating at 639;
 * any other slot takes the next column, saturating at 1536.
 
-Column 1536 means past the end of the store. Word w of a line holds columns
-6w to 6w+5, so words 0 to 255 cover columns 0 to 1535. A line start that
-finds the line count at 639 marks that line and the rest of its frame as
-overrun, and so does a column that reaches 1536. Nothing is written to SRAM
-past word 255, and nothing is written to DRAM past word 255 or in an overrun
-frame.
+Column 1536 means past the end of the store. Word w of a line holds columns 6w
+to 6w+5, so words 0 to 255 cover columns 0 to 1535. A line start that finds
+the line count at 639 marks that line and the rest of its frame as overrun,
+and so does a column that reaches 1536. The partial last word of line 639 is
+still written. Nothing is written to SRAM past word 255, and nothing is
+written to DRAM past word 255 or in an overrun frame.
 
 A channel start is the sample with frame_start that makes the channel active
 (section 6.1). It clears the channel's line and column counts, its count of
@@ -224,16 +229,22 @@ mod 4, all 0 for a blank word.
 
 The newest line's samples are assembled into words. When a word is complete
 (its sixth sample) or the line ends (the next line start of the channel),
-word w of the newest line is stored: Lj's word w moves to Lj+1 for j = 3, 2,
-1, and the new word becomes L1's word w. A word that Lj does not hold
-(beyond its last word, or Lj not yet written) moves as a blank word, since
-no read passes a line's last word. Words beyond the new line's last word do
-not move. A slot that starts a line first completes the old newest line, if it
-holds any sample: its partial last word is stored, the lengths shift (L1
-takes the old line's length in words) and the count of lines written since
-the channel's start increments, saturating at 4. The slot then reads its
-window. In every slot the window is read before the slot's own word is
-stored, so vj is always from line n-j.
+word w of the newest line is stored. A slot that starts a line first
+completes the old newest line, if it holds any sample: its partial last word
+is stored, the lengths shift (L1 takes the old line's length in words) and
+the count of lines written since the channel's start increments, saturating
+at 4. The slot then reads its window. In every slot the window is read
+before the slot's own word is stored, so vj is always from line n-j.
+
+The store keeps, at each word w, the words w of the four newest lines since
+the channel's start that reach w (lines of more than w words), in four places,
+newest first. Storing word w of the newest line moves the word of place i to
+place i+1 for i = 3, 2, 1, and the new word enters place 1. Line n-j, if it
+reaches w, is then in place p, the number of lines among n-1 to n-j that reach
+w. Where all four lines reach w, place j holds Lj. After a line shorter than
+the one before it, the longer lines past its end keep their places. A place
+that holds no line of the window is not read, and its word moves as a blank
+word.
 
 4.3 Frame-back sample
 ---------------------
@@ -398,8 +409,10 @@ active bit in cycle c.
 When an accepted sample finds the buffer full, it is dropped and counted in
 the channel's drop counter, and the channel's drop interrupt is raised. The
 line start and frame start flags of dropped samples are carried to the next
-stored sample of that channel, which is stored with the drop mark. So later
-lines stay aligned, and a line that lost samples is shorter by their number.
+stored sample of that channel, and so is the channel-start mark. That sample
+is stored with the drop mark. So later lines stay aligned, and a line that
+lost samples is shorter by their number. A disable ends flags and marks that
+are still pending.
 
 A line that contains a slot with the drop mark is damaged: as a centre line it
 uses the 2-D result alone (section 4.3), and its frame is not valid
@@ -407,6 +420,11 @@ uses the 2-D result alone (section 4.3), and its frame is not valid
 columns early, and the lines next to it use them so in their 2-D terms. When several whole lines are dropped, their starts merge into
 one and the line count of the frame falls behind. That frame is damaged, and
 the next frame start realigns the count.
+
+While a slot waits for a frame-back word (section 7.7), the buffer stores 64
+to 66 samples after that slot before the first drop: its 64 entries and the
+slots that left it before stall_q held them. Which number in that range is
+free.
 
 7. Frame store
 ==============
@@ -456,19 +474,25 @@ start.
 7.5 Frame validity
 ------------------
 
-Each channel keeps a valid bit per frame slot. At a frame start the frame
-that ends becomes valid in its slot when it started at a frame start while
-the channel was active and was not overrun, damaged by a drop, cut short, or
-answered with a write error. The slot that the new frame will write becomes
-not valid. A channel start, a standard or base change, and any error response
-of the channel (read or write) make every slot of the channel not valid. A
-write error also marks the frame being written when the response arrives.
-Each frame that ends not valid is counted in the channel's bad-frame counter
-and raises the bad-frame interrupt. An error response also raises the AXI
-error interrupt.
+Each channel keeps a valid bit per frame slot. At a frame start the frame that
+ends becomes valid in its slot when it started at a frame start while the
+channel was active (the frame that a channel start begins included) and was
+not overrun, damaged by a drop, cut short, or answered with a write error. The
+slot that the new frame will write becomes not valid. A channel start, a
+standard or base change, and any error response of the channel (read or write)
+make every slot of the channel not valid. A write error also marks the frame
+being written when the response arrives. Each frame that ends not valid is
+counted in the channel's bad-frame counter and raises the bad-frame interrupt.
+A frame that ends valid is not counted when a standard or base change at the
+same frame start clears its slot, nor is a frame that a disable cuts off. An
+error response also raises the AXI error interrupt.
 
 A line captures the valid bit of its frame-back slot when it arrives as the
-newest line, and uses it when it is the centre line two lines later.
+newest line, after the frame start's own updates of the valid bits, and uses
+it when it is the centre line two lines later. An error response to a read
+that no slot uses can arrive while a slot waits for a later read of that ID.
+Its invalidation and the capture of a valid bit by that slot's line are not
+ordered, and which of the two comes first is free.
 
 7.6 Reader
 ----------
@@ -477,15 +501,15 @@ The reader fetches, per channel, the frame-back words of the centre line and
 then of line n-1, which is the next centre line, in order from word 0 to the
 line's last word. A line whose frame comb cannot be used (section 4.3 without
 the lock and response conditions) is not fetched. The reader keeps at most
-four words of the channel requested ahead of the slot's current word, at most
-four reads of each ID outstanding and sixteen in all, and five words per
-channel in a read buffer tagged with line and word. At each line start of the
-channel, words of the old centre line still buffered or in flight are
-discarded. At a channel start every word of the channel still
-buffered or in flight is discarded, and no line of the new frame is fetched
-until a frame of its own is valid (section 7.5), so a read issued before the
-start never gives a result. Such a read can still be out when the new frame
-writes the same word.
+four words of the channel requested ahead of the slot's current word (at a
+line end, word 0 of the next centre line), at most four reads of each ID
+outstanding and sixteen in all, and five words per channel in a read buffer
+tagged with line and word. At each line start of the channel, words of the old
+centre line still buffered or in flight are discarded. At a channel start
+every word of the channel still buffered or in flight is discarded, and no
+line of the new frame is fetched until a frame of its own is valid (section
+7.5), so a read issued before the start never gives a result. Such a read can
+still be out when the new frame writes the same word.
 
 A word lasts 38.9 cycles of a channel at the PAL rate and 24 cycles when the
 pipeline drains a backlog with four channels interleaved, so four words ahead
@@ -516,16 +540,16 @@ word is never fetched uses the 2-D result and never stalls.
 8. Line buffer memories
 =======================
 
-SRAM 2c holds lines n-1 (address bit 8 = 0) and n-2 (bit 8 = 1) of channel
-c, and SRAM 2c+1 holds lines n-3 and n-4. Address bits [7:0] are the word.
-For every six slots of its channel an SRAM makes four accesses: it reads both
-its lines at word w+1, writes the new word into its first line and the word
-that its first line held into its second. Word 0 is never read at a line
-start, because the four word-0 writes of every line are captured in
-line-head registers and are exactly the next line's word 0. No read passes
-the last word that its line wrote. The last, partial word of a line is
-written in the spare accesses of the next line's first words, so a line
-boundary needs at most six accesses in seven slots.
+SRAM 2c holds places 1 (address bit 8 = 0) and 2 (bit 8 = 1) of channel c
+(section 4.2), and SRAM 2c+1 holds places 3 and 4. Address bits [7:0] are the
+word. For every six slots of its channel an SRAM makes up to four accesses: it
+reads both its places at word w+1, writes the new word into its first place
+and the word that its first place held into its second. A place is read only
+where it holds a line of the window. Word 0 is never read at a line start,
+because the four word-0 writes of every line are captured in line-head
+registers and are exactly the next line's word 0. The last, partial word of a
+line is written in the spare accesses of the next line's first words, so a
+line boundary needs at most six accesses in seven slots.
 
 A_BM is tied high, the BIST inputs low and A_DLY high. A_DOUT goes straight
 into a register beside the SRAM, because its clock to output is 6.48 ns at
