@@ -866,7 +866,11 @@ set flow_setup_margin $::env(SETUP_SLACK_MARGIN)
 if {[info exists ::env(CTS_SETUP_SLACK_MARGIN)]} {
     set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_SLACK_MARGIN)
 }
-repair_timing_helper
+# No buffers are inserted here. On the line-buffer mends' netlist this
+# repair built chains of 11 and 23 buf_1 on the m_axi_wready paths to
+# writes_open and ready_q, 1.3 to 2.3 ns of delay on paths with 2.9 ns of
+# hold slack, which global routing's repair then could not undo.
+repair_timing_helper -skip_buffering
 set ::env(SETUP_SLACK_MARGIN) $flow_setup_margin
 detailed_placement
 check_placement -verbose
