@@ -369,10 +369,13 @@ The sign-off's mutant check inverts or sticks one bit of an operator,
 condition, constant or register at a time. In run full-6 it caught 93.3%
 and 90.0% of its two sets, against limits of 85% of 30 and 70% of 20, and
 four mutants survived. On the RTL of the area recovery (commit 51a33dc) it
-caught 90.0% and 90.0%, and a fifth mutant survives, drawn at the new work
-term of run_q. For three of the survivors no port sequence tells the mutant
-from the design, and two change only power. Table 2 gives each with its
-written argument and the runs behind it.
+caught 90.0% and 90.0%, and a fifth mutant survived, drawn at the new work
+term of run_q. On the RTL of the line-buffer and AXI4-Lite mends (commit
+5a43a31) it caught 93.3% and 90.0%. The stall register without its reset is
+set aside there by the check itself, and the other four survive. For the
+stall register and two of the survivors no port sequence tells the mutant
+from the design, and two survivors change only power. Table 2 gives each
+with its written argument and the runs behind it.
 
 .. list-table:: Table 2. Surviving mutants
    :header-rows: 1
@@ -392,10 +395,12 @@ written argument and the runs behind it.
        ``overflow`` and ``reset_lite``, stall_q is the same in both.
    * - Line buffer's ``fetch_start`` stuck at 0
      - The moves that a disable or lite_rst_n left listed are kept and run
-       after the restart. They write only word W, the old line's last word,
-       and end before any stored word 1 or later. After a restart a line is
-       read at word W only if it stored word W itself, which rewrites word
-       W of every older line.
+       after the restart. They write only places 2 to 4 at word W, the old
+       line's last word, and at word W-1, and end before any stored word 1
+       or later. After a restart a place at word W is read only when as
+       many lines since the restart have stored word W, and each such store
+       moves the places down by one, so a stale word never reaches a place
+       that is read.
      - The ``settings`` case and the lite_rst_n restart of the gating
        sequence run stale moves, and every result stays exact.
    * - yc_comb2d work term stuck at 1
