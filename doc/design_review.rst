@@ -346,7 +346,7 @@ its release, and were mended at commit 0bf239e.
      - Case ``short_lines`` (the sequence above, then frames of lines of 1
        to 91 samples on every channel), run by ``make bench-extra``;
        ``make bench-extra-fault`` fails it with the old window (planted
-       fault ``window_place``, 61 errors).
+       fault ``window_place``, 4,061 errors).
    * - DR-30
      - moderate
      - s_axil_bvalid, s_axil_rvalid, s_axil_awready, s_axil_wready,

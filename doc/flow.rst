@@ -37,8 +37,11 @@ above the registers to its load (buf_2, buf_4 or buf_8), within a step of
 its stage delay: 0.02 ns in the line buffer's tree, which is the latest
 and sets the insertion, and 0.05 ns in the others, which are padded at
 their tops to it afterwards. The SRAM taps and the lite_clk chain are then
-set on the sized trees, and the repair after the tree aims at +0.45 ns.
-The measurement, the recoveries and the trials are in the run record
+set on the sized trees, and the repair after the tree aims at +0.45 ns
+by sizing, pin swaps and cloning, without new buffers. Its buffering built
+chains of 11 and 23 buf_1 on the m_axi_wready paths of the line-buffer
+mends' netlist, which global routing's repair left in place (Tenth full
+pass, section 2). The measurement, the recoveries and the trials are in the run record
 Clock power of release 1.3 and the tree trials.
 
 2. Repair after routing

@@ -101,7 +101,8 @@ address. The AXI4-Lite valid and ready output registers and irq are reset by
 the port and the registered reset together, so they are low from the first
 rising edge of lite_clk at which lite_rst_n is low, with a master that is
 reset with it. The registers themselves follow the registered reset only,
-which keeps the enable timing of section 6.1. An event that meets
+which keeps the enable timing of section 6.1, and a write whose handshake
+falls on an edge at which lite_rst_n is low is not taken. An event that meets
 lite_rst_n, or the lite_clk cycle after it, may be lost.
 
 While a domain is in reset, none of its ports accepts a transfer. During

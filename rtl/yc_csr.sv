@@ -69,12 +69,13 @@ module yc_csr (
     // ------------------------------------------------------------------------
 
     // Ready is a registered one-cycle pulse that takes the address and the
-    // data together.
+    // data together. A write that meets the first edge of lite_rst_n is not
+    // taken, because the registers reset only an edge later.
     logic       write_ready;
     logic       write_fire;
     logic [9:0] write_word;
 
-    assign write_fire = write_ready & s_axil_awvalid & s_axil_wvalid;
+    assign write_fire = write_ready & s_axil_awvalid & s_axil_wvalid & port_rst_n;
     assign write_word = s_axil_awaddr[11:2];
 
     always_ff @(posedge lite_clk) begin
