@@ -184,7 +184,8 @@ signoff-early: place
 # Function and CI
 # ------------------------------------------------------------------------------
 
-.PHONY: model cases-check function ci bench-extra bench-extra-fault latency-miss latency-probe-fault
+.PHONY: model cases-check function ci bench-extra bench-extra-fault latency-miss latency-probe-fault \
+        csr-reset csr-reset-fault
 
 model:
 	python3 model/selftest.py
@@ -265,10 +266,37 @@ latency-probe-fault:
 	    fi; \
 	done
 
+# The AXI4-Lite valid and ready outputs and irq must be low from the first
+# edge of lite_rst_n, and a write that meets that edge must not be taken.
+# Each of the two planted faults must fail with its own message.
+CSR_OUT = build/own/csr
+
+csr-reset:
+	@mkdir -p $(CSR_OUT)
+	@iverilog -g2012 -s csr_reset_tb -o $(CSR_OUT)/csr.vvp rtl/yc_clock_gate.sv rtl/yc_csr.sv tests/csr/csr_reset_tb.sv \
+	    2> $(CSR_OUT)/iverilog.log || { cat $(CSR_OUT)/iverilog.log; echo "csr-reset: FAIL, the bench did not build"; exit 1; }
+	@vvp -n $(CSR_OUT)/csr.vvp > $(CSR_OUT)/sim.log; grep '^csr-reset: \(PASS\|FAIL\)' $(CSR_OUT)/sim.log || true
+	@grep -q '^csr-reset: PASS' $(CSR_OUT)/sim.log
+
+csr-reset-fault:
+	@for fault in csr_write_edge:'CTRL reads' csr_port_reset:'after an edge of lite_rst_n'; do \
+	    name=$${fault%%:*}; out=$(CSR_OUT)/$$name; rm -rf $$out; mkdir -p $$out; \
+	    cp --parents rtl/yc_csr.sv $$out; patch -s -d $$out -p1 < tests/faults/$$name.patch; \
+	    iverilog -g2012 -s csr_reset_tb -o $$out/csr.vvp rtl/yc_clock_gate.sv $$out/rtl/yc_csr.sv \
+	        tests/csr/csr_reset_tb.sv 2> $$out/iverilog.log || { cat $$out/iverilog.log; exit 1; }; \
+	    vvp -n $$out/csr.vvp > $$out/sim.log; \
+	    if grep -q '^csr-reset: PASS' $$out/sim.log; then echo "csr-reset-fault: the $$name fault passed"; exit 1; fi; \
+	    if grep -q "^csr-reset: ERROR.*$${fault#*:}" $$out/sim.log; then \
+	        echo "csr-reset-fault: the $$name fault was caught"; \
+	    else \
+	        echo "csr-reset-fault: the $$name failure was not the planted one"; exit 1; \
+	    fi; \
+	done
+
 # The function checks run beside the flow; both must pass.
 ci:
 	mkdir -p build
-	$(MAKE) model cases-check reset-xcheck bench-extra bench-extra-fault
+	$(MAKE) model cases-check reset-xcheck csr-reset csr-reset-fault bench-extra bench-extra-fault
 	$(MAKE) function > build/function.log 2>&1 & function_job=$$!; \
 	$(MAKE) place check-floorplan check-floorplan-fault check-flow-faults signoff-early scan-shift; flow_status=$$?; \
 	wait $$function_job; function_status=$$?; \

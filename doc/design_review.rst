@@ -29,7 +29,20 @@ the case for DR-26 was written, and classified later by a probe in the
 same simulation run.
 
 DR-29 and DR-30 were found at the ports of release 1.3's RTL (51a33dc) after
-its release, and were mended at commit 0bf239e.
+its release, and were mended at commit 0bf239e. DR-31 comes from a review of
+those mends by a reviewer who had no part in them, against the
+requirements, the specification and the interface. The review ran 59 random
+streams of a stand-alone line-buffer bench (about 18 million slots, line
+lengths 1 to 1,550, channel starts, rst_n, drops, random stall_q) against
+its own coding of specification 4.2 with no mismatch, and a formal
+comparison of yc_csr with its earlier version. It did not prove the
+store's placement invariant formally. It also found that the four-state
+reset check no longer built at 0bf239e, mended at 5a43a31 before the
+layout run. Two of its cases failed alike on the RTL before and after the
+mends and were not investigated further: a CTRL disable and re-enable
+while samples keep arriving (one sample differs at the enable change),
+and 3-D lines of 1 to 13 samples at a load of 0.67, where the case
+generator's buffer estimate foresaw no drop and the bench saw 691.
 
 .. list-table:: Table 1. Findings, fixes and coverage
    :header-rows: 1
@@ -360,7 +373,19 @@ its release, and were mended at commit 0bf239e.
        the enable timing of specification 6.1 is unchanged.
      - Bench run ``reset_lite +gating`` of the locked testbench, which
        judges these outputs from the first edge of lite_rst_n and holds a
-       write and a read response across it.
+       write and a read response across it; ``make csr-reset``, which
+       fails with the outputs on the registered reset alone (planted fault
+       ``csr_port_reset``).
+   * - DR-31
+     - minor
+     - A CTRL write whose handshake fell on the first lite_clk edge at
+       which lite_rst_n is low was taken, so CTRL read 0xF for one lite_clk
+       cycle before the registered reset cleared it, and the write got no
+       response. The old RTL did the same.
+     - yc_csr takes no write at an edge at which lite_rst_n is low
+       (specification 2.2), at commit ad3f471.
+     - ``make csr-reset``, which fails with the write taken (planted fault
+       ``csr_write_edge``).
 
 2. Surviving mutants
 ====================
