@@ -273,7 +273,7 @@ CSR_OUT = build/own/csr
 
 csr-reset:
 	@mkdir -p $(CSR_OUT)
-	@iverilog -g2012 -s csr_reset_tb -o $(CSR_OUT)/csr.vvp rtl/yc_clock_gate.sv rtl/yc_csr.sv tests/csr/csr_reset_tb.sv \
+	@iverilog -g2012 -s csr_reset_tb -o $(CSR_OUT)/csr.vvp rtl/yc_clock_gate.sv rtl/yc_csr.sv tests/xcheck/clock_gate_model.sv tests/csr/csr_reset_tb.sv \
 	    2> $(CSR_OUT)/iverilog.log || { cat $(CSR_OUT)/iverilog.log; echo "csr-reset: FAIL, the bench did not build"; exit 1; }
 	@vvp -n $(CSR_OUT)/csr.vvp > $(CSR_OUT)/sim.log; grep '^csr-reset: \(PASS\|FAIL\)' $(CSR_OUT)/sim.log || true
 	@grep -q '^csr-reset: PASS' $(CSR_OUT)/sim.log
@@ -282,7 +282,7 @@ csr-reset-fault:
 	@for fault in csr_write_edge:'CTRL reads' csr_port_reset:'after an edge of lite_rst_n'; do \
 	    name=$${fault%%:*}; out=$(CSR_OUT)/$$name; rm -rf $$out; mkdir -p $$out; \
 	    cp --parents rtl/yc_csr.sv $$out; patch -s -d $$out -p1 < tests/faults/$$name.patch; \
-	    iverilog -g2012 -s csr_reset_tb -o $$out/csr.vvp rtl/yc_clock_gate.sv $$out/rtl/yc_csr.sv \
+	    iverilog -g2012 -s csr_reset_tb -o $$out/csr.vvp rtl/yc_clock_gate.sv $$out/rtl/yc_csr.sv tests/xcheck/clock_gate_model.sv \
 	        tests/csr/csr_reset_tb.sv 2> $$out/iverilog.log || { cat $$out/iverilog.log; exit 1; }; \
 	    vvp -n $$out/csr.vvp > $$out/sim.log; \
 	    if grep -q '^csr-reset: PASS' $$out/sim.log; then echo "csr-reset-fault: the $$name fault passed"; exit 1; fi; \

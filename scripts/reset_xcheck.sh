@@ -49,7 +49,7 @@ fi
 # its contents start unknown like every register.
 iverilog -g2012 -DFUNCTIONAL -s reset_xcheck_tb -o "$out/xcheck.vvp" \
     "${rtl[@]}" "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
-    "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$bench" \
+    "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" tests/xcheck/clock_gate_model.sv "$bench" \
     > "$out/iverilog.log" 2>&1 || {
     grep -v 'sorry: constant selects' "$out/iverilog.log" | tail -20
     echo "reset-xcheck: FAIL, the RTL did not build"

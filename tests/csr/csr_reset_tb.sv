@@ -5,27 +5,6 @@
 `timescale 1ns/1ps
 
 // ============================================================================
-// Clock gate
-// ============================================================================
-
-module sg13g2_slgcp_1 (
-    output wire GCLK,
-    input  wire GATE,
-    input  wire SCE,
-    input  wire CLK
-);
-
-    reg enable;
-
-    always @(CLK or GATE or SCE) begin
-        if (!CLK) enable = GATE | SCE;
-    end
-
-    assign GCLK = CLK & enable;
-
-endmodule
-
-// ============================================================================
 // Bench
 // ============================================================================
 
@@ -144,6 +123,24 @@ module csr_reset_tb;
         #1;
     endtask
 
+    task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+        awaddr  = address;
+        wdata   = data;
+        awvalid = 1'b1;
+        wvalid  = 1'b1;
+        wait (awready);
+        @(posedge lite_clk);
+        #1 awvalid = 1'b0;
+        wvalid  = 1'b0;
+    endtask
+
+    task automatic expect_high(input logic value, input string what);
+        if (!value) begin
+            $display("csr-reset: ERROR, %s", what);
+            errors++;
+        end
+    endtask
+
     initial begin
         repeat (3) @(posedge lite_clk);
         #1 lite_rst_n = 1'b1;
@@ -156,39 +153,24 @@ module csr_reset_tb;
         awvalid = 1'b1;
         wvalid  = 1'b1;
         @(posedge lite_clk);
-        #1;
-        if (!awready) begin
-            $display("csr-reset: ERROR, awready did not rise for the CTRL write");
-            errors++;
-        end
+        #1 expect_high(awready, "awready did not rise for the CTRL write");
         lite_rst_n = 1'b0;
         @(posedge lite_clk);
         #1 awvalid = 1'b0;
-        wvalid  = 1'b0;
+        wvalid     = 1'b0;
         lite_rst_n = 1'b1;
         repeat (4) @(posedge lite_clk);
         #1;
 
-        // A write response held with bready low, then a read response held
-        // with rready low, across a one-cycle lite_rst_n
-        bready  = 1'b0;
-        awaddr  = REG_IRQ_EN;
-        wdata   = 32'h1;
-        awvalid = 1'b1;
-        wvalid  = 1'b1;
-        wait (awready);
+        // A write response held with bready low across a one-cycle lite_rst_n
+        bready = 1'b0;
+        write_register(REG_IRQ_EN, 32'h1);
         @(posedge lite_clk);
-        #1 awvalid = 1'b0;
-        wvalid  = 1'b0;
-        @(posedge lite_clk);
-        #1;
-        if (!bvalid) begin
-            $display("csr-reset: ERROR, the held write response did not come");
-            errors++;
-        end
+        #1 expect_high(bvalid, "the held write response did not come");
         lite_reset_pulse();
         bready = 1'b1;
 
+        // The same for a read response held with rready low
         rready  = 1'b0;
         araddr  = 12'h000;
         arvalid = 1'b1;
@@ -196,32 +178,17 @@ module csr_reset_tb;
         @(posedge lite_clk);
         #1 arvalid = 1'b0;
         @(posedge lite_clk);
-        #1;
-        if (!rvalid) begin
-            $display("csr-reset: ERROR, the held read response did not come");
-            errors++;
-        end
+        #1 expect_high(rvalid, "the held read response did not come");
         lite_reset_pulse();
         rready = 1'b1;
 
         // irq raised by an enabled drop event, then lite_rst_n
-        awaddr  = REG_IRQ_EN;
-        wdata   = 32'h1;
-        awvalid = 1'b1;
-        wvalid  = 1'b1;
-        wait (awready);
-        @(posedge lite_clk);
-        #1 awvalid = 1'b0;
-        wvalid  = 1'b0;
+        write_register(REG_IRQ_EN, 32'h1);
         event_drop = 4'h1;
         @(posedge lite_clk);
         #1 event_drop = 4'h0;
         @(posedge lite_clk);
-        #1;
-        if (!irq) begin
-            $display("csr-reset: ERROR, irq did not rise for the drop event");
-            errors++;
-        end
+        #1 expect_high(irq, "irq did not rise for the drop event");
         lite_reset_pulse();
 
         if (errors == 0)
