@@ -292,7 +292,6 @@ module yc_linebuf (
     logic [3:0] here_reaches;
     logic [2:0] next_count;
     logic [3:0] read_enable;
-    logic [3:0][3:0] place_select;
     logic       frame_flag;
 
     always_comb begin
@@ -304,23 +303,6 @@ module yc_linebuf (
         for (int i = 0; i < 4; i++) begin
             read_enable[i] = next_count > 3'(i);
         end
-        for (int j = 0; j < 4; j++) begin
-            place_select[j] = 4'd0;
-        end
-        place_select[0][0] = here_reaches[0];
-        place_select[1][0] = here_reaches[1] && !here_reaches[0];
-        place_select[1][1] = here_reaches[1] && here_reaches[0];
-        case (here_reaches[1:0])
-            2'b00:   place_select[2][0] = here_reaches[2];
-            2'b11:   place_select[2][2] = here_reaches[2];
-            default: place_select[2][1] = here_reaches[2];
-        endcase
-        case (3'(here_reaches[0]) + 3'(here_reaches[1]) + 3'(here_reaches[2]))
-            3'd0:    place_select[3][0] = here_reaches[3];
-            3'd1:    place_select[3][1] = here_reaches[3];
-            3'd2:    place_select[3][2] = here_reaches[3];
-            default: place_select[3][3] = here_reaches[3];
-        endcase
     end
 
     assign count_centre_ready  = next_written >= 3'd2;
@@ -399,6 +381,7 @@ module yc_linebuf (
     logic       fetch_leftover;
     logic       fetch_move_previous;
     logic [3:0] fetch_read_enable;
+    logic [3:0] fetch_reaches;
     logic       fetch_frame_flag;
 
     yc_clock_gate u_gate_fetch (
@@ -432,6 +415,7 @@ module yc_linebuf (
         fetch_leftover      <= leftover_new;
         fetch_move_previous <= move_previous;
         fetch_read_enable   <= read_enable;
+        fetch_reaches       <= here_reaches;
         fetch_frame_flag    <= frame_flag;
     end
 
@@ -486,8 +470,8 @@ module yc_linebuf (
     wire  [63:0] sram_rdata [8];
 
     wire  [63:0] channel_store   [4];
-    wire  [9:0]  channel_x       [4][4];
-    wire  [3:0]  channel_context [4];
+    wire  [9:0]  channel_place         [4][4];
+    wire  [3:0]  channel_place_context [4][2];
 
     for (genvar c = 0; c < 4; c++) begin : g_channel
         logic        select;
@@ -497,7 +481,6 @@ module yc_linebuf (
         logic        first_q;
         logic        beyond_q;
         logic        partial_head_q;
-        logic [3:0][3:0] place_select_q;
         logic        write_select;
         logic        list_clk;
         logic        head_clk;
@@ -872,62 +855,43 @@ module yc_linebuf (
             first_q        <= next_word == 9'd0;
             beyond_q       <= next_word == PAST_END;
             partial_head_q <= line_partial && end_words < 9'd2;
-            place_select_q <= place_select;
         end
 
-        logic [63:0] head_source [4];
-        logic [9:0]  place_sample [4];
-        logic [3:0]  place_context [2];
-        logic        use_head;
+        logic       use_head;
+        logic [9:0] partial_sample;
+        logic [9:0] head_sample [4];
 
-        assign use_head = partial_head_q || first_q;
+        assign use_head       = partial_head_q || first_q;
+        assign partial_sample = sample_hot(partial_word, offset_hot_q);
 
-        always_comb begin
-            for (int j = 0; j < 4; j++) begin
-                if (partial_head_q) begin
-                    head_source[j] = (j == 0) ? partial_word : head_q[(j == 0) ? 0 : j - 1];
-                end else begin
-                    head_source[j] = head_q[j];
-                end
-            end
+        for (genvar i = 0; i < 4; i++) begin : g_head
+            assign head_sample[i] = sample_hot(head_q[i], offset_hot_q);
         end
 
+        // A line start that ends a one-word line reads the heads before they
+        // shift, so each place then takes the head above it.
         for (genvar i = 0; i < 4; i++) begin : g_place
             logic [9:0] even_sample;
             logic [9:0] odd_sample;
-            logic [9:0] head_sample;
+            logic [9:0] head_place;
 
-            assign even_sample     = sample_hot(line_word[i][0], offset_hot_q);
-            assign odd_sample      = sample_hot(line_word[i][1], offset_hot_q);
-            assign head_sample     = sample_hot(head_source[i], offset_hot_q);
-            assign place_sample[i] = use_head ? head_sample : (parity_q ? odd_sample : even_sample);
+            assign even_sample = sample_hot(line_word[i][0], offset_hot_q);
+            assign odd_sample  = sample_hot(line_word[i][1], offset_hot_q);
 
-            if (i < 2) begin : g_context
-                assign place_context[i] = use_head ? head_source[i][63:60] : line_word[i][parity_q][63:60];
-            end
-        end
-
-        for (genvar j = 0; j < 4; j++) begin : g_window
-            logic [9:0] sample;
-
-            always_comb begin
-                sample = 10'd0;
-                for (int i = 0; i <= j; i++) begin
-                    sample = sample | (place_sample[i] & {10{place_select_q[j][i]}});
-                end
+            if (i == 0) begin : g_first
+                assign head_place = partial_head_q ? partial_sample : head_sample[0];
+            end else begin : g_later
+                assign head_place = partial_head_q ? head_sample[i - 1] : head_sample[i];
             end
 
-            assign channel_x[c][j] = sample;
+            assign channel_place[c][i] = use_head ? head_place : (parity_q ? odd_sample : even_sample);
         end
 
-        logic [3:0] centre_context;
+        assign channel_place_context[c][0] = !use_head      ? line_word[0][parity_q][63:60]
+                                           : partial_head_q ? partial_word[63:60] : head_q[0][63:60];
+        assign channel_place_context[c][1] = !use_head      ? line_word[1][parity_q][63:60]
+                                           : partial_head_q ? head_q[0][63:60] : head_q[1][63:60];
 
-        assign centre_context = (place_context[0] & {4{place_select_q[1][0]}})
-                              | (place_context[1] & {4{place_select_q[1][1]}});
-
-        // A blank centre word has phase 0 whatever the column.
-        assign channel_context[c] = (place_select_q[1][0] || place_select_q[1][1])
-                                  ? {centre_context[3:2], centre_context[1:0] + fetch_offset[1:0]} : 4'd0;
         assign channel_store[c]   = fetch_partial ? partial_word : new_word;
 
         // SRAM pin checks
@@ -980,15 +944,44 @@ module yc_linebuf (
     // Window stage
     // ========================================================================
 
+    // The places of the fetch channel are picked first, and the lines of the
+    // window then from those places, once for all channels.
+    logic [9:0] window_place [4];
+    logic [3:0] window_place_context [2];
     logic [9:0] window_x [4];
     logic [3:0] window_context;
 
     always_comb begin
-        for (int j = 0; j < 4; j++) begin
-            window_x[j] = channel_x[fetch_channel][j];
+        for (int i = 0; i < 4; i++) begin
+            window_place[i] = channel_place[fetch_channel][i];
         end
-        window_context = channel_context[fetch_channel];
+        for (int i = 0; i < 2; i++) begin
+            window_place_context[i] = channel_place_context[fetch_channel][i];
+        end
+        window_x[0] = fetch_reaches[0] ? window_place[0] : 10'd0;
+        window_x[1] = !fetch_reaches[1] ? 10'd0 : fetch_reaches[0] ? window_place[1] : window_place[0];
+        case ({fetch_reaches[2], fetch_reaches[1:0]})
+            3'b100:  window_x[2] = window_place[0];
+            3'b111:  window_x[2] = window_place[2];
+            3'b101,
+            3'b110:  window_x[2] = window_place[1];
+            default: window_x[2] = 10'd0;
+        endcase
+        case (fetch_reaches[3] ? 3'(fetch_reaches[0]) + 3'(fetch_reaches[1]) + 3'(fetch_reaches[2]) : 3'd4)
+            3'd0:    window_x[3] = window_place[0];
+            3'd1:    window_x[3] = window_place[1];
+            3'd2:    window_x[3] = window_place[2];
+            3'd3:    window_x[3] = window_place[3];
+            default: window_x[3] = 10'd0;
+        endcase
     end
+
+    // A blank centre word has phase 0 whatever the column.
+    logic [3:0] centre_context;
+
+    assign centre_context = fetch_reaches[0] ? window_place_context[1] : window_place_context[0];
+    assign window_context = fetch_reaches[1]
+                          ? {centre_context[3:2], centre_context[1:0] + fetch_offset[1:0]} : 4'd0;
 
     assign fetch_centre_lock = window_context[3];
     assign fetch_store_data  = channel_store[fetch_channel];
