@@ -29,7 +29,8 @@ estimate (run synth-taps). No tap setting reaches 32,000, because the plan's
 unit table counted flops and not the line buffer's window and SRAM
 scheduling multiplexers, which dominate the front end. The count measured
 after the area recovery is 35,757 logic cells (run record Area recovery,
-trial area-9).
+trial area-9), and 35,956 with the line-buffer mend of section 4.2 (commit
+1b4972e).
 
 Table 1 gives the fixed names.
 
@@ -667,7 +668,9 @@ clears the filter banks through fill counts instead of a reset on every bit
 (section 2.2), keeps one copy of the window selects per channel instead of
 one per window lane, and leaves the frame-back slot and base of a line
 without reset. It brings the standard cells to 862,593 um^2 and the starting
-utilization back to 51.9% (run record Area recovery, trial area-9).
+utilization back to 51.9% (run record Area recovery, trial area-9). The
+line-buffer and AXI4-Lite mends (sections 4.2 and 2.2) bring them to
+864,479 um^2, 52.0% (commit 1b4972e, ``make area-report``).
 
 The SRAMs form four facing pairs in the corners, one pair per channel
 (north-west channel 0, north-east 1, south-west 2, south-east 3). In a north

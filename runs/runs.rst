@@ -780,3 +780,27 @@ floorplan, then the placed cell area over the core area.
      - 0
      - 2.06 (51.94% / 61.24%)
      - Ninth full pass
+   * - full-10a
+     - 5a43a31 (first form of the line-buffer and AXI4-Lite mends), make
+       signoff from a clean checkout on fourteen threads
+     - stopped in detailed routing: placed -0.207, after the tree -0.414,
+       global route -0.507, through buf_1 chains of 23 and 11 stages that
+       the repair after the tree built
+     - -0.507
+     - -3.1
+     - +0.050
+     - 0
+     - not run
+     - 2.07 (52.21% / not routed)
+     - Tenth full pass, section 2
+   * - full-10b
+     - ad3f471 (repair after the tree without buffers, DR-31 write mend)
+     - stopped in detailed routing: placed -0.121, after the tree +0.245,
+       global route +0.036; synthesized area over the 52% of check-floorplan
+     - +0.036
+     - 0
+     - +0.050
+     - 0
+     - not run
+     - 2.07 (52.22% / not routed)
+     - Tenth full pass, section 2
