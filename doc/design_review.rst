@@ -396,11 +396,11 @@ and 90.0% of its two sets, against limits of 85% of 30 and 70% of 20, and
 four mutants survived. On the RTL of the area recovery (commit 51a33dc) it
 caught 90.0% and 90.0%, and a fifth mutant survived, drawn at the new work
 term of run_q. On the RTL of the line-buffer and AXI4-Lite mends (commit
-5a43a31) it caught 93.3% and 90.0%. The stall register without its reset is
-set aside there by the check itself, and the other four survive. For the
-stall register and two of the survivors no port sequence tells the mutant
-from the design, and two survivors change only power. Table 2 gives each
-with its written argument and the runs behind it.
+1b4972e) it caught 90.0% and 90.0% with the same five survivors (at
+5a43a31 the check set the stall register aside and caught 93.3%). For
+three of the survivors no port sequence tells the mutant from the design,
+and two change only power. Table 2 gives each with its written argument
+and the runs behind it.
 
 .. list-table:: Table 2. Surviving mutants
    :header-rows: 1
