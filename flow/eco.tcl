@@ -81,6 +81,7 @@ if {$round > 0} {
     # The clock gates' root buffers were built with up to 32 sinks, and the
     # kit's fanout limit of 8 binds clocks too. Split first, since it moves
     # clock arrivals that setup and hold repair then see.
+    merge_sram_taps 8
     split_clock_fanout 8
     eco_step clock_split
 

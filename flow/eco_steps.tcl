@@ -267,6 +267,38 @@ proc centroid {sinks} {
     return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
 }
 
+# A tree net that also feeds the SRAM taps can pass the fanout limit. The
+# taps of a facing pair then share one buffer, which leaves every other sink
+# of the net where it was. In run full-10 the split below put a buffer ahead
+# of all nine sinks of such a net, a quarter of the line buffer's tree, and
+# hold stood at -0.36 ns after routing.
+proc merge_sram_taps {limit} {
+    set block [ord::get_db_block]
+    set merged 0
+    foreach net [clock_nets] {
+        for {set channel 0} {$channel < 4 && [llength [net_sinks $net]] > $limit} {incr channel} {
+            set keep [$block findInst sram_clock_buffer_[expr {2 * $channel}]]
+            set drop [$block findInst sram_clock_buffer_[expr {2 * $channel + 1}]]
+            if {$keep eq "NULL" || $drop eq "NULL" ||
+                [[$keep findITerm A] getNet] ne $net || [[$drop findITerm A] getNet] ne $net} {
+                continue
+            }
+            set target [[$keep findITerm X] getNet]
+            set output [[$drop findITerm X] getNet]
+            foreach iterm [$output getITerms] {
+                if {[$iterm getInst] ne $drop} {
+                    $iterm disconnect
+                    $iterm connect $target
+                }
+            }
+            odb::dbInst_destroy $drop
+            odb::dbNet_destroy $output
+            incr merged
+        }
+    }
+    puts "eco: $merged SRAM taps moved to the other tap of their pair"
+}
+
 # Splits every clock net with more than limit sinks by a buffer ahead of
 # each group of sinks. Clones of the driver would keep a level out, but
 # they made the split branches earlier and gave more hold misses.
