@@ -283,16 +283,19 @@ proc merge_sram_taps {limit} {
                 [[$keep findITerm A] getNet] ne $net || [[$drop findITerm A] getNet] ne $net} {
                 continue
             }
-            set target [[$keep findITerm X] getNet]
-            set output [[$drop findITerm X] getNet]
-            foreach iterm [$output getITerms] {
+            # The edit goes through the timer, which keeps the parasitics of
+            # the nets consistent (EST-0104 otherwise).
+            set target [sta::find_net [[[$keep findITerm X] getNet] getName]]
+            set output [sta::find_net [[[$drop findITerm X] getNet] getName]]
+            foreach iterm [[[$drop findITerm X] getNet] getITerms] {
                 if {[$iterm getInst] ne $drop} {
-                    $iterm disconnect
-                    $iterm connect $target
+                    set pin [sta_pin $iterm]
+                    disconnect_pin $output $pin
+                    connect_pin $target $pin
                 }
             }
-            odb::dbInst_destroy $drop
-            odb::dbNet_destroy $output
+            delete_instance [sta::find_instance [$drop getName]]
+            delete_net $output
             incr merged
         }
     }
