@@ -268,38 +268,31 @@ proc centroid {sinks} {
 }
 
 # A tree net that also feeds the SRAM taps can pass the fanout limit. The
-# taps of a facing pair then share one buffer, which leaves every other sink
-# of the net where it was. In run full-10 the split below put a buffer ahead
-# of all nine sinks of such a net, a quarter of the line buffer's tree, and
-# hold stood at -0.36 ns after routing.
+# tap of the inner SRAM of a facing pair is then driven by the outer SRAM's
+# tap, which delays that one SRAM clock by a buffer and leaves every other
+# sink of the net where it was. In run full-10 the split below put a buffer
+# ahead of all nine sinks of such a net, a quarter of the line buffer's
+# tree, and hold stood at -0.36 ns after routing. The edit moves one pin
+# only, since deleting the tap's buffer left the parasitics inconsistent
+# for the steps after it (EST-0104).
 proc merge_sram_taps {limit} {
     set block [ord::get_db_block]
-    set merged 0
+    set moved 0
     foreach net [clock_nets] {
         for {set channel 0} {$channel < 4 && [llength [net_sinks $net]] > $limit} {incr channel} {
-            set keep [$block findInst sram_clock_buffer_[expr {2 * $channel}]]
-            set drop [$block findInst sram_clock_buffer_[expr {2 * $channel + 1}]]
-            if {$keep eq "NULL" || $drop eq "NULL" ||
-                [[$keep findITerm A] getNet] ne $net || [[$drop findITerm A] getNet] ne $net} {
+            set outer [$block findInst sram_clock_buffer_[expr {2 * $channel}]]
+            set inner [$block findInst sram_clock_buffer_[expr {2 * $channel + 1}]]
+            if {$outer eq "NULL" || $inner eq "NULL" ||
+                [[$outer findITerm A] getNet] ne $net || [[$inner findITerm A] getNet] ne $net} {
                 continue
             }
-            # The edit goes through the timer, which keeps the parasitics of
-            # the nets consistent (EST-0104 otherwise).
-            set target [sta::find_net [[[$keep findITerm X] getNet] getName]]
-            set output [sta::find_net [[[$drop findITerm X] getNet] getName]]
-            foreach iterm [[[$drop findITerm X] getNet] getITerms] {
-                if {[$iterm getInst] ne $drop} {
-                    set pin [sta_pin $iterm]
-                    disconnect_pin $output $pin
-                    connect_pin $target $pin
-                }
-            }
-            delete_instance [sta::find_instance [$drop getName]]
-            delete_net $output
-            incr merged
+            set pin [sta_pin [$inner findITerm A]]
+            disconnect_pin [sta::find_net [$net getName]] $pin
+            connect_pin [sta::find_net [[[$outer findITerm X] getNet] getName]] $pin
+            incr moved
         }
     }
-    puts "eco: $merged SRAM taps moved to the other tap of their pair"
+    puts "eco: $moved SRAM taps moved behind the other tap of their pair"
 }
 
 # Splits every clock net with more than limit sinks by a buffer ahead of
