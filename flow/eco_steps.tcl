@@ -268,16 +268,16 @@ proc centroid {sinks} {
 }
 
 # A tree net that also feeds the SRAM taps can pass the fanout limit. The
-# tap of the inner SRAM of a facing pair is then driven by the outer SRAM's
-# tap, which delays that one SRAM clock by a buffer and leaves every other
-# sink of the net where it was. In run full-10 the split below put a buffer
-# ahead of all nine sinks of such a net, a quarter of the line buffer's
-# tree, and hold stood at -0.36 ns after routing. The edit moves one pin
-# only, since deleting the tap's buffer left the parasitics inconsistent
-# for the steps after it (EST-0104).
+# two taps of a facing pair then share one buffer ahead of them, which delays
+# those two SRAM clocks by a buffer and leaves every other sink of the net
+# where it was. In run full-10 the split below put a buffer ahead of all nine
+# sinks of such a net, a quarter of the line buffer's tree, and hold stood
+# at -0.36 ns after routing. Pin moves and deletions outside insert_buffer
+# left the incremental parasitics inconsistent for the next buffer
+# insertion (EST-0104).
 proc merge_sram_taps {limit} {
     set block [ord::get_db_block]
-    set moved 0
+    set index 0
     foreach net [clock_nets] {
         for {set channel 0} {$channel < 4 && [llength [net_sinks $net]] > $limit} {incr channel} {
             set outer [$block findInst sram_clock_buffer_[expr {2 * $channel}]]
@@ -286,13 +286,14 @@ proc merge_sram_taps {limit} {
                 [[$outer findITerm A] getNet] ne $net || [[$inner findITerm A] getNet] ne $net} {
                 continue
             }
-            set pin [sta_pin [$inner findITerm A]]
-            disconnect_pin [sta::find_net [$net getName]] $pin
-            connect_pin [sta::find_net [[[$outer findITerm X] getNet] getName]] $pin
-            incr moved
+            set taps [list [$outer findITerm A] [$inner findITerm A]]
+            lassign [centroid $taps] x y
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap tap $taps {sta_pin $tap}] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name eco_sram_tap_[incr index] -net_name eco_sram_tap_net_$index
         }
     }
-    puts "eco: $moved SRAM taps moved behind the other tap of their pair"
+    puts "eco: $index buffers ahead of the SRAM taps of a pair"
 }
 
 # Splits every clock net with more than limit sinks by a buffer ahead of
