@@ -128,27 +128,19 @@ proc converged {before after} {
     return [expr {$better ? "converged" : "not converged, no miss shrank"}]
 }
 
-# A round steps when its setup and hold misses shrink without either
-# growing while a pin count grows: in the ECO trials' round 1 the setup miss
-# went from 0.634 ns to none and three SRAM inputs, whose untouched nets the
-# router had detoured, went over their slew limit. The next round repairs
-# from it, but only a round that converges against the last kept round is
-# kept.
+# A round steps when its setup and hold misses together shrink, whatever
+# its pin counts do. In the ECO trials' round 1 the setup miss went from
+# 0.634 ns to none and three SRAM inputs, whose untouched nets the router
+# had detoured, went over their slew limit. In run full-10's round 1 the
+# setup miss went from 0.682 ns to none and every pin count to 0, while the
+# fast hold miss went from 0.021 to 0.026 ns. The next round repairs from
+# it, but only a round that converges against the last kept round is kept.
 proc stepped {before after} {
     set before [misses $before]
     set after [misses $after]
-    set better 0
-    foreach name {setup hold} {
-        set was [dict get $before $name]
-        set miss [dict get $after $name]
-        if {$miss > $was + 0.001} {
-            return 0
-        }
-        if {$miss < $was - 0.001} {
-            set better 1
-        }
-    }
-    return $better
+    set was [expr {[dict get $before setup] + [dict get $before hold]}]
+    set miss [expr {[dict get $after setup] + [dict get $after hold]}]
+    return [expr {$miss < $was - 0.001}]
 }
 
 proc met {misses} {
