@@ -73,7 +73,11 @@ undone.
 
 The round then makes these edits in order:
 
-#. every clock net of more than 8 sinks is split;
+#. a clock net of more than 8 sinks that feeds both SRAM taps of a facing
+   pair gets one buffer ahead of those two taps, which leaves its other
+   sinks in place (run full-10, whose split of such a net moved a quarter
+   of the line buffer's tree and left hold at -0.36 ns);
+#. every clock net still of more than 8 sinks is split;
 #. the lite_clk buffer chain ahead of its small tree is matched to
    core_clk's mean register arrival, on the previous round's extraction
    without fill (each round writes one, and check-clocks reads the same
@@ -116,11 +120,14 @@ of slew, capacitance, fanout and router misses. The worst slack alone does
 not decide, because rerouting can lengthen a few repaired nets, and the
 next round repairs them on their extracted parasitics.
 
-A round whose setup and hold misses shrink while a pin count grows only
-steps. The next round repairs from it, but it is not kept. In run
-eco-trials-2 a round 1 met setup with the fill and left three SRAM inputs,
-whose untouched nets the router had detoured, over their slew limit. Round
-2 buffered them and met every figure.
+A round that does not converge but whose setup and hold misses together
+shrink only steps. The next round repairs from it, but it is not kept. In
+run eco-trials-2 a round 1 met setup with the fill and left three SRAM
+inputs, whose untouched nets the router had detoured, over their slew
+limit. Round 2 buffered them and met every figure. In run full-10 a round
+1 met setup with the fill (+0.312 ns) and every pin count while the fast
+hold miss grew from 0.021 to 0.026 ns, which did not step under the
+earlier rule that neither miss may grow.
 
 The stage stops when a round meets every target, when a round neither
 converges nor steps, or after three rounds. A round took 18 to 50 minutes

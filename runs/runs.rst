@@ -804,3 +804,17 @@ floorplan, then the placed cell area over the core area.
      - not run
      - 2.07 (52.22% / not routed)
      - Tenth full pass, section 2
+   * - full-10
+     - 1b4972e, make signoff from a clean checkout with an empty build
+       folder on fourteen threads; ECO stage rerun on the same build at
+       6f8fb95 and d156f68
+     - routed with 0 violations and 1 antenna net left; ECO round 1 at
+       6f8fb95 +0.312 with the grounded fill but fast hold -0.015, round 0
+       kept; not signed off
+     - +0.144 routed (-0.200 with the grounded fill)
+     - 0
+     - +0.006 fast
+     - 0
+     - 0
+     - 2.06 (52.0% / 61%)
+     - Tenth full pass

@@ -48,39 +48,52 @@ stages are those of commit 8abcf9a (RTL of 51a33dc, the area recovery of
 
 ## Open items
 
-- Antenna repair after detailed routing takes three or four rounds (full-8:
-  179, 29, 3 and 1 nets, about 2,200 s of the route stage's 5,387 s), and
-  the cause is not found ([sandspit_yc flow](doc/flow.rst), section 6). The
-  ECO's antenna loop ends after its third repair with no check after it.
+- Antenna repair after detailed routing takes three or four rounds
+  (full-8: 179, 29, 3 and 1 nets; full-10: 149, 22, 4, 1 and 1,
+  with 1 net left to the ECO), and the cause is not found
+  ([sandspit_yc flow](doc/flow.rst), section 6). The ECO's antenna loop
+  ends after its third repair with no check after it.
 - TM2.c, the kit's 25% global TopMetal2 minimum, can be met only by the
   chip's TopMetal2 fill. It is pending for `make density`
   ([sandspit_yc flow](doc/flow.rst), section 5.2).
 - The extraction and the sign-off's timing leave out the metal fill. The
-  grounded fill bounds setup only (+0.249 ns, full-8), and the floating
-  fill's own effect is not measured ([sandspit_yc flow](doc/flow.rst), section 3).
+  grounded fill bounds setup only (+0.249 ns, full-8), and the
+  floating fill's own effect is not measured
+  ([sandspit_yc flow](doc/flow.rst), section 3).
 - The clock trees are matched with 6 ps to spare at the fast corner (0.094
   ns apart, full-8). The ECO matches them on its corner-scaled extraction
-  and check-clocks reads the nominal one; whole buf_4 stages move the slow
-  gap 2.4 times as far as the fast one ([Eighth full pass](runs/full8.rst), section 6).
-- With the frozen pins, the recovered RTL placed at +0.330 ns of setup, below
-  release 1.2's placed +0.432 ns; full-8 was routed anyway and signed off at
-  +0.492 ns ([Eighth full pass](runs/full8.rst), section 8).
+  and check-clocks reads the nominal one
+  ([Eighth full pass](runs/full8.rst), section 6).
+- The placed figure moves with each synthesis on paths that no change
+  touched: -0.207, -0.121 and -0.019 ns in runs full-10a, full-10b and full-10.
+- The repair after the clock tree built chains of up to 23 buf_1 on paths
+  with 2.9 ns of hold slack when it could insert buffers. It now inserts
+  none, and the cause is not found. In the same stage the timer's figures
+  went stale after cell swaps on a few long register nets
+  ([sandspit_yc flow](doc/flow.rst), sections 1 and 6).
+- The starting utilization is 52.0% with 450 um^2 to spare (864,479 of
+  864,929 um^2, commit 1b4972e), and a change of a few flops moves the flat
+  synthesis by up to 2,000 um^2.
 - The clock-tree stage can leave a buffer with a net's name. The ECO renames
   such nets, so `make scan-shift` runs on the ECO's database and not on the
   base variant's ([sandspit_yc flow](doc/flow.rst), section 2.3).
 - The four-state simulation cannot see a bank whose gate lacks its reset
   term. Bench run `reset_core` covers that ([sandspit_yc flow](doc/flow.rst), section 5.1).
-- AXI4 IDs have no reset, and the four-state check judges them only while
-  their valid is high ([sandspit_yc flow](doc/flow.rst), section 5.1).
-- Five mutants survive on the recovered RTL. Three have a written argument
+- AXI4 IDs have no reset and are judged only while valid ([flow](doc/flow.rst), 5.1).
+- Five mutants survive on the RTL of 1b4972e. Three have a written argument
   that no port sequence tells them from the design. Two keep run_q high and
   change only power; the four-state check catches both
   ([sandspit_yc design review](doc/design_review.rst), section 2).
 - The restart case passes in both read orders but does not fail when the
   read buffer's discard at a channel start is removed
   ([sandspit_yc design review](doc/design_review.rst), section 2).
-- Synthesis gives 35,757 logic cells after the area recovery, 12% over the
-  estimate of 32,000 and under the planned 36,361 (run synth-taps).
+- The line store's placement of lines by reach (specification 4.2) is shown
+  by the bench cases and by a review's random stand-alone simulation, not by
+  a proof. Two of that review's cases failed alike on the RTL before and
+  after the mends and were not investigated: a CTRL disable and re-enable
+  while samples arrive (one sample differs), and 3-D lines of 1 to 13
+  samples at a load of 0.67, where the case generator's buffer estimate
+  foresaw no drop ([design review](doc/design_review.rst), section 1).
 - Listed miss: in case `reset_short`, a long line followed by lines of one
   or two samples makes results leave up to 35 samples after their own, over
   the bench's limit of 32. The bench counts samples at the port, including
@@ -88,15 +101,23 @@ stages are those of commit 8abcf9a (RTL of 51a33dc, the area recovery of
   during stalls and still in the input buffer excluded, the 11 late results
   stand at 13 to 18 samples, so requirement 4 holds in this case (`make
   latency-miss` at 9433c19, [design review](doc/design_review.rst), DR-28).
-- Clock power recovery: run full-9 of ee4be7a ended SIGNOFF PASS and
-  own-verdict PASS with clock_power_mw 13.752 (full-8: 19.039, 27.8% lower)
-  and power_mw 41.398 (46.801); setup +0.479 ns slow, hold +0.013 ns fast.
-  Its `--release` run, density run and clock power split are not yet run,
-  so release 1.4 is not declared ([Ninth full pass](runs/full9.rst),
-  [Clock power of release 1.3 and the tree trials](runs/clock_power1.rst)).
 - The reference model writes DRAM at once, so a case must not read words
   whose write a reset can cut from the writer queue
   ([Area recovery](runs/area1.rst), section 5).
+
+## Layout of the mends (run full-10)
+
+Commits 0bf239e to 1b4972e mend the line-buffer window after a shorter line
+and the AXI4-Lite outputs and writes at lite_rst_n (DR-29 to DR-31 of the
+[design review](doc/design_review.rst)). Run full-10 ([Tenth full
+pass](runs/full10.rst)) lays them out at the frozen outline and pins with
+the clock power recovery of ee4be7a (run full-9, [Ninth full
+pass](runs/full9.rst): clock_power_mw 13.752 against 19.039). It routed with
+no violation at +0.144 ns of setup and +0.006 ns of fast hold. Its ECO round
+1 met setup with the fill grounded (+0.312 ns) and every pin count but
+missed fast hold by 15 ps, so no database has been signed off yet; the round
+rule was changed for that case (d156f68). Until then the table and the
+release below are release 1.3's, whose RTL lacks the mends.
 
 ## Release 1.3
 
@@ -117,17 +138,10 @@ builds them into `build/views/`: the GDS with fill, the LEF abstract,
 Liberty at the slow and fast corners, the netlist without and with supply
 pins, SPEF at max and min RC, and the SDC for the chip.
 
-`make views-compare` found that release 1.3 can replace release 1.1. The
-outline, the 425 pins with their directions, layers and 488 shapes, and the
-obstructions on every layer are the same, and no Liberty pin, arc or table
-is missing or new. Antenna figures changed on 396 of the 409 pins that
-carry them. The largest Liberty changes per port group at the slow corner
-are -1.158 ns on m_axi_* (m_axi_wdata[34] from clk), +1.541 ns on s_axil_*
-(s_axil_araddr[10] setup), +1.291 ns on ycc_* (ycc_c[6] from clk), -0.804
-ns on comp_* (comp_valid setup), -1.124 ns on scan, -0.296 ns on the
-resets, -0.066 ns on irq and -0.138 ns on the clocks; pin capacitances
-moved by at most 0.31 pF (ycc_y[7]). Both corners are in
-[Eighth full pass](runs/full8.rst), section 6. The LEF and both Liberty
+`make views-compare` found that release 1.3 can replace release 1.1: the
+outline, the 425 pins and the obstructions are the same, and no Liberty
+pin, arc or table is missing or new. The Liberty changes by port group are
+in [Eighth full pass](runs/full8.rst), section 6. The LEF and both Liberty
 files of release 1.1 stay in `views/release-1.1/` as the reference.
 
 ## Layout of the repository
@@ -164,9 +178,9 @@ are described in [sandspit_yc flow](doc/flow.rst).
     make ci
 
 It runs the model's self-test, checks that the committed cases are what the
-generator writes, runs the four-state reset simulation (Icarus) and the
-bench run beyond the sign-off's twelve with its planted faults (`make
-bench-extra bench-extra-fault`), runs `signoff run signoff/sandspit_yc.toml --only
+generator writes, runs the four-state reset simulation and the AXI4-Lite
+reset bench (Icarus) and the bench runs beyond the sign-off's twelve, each
+with its planted faults, runs `signoff run signoff/sandspit_yc.toml --only
 lock,design,bench,coverage,mutants`, and beside it the flow through
 placement, the floorplan check with its planted fault, the flow's own stop
 checks with their planted faults, `signoff run --early` on the placed database,
@@ -181,6 +195,5 @@ area-report` (area by unit and cell class), `make latency-miss` (the
 listed miss, which fails, with its stall probe), `make
 latency-probe-fault`, `make clock-power` (the workload's clock power by
 tree segment, on the sign-off's folder) and `make clock-power-estimate`
-(the same after the tree stage). `build/` may
-be a link to a folder elsewhere; every stage is redone when the content of
-its inputs changes.
+(the same after the tree stage). `build/` may be a link to a folder
+elsewhere; every stage is redone when the content of its inputs changes.
