@@ -127,15 +127,24 @@ time with only the ECO's scripts changed:
 
 From d156f68 a round also steps, and is repaired by the next round, when
 its setup and hold misses together shrink. That ECO was started at 02:49 on
-the same build and was still running when this record was written.
+the same build. Its round 1 gave the figures of 6f8fb95 again and stepped,
+and round 2 buffered three macro inputs, added 24 hold buffers and
+rerouted the touched nets::
+
+    round 1 extracted   setup +0.312  hold +0.080  fast hold -0.015 (-0.026, 4)   stepped
+    round 2 extracted   setup +0.313  hold +0.193  fast hold +0.050   slew, cap and fanout 0   met, kept
+
+The ECO stage ended at 03:31 with round 2 kept. Its sign-off run was still
+to come when this record was written.
 
 5. Not done
 ===========
 
-The layout of the mends is not signed off: no ``make signoff`` sign-off
-run, own verdict, ``signoff run --release``, ``make views-compare``,
-``make density`` or clock power split has run on an ECO database of the
-mends. The round-0 database that the first two ECO forms kept would have
-gone to the sign-off with six slew misses, one fanout miss on the clock
-net above and setup at -0.200 ns with the fill grounded, so it was not
-signed off. The README's figures stay release 1.3's.
+The layout of the mends is not signed off. ``make signoff``'s sign-off
+run and own checks on round 2's database, ``signoff run --release``,
+``make density`` and the clock power split had not run before the
+session's landing time, and the figures above are the ECO's own. The
+round-0 database that the earlier ECO forms kept would have gone to the
+sign-off with six slew misses, one fanout miss on the clock net above and
+setup at -0.200 ns with the fill grounded, so it was not signed off. The
+README's figures stay release 1.3's.

@@ -808,9 +808,9 @@ floorplan, then the placed cell area over the core area.
      - 1b4972e, make signoff from a clean checkout with an empty build
        folder on fourteen threads; ECO stage rerun on the same build at
        6f8fb95 and d156f68
-     - routed with 0 violations and 1 antenna net left; ECO round 1 at
-       6f8fb95 +0.312 with the grounded fill but fast hold -0.015, round 0
-       kept; not signed off
+     - routed with 0 violations and 1 antenna net left; ECO at d156f68:
+       round 1 stepped, round 2 met (+0.313 with the grounded fill, fast
+       hold +0.050) and kept; sign-off not yet run
      - +0.144 routed (-0.200 with the grounded fill)
      - 0
      - +0.006 fast

@@ -113,11 +113,10 @@ and the AXI4-Lite outputs and writes at lite_rst_n (DR-29 to DR-31 of the
 pass](runs/full10.rst)) lays them out at the frozen outline and pins with
 the clock power recovery of ee4be7a (run full-9, [Ninth full
 pass](runs/full9.rst): clock_power_mw 13.752 against 19.039). It routed with
-no violation at +0.144 ns of setup and +0.006 ns of fast hold. Its ECO round
-1 met setup with the fill grounded (+0.312 ns) and every pin count but
-missed fast hold by 15 ps, so no database has been signed off yet; the round
-rule was changed for that case (d156f68). Until then the table and the
-release below are release 1.3's, whose RTL lacks the mends.
+no violation, and its ECO at d156f68 met every figure of its own in round 2
+(setup +0.313 ns with the fill grounded, fast hold +0.050 ns). Its sign-off
+has not yet run, so the table and the release below are release 1.3's, whose
+RTL lacks the mends.
 
 ## Release 1.3
 
