@@ -78,6 +78,13 @@ The round then makes these edits in order:
    sinks in place (run full-10, whose split of such a net moved a quarter
    of the line buffer's tree and left hold at -0.36 ns);
 #. every clock net still of more than 8 sinks is split;
+#. each register clock pin whose slew at the slow corner is over 0.175 ns
+   gets an sg13g2_buf_8 of its own, halfway between its net's driver and
+   the register, the worst pin first. The sign-off holds register clock
+   pins to 150 ps at the typical corner, which the ECO does not load; the
+   slow-corner limit stands in for it (``ECO_CLOCK_SLEW`` in
+   ``flow/config.mk`` gives the ratio it rests on). Run full-10's sign-off
+   failed on one register placed 450 um from its leaf buffer, at 172.67 ps;
 #. the lite_clk buffer chain ahead of its small tree is matched to
    core_clk's mean register arrival, on the previous round's extraction
    without fill (each round writes one, and check-clocks reads the same
@@ -116,7 +123,7 @@ sizes on estimates.
 A round is kept when it converges against the last kept round, which means
 that none of the misses grows and at least one shrinks. The misses are the
 total negative slack of setup and of hold over both corners and the counts
-of slew, capacitance, fanout and router misses. The worst slack alone does
+of slew, capacitance, fanout, register clock slew and router misses. The worst slack alone does
 not decide, because rerouting can lengthen a few repaired nets, and the
 next round repairs them on their extracted parasitics.
 
@@ -392,6 +399,15 @@ and power report, so they run after it. Table 3 gives the own checks.
      - ``fill-bound``
      - every slack with the grounded fill at least 0, and the other
        conditions of section 3.1
+
+``make scan-shift-fault`` plants five faults in the final netlist: a
+register skipped in chain 6, a cut scan input in chain 5, and three
+capture faults outside those chains. It passes when exactly these are
+caught. The bench judges no capture on a chain that does not shift back,
+nor one whose pattern holds values of its cone on such a chain, since that
+chain loaded other values: on run full-10's database, the capture checks
+of 12 AXI4 master registers whose cones were held on the faulted chains failed under
+the two chain faults alone.
 
 ``scripts/own_verdict.sh`` fails the target on any miss that
 ``signoff/pending`` does not list. Rows of the own checks use the target's

@@ -83,6 +83,7 @@ if {$round > 0} {
     # clock arrivals that setup and hold repair then see.
     merge_sram_taps 8
     split_clock_fanout 8
+    buffer_far_clock_sinks sg13g2_buf_8
     eco_step clock_split
 
     apply_lite_chain $chain_change

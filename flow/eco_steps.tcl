@@ -48,6 +48,7 @@ proc closure_figures {} {
     dict set figures cap_pins    [sta::max_capacitance_violation_count]
     dict set figures fanout_nets [fanout_over 8 [[ord::get_db_block] getNets]]
     dict set figures clock_fanout_nets [fanout_over 8 [clock_nets]]
+    dict set figures clock_slew_pins [clock_slew_over]
     dict set figures route_violations $::route_violations
     dict set figures cells [llength [[ord::get_db_block] getInsts]]
     return $figures
@@ -64,9 +65,10 @@ proc eco_step {step} {
             [dict get $figures hold_${corner}_wns] [dict get $figures hold_${corner}_tns] \
             [dict get $figures hold_${corner}_endpoints]]
     }
-    append line [format "  slew %d  cap %d  fanout %d  clock fanout %d  route %d  cells %d" \
+    append line [format "  slew %d  cap %d  fanout %d  clock fanout %d  clock slew %d  route %d  cells %d" \
         [dict get $figures slew_pins] [dict get $figures cap_pins] [dict get $figures fanout_nets] \
-        [dict get $figures clock_fanout_nets] [dict get $figures route_violations] [dict get $figures cells]]
+        [dict get $figures clock_fanout_nets] [dict get $figures clock_slew_pins] \
+        [dict get $figures route_violations] [dict get $figures cells]]
     puts $line
     return $figures
 }
@@ -104,7 +106,8 @@ proc misses {figures} {
     }
     return [dict create setup $setup hold $hold \
         slew [dict get $figures slew_pins] cap [dict get $figures cap_pins] \
-        fanout [dict get $figures fanout_nets] route [dict get $figures route_violations]]
+        fanout [dict get $figures fanout_nets] clock_slew [dict get $figures clock_slew_pins] \
+        route [dict get $figures route_violations]]
 }
 
 # A round converges when no miss grows and at least one shrinks, both by
@@ -317,6 +320,67 @@ proc split_clock_fanout {limit} {
         }
     }
     puts "eco: $index clock buffers ahead of the sinks of nets driven by $drivers"
+}
+
+# Clock pins of registers, the sinks of the clock nets other than clock
+# cells and macros
+proc register_clock_pins {} {
+    set pins {}
+    foreach net [clock_nets] {
+        foreach sink [net_sinks $net] {
+            if {[string match *ITerm* $sink] && ![clock_cell [$sink getInst]] &&
+                ![[[$sink getInst] getMaster] isBlock]} {
+                lappend pins $sink
+            }
+        }
+    }
+    return $pins
+}
+
+# The sign-off holds each register clock pin to 150 ps at the typical corner,
+# which the ECO does not load. ECO_CLOCK_SLEW, at the slow corner, stands in
+# for it (flow/config.mk gives the ratio it rests on).
+proc clock_slew_over {} {
+    set over 0
+    foreach sink [register_clock_pins] {
+        if {[slew_over $sink $::env(ECO_CLOCK_SLEW)]} {
+            incr over
+        }
+    }
+    return $over
+}
+
+# A register placed far from the rest of its leaf's cluster gets a clock
+# slew that the tree's own repair does not see. In run full-10 a register
+# 450 um from its leaf buffer had 173 ps at the typical corner and the next
+# sink of that net 129 ps. Each register clock pin over ECO_CLOCK_SLEW gets a
+# buffer of its own halfway between the net's driver and the register, which
+# leaves about a quarter of the wire's delay to each half. The worst pin
+# goes first and each pin is judged again after the buffers before it, since
+# taking the far register off a net also speeds its other sinks.
+proc buffer_far_clock_sinks {cell} {
+    set over {}
+    foreach sink [register_clock_pins] {
+        set slew [get_property [sta_pin $sink] slew_max]
+        if {$slew > $::env(ECO_CLOCK_SLEW)} {
+            lappend over [list $sink $slew]
+        }
+    }
+    set index 0
+    foreach item [lsort -real -decreasing -index 1 $over] {
+        set sink [lindex $item 0]
+        if {![slew_over $sink $::env(ECO_CLOCK_SLEW)]} {
+            continue
+        }
+        lassign [iterm_location [net_driver [$sink getNet]]] driver_x driver_y
+        lassign [sink_location $sink] x y
+        set x [expr {([ord::dbu_to_microns $x] + $driver_x) / 2.0}]
+        set y [expr {([ord::dbu_to_microns $y] + $driver_y) / 2.0}]
+        insert_buffer -buffer_cell $cell -load_pins [list [sta_pin $sink]] -location [list $x $y] \
+            -buffer_name eco_clock_sink_[incr index] -net_name eco_clock_sink_net_$index
+    }
+    puts "eco: $index register clock pins over [format %.3f $::env(ECO_CLOCK_SLEW)] ns buffered by $cell"
+    return $index
 }
 
 # ------------------------------------------------------------------------------

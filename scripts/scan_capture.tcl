@@ -751,7 +751,13 @@ foreach inst $targets {
             lappend patterns $pattern
         }
         lassign [dict get $place $inst] chain position
-        lappend capture_probes [list $number $chain $position $port $inverted $name $inst $leaf_gates $wide]
+        set cone_flops {}
+        foreach key $::leaves {
+            if {[lindex $key 0] eq "flop"} {
+                lappend cone_flops [lindex $key 1]
+            }
+        }
+        lappend capture_probes [list $number $chain $position $port $inverted $name $inst $leaf_gates $wide $cone_flops]
         set placed 1
         break
     }
@@ -810,6 +816,21 @@ pattern_task $include hold_inputs $patterns port {{port value} {
     return "[string map {\\ {}} $port] = 1'b$value;"
 }}
 
+# Chains that hold a value of a probe's cone in its pattern. A check is
+# judged only when these chains and its own shift, since a chain that does
+# not shift loads other values than the pattern's.
+proc held_chains {probe} {
+    lassign $probe number chain position port inverted name inst leaf_gates wide cone_flops
+    set values [dict get [lindex $::patterns $number] values]
+    set chains {}
+    foreach flop $cone_flops {
+        if {[dict exists $values [list flop $flop]]} {
+            dict set chains [lindex [dict get $::place $flop] 0] 1
+        }
+    }
+    return [lsort -integer [dict keys $chains]]
+}
+
 puts $include "task automatic check_capture(int pattern);"
 puts $include "    case (pattern)"
 for {set number 0} {$number < [llength $patterns]} {incr number} {
@@ -817,7 +838,11 @@ for {set number 0} {$number < [llength $patterns]} {incr number} {
     foreach probe [lsearch -all -inline -index 0 $capture_probes $number] {
         lassign $probe number chain position port inverted name
         set port [string map {\\ {}} $port]
-        puts $include "            expect_capture($chain, $position, [expr {$inverted ? "!" : ""}]$port, \"$name\");"
+        set mask 0
+        foreach held [held_chains $probe] {
+            set mask [expr {$mask | (1 << $held)}]
+        }
+        puts $include "            expect_capture($chain, $position, [expr {$inverted ? "!" : ""}]$port, \"$name\", 8'd$mask);"
     }
     puts $include "        end"
 }

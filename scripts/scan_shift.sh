@@ -233,13 +233,15 @@ source scripts/scan_capture.tcl
 # The lite_rst_n port register captures a tie-high in place of its port.
 # The first port register behind a leaf gate outside chains 5 and 6 captures
 # a tie-low. The first flop outside chains 5 and 6 whose cone went to the SAT
-# solver captures a tie-high.
+# solver captures a tie-high. Neither has values of its cone held on chains
+# 5 and 6, whose checks the bench leaves out.
 # First probed flop outside chains 5 and 6 that meets the condition, and its
 # port
 proc first_probe {condition what} {
     foreach probe $::capture_probes {
         lassign $probe number chain position port inverted name inst leaf_gates wide
-        if {$chain != 5 && $chain != 6 && [expr $condition]} {
+        set held [held_chains $probe]
+        if {$chain != 5 && $chain != 6 && 5 ni $held && 6 ni $held && [expr $condition]} {
             return [list $inst $port]
         }
     }

@@ -227,10 +227,16 @@ module scan_shift_tb;
 
     // The flop at a position reaches scan_out after LENGTH - 1 - POSITION
     // shifts of the unload. A chain that does not shift back is not read,
-    // because its unload would blame flops that are right.
-    task automatic expect_capture(int chain, int position, bit value, string name);
+    // because its unload would blame flops that are right. Nor is a check
+    // whose pattern holds values of its cone on such a chain (held, a mask of
+    // chains), because that chain loaded other values.
+    task automatic expect_capture(int chain, int position, bit value, string name, bit [7:0] held);
         automatic bit seen = received[chain][chain_length(chain) - 1 - position];
-        if (!chain_good[chain]) begin
+        automatic bit loaded = 1;
+        for (int other = 0; other < CHAINS; other++)
+            if (held[other] && !chain_good[other])
+                loaded = 0;
+        if (!chain_good[chain] || !loaded) begin
             skipped++;
             return;
         end
@@ -284,7 +290,7 @@ module scan_shift_tb;
         check_capture(PATTERNS - 1);
 
         if (skipped > 0)
-            $display("SKIP  capture  %0d checks on chains that do not shift", skipped);
+            $display("SKIP  capture  %0d checks on or loaded through chains that do not shift", skipped);
         $display("%s  capture  %0d of %0d boundary flops in %0d patterns, %0d checks, %0d wrong",
                  failures == 0 && captured > 0 ? "PASS" : "FAIL", PROBES, BOUNDARY_FLOPS,
                  PATTERNS, captured, failures);
