@@ -82,8 +82,8 @@ The round then makes these edits in order:
    gets an sg13g2_buf_8 of its own, halfway between its net's driver and
    the register, the worst pin first. The sign-off holds register clock
    pins to 150 ps at the typical corner, which the ECO does not load; the
-   slow-corner limit stands in for it (``ECO_CLOCK_SLEW`` in
-   ``flow/config.mk`` gives the ratio it rests on). Run full-10's sign-off
+   slow-corner limit stands in for it (``flow/eco_steps.tcl`` gives the
+   ratio it rests on). Run full-10's sign-off
    failed on one register placed 450 um from its leaf buffer, at 172.67 ps;
 #. the lite_clk buffer chain ahead of its small tree is matched to
    core_clk's mean register arrival, on the previous round's extraction

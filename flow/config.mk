@@ -188,11 +188,4 @@ export ECO_FILL_CAP_FACTOR = 1.08
 export ECO_SIZE_SLEW = 0.5
 export ECO_SIZE_MARGIN = 0.4
 export ECO_SLEW_MARGIN  = 25
-# Slow-corner slew over which a register clock pin gets a buffer of its own,
-# in ns. The sign-off holds register clock pins to 0.150 ns at the typical
-# corner. On run full-10's sign-off database the 29 register clock pins over
-# 0.090 ns typical had 1.25 to 1.64 times that slew at the slow corner, the
-# least on the most wire-bound pin, so 0.175 ns keeps the typical slew under
-# 0.146 ns down to a ratio of 1.2.
-export ECO_CLOCK_SLEW = 0.175
 export ECO_CAP_MARGIN   = 25

@@ -337,13 +337,19 @@ proc register_clock_pins {} {
     return $pins
 }
 
-# The sign-off holds each register clock pin to 150 ps at the typical corner,
-# which the ECO does not load. ECO_CLOCK_SLEW, at the slow corner, stands in
-# for it (flow/config.mk gives the ratio it rests on).
+# The sign-off holds each register clock pin to 0.150 ns at the typical
+# corner, which the ECO does not load. A slow-corner slew stands in for it,
+# in ns. On run full-10's sign-off database the 29 register clock pins over
+# 0.090 ns typical had 1.25 to 1.64 times that slew at the slow corner, the
+# least on the most wire-bound pin, so 0.175 ns keeps the typical slew under
+# 0.146 ns down to a ratio of 1.2. It is set here and not in flow/config.mk,
+# which every stage reads.
+set ::eco_clock_slew 0.175
+
 proc clock_slew_over {} {
     set over 0
     foreach sink [register_clock_pins] {
-        if {[slew_over $sink $::env(ECO_CLOCK_SLEW)]} {
+        if {[slew_over $sink $::eco_clock_slew]} {
             incr over
         }
     }
@@ -353,7 +359,7 @@ proc clock_slew_over {} {
 # A register placed far from the rest of its leaf's cluster gets a clock
 # slew that the tree's own repair does not see. In run full-10 a register
 # 450 um from its leaf buffer had 173 ps at the typical corner and the next
-# sink of that net 129 ps. Each register clock pin over ECO_CLOCK_SLEW gets a
+# sink of that net 129 ps. Each register clock pin over that slew gets a
 # buffer of its own halfway between the net's driver and the register, which
 # leaves about a quarter of the wire's delay to each half. The worst pin
 # goes first and each pin is judged again after the buffers before it, since
@@ -362,14 +368,14 @@ proc buffer_far_clock_sinks {cell} {
     set over {}
     foreach sink [register_clock_pins] {
         set slew [get_property [sta_pin $sink] slew_max]
-        if {$slew > $::env(ECO_CLOCK_SLEW)} {
+        if {$slew > $::eco_clock_slew} {
             lappend over [list $sink $slew]
         }
     }
     set index 0
     foreach item [lsort -real -decreasing -index 1 $over] {
         set sink [lindex $item 0]
-        if {![slew_over $sink $::env(ECO_CLOCK_SLEW)]} {
+        if {![slew_over $sink $::eco_clock_slew]} {
             continue
         }
         lassign [iterm_location [net_driver [$sink getNet]]] driver_x driver_y
@@ -379,7 +385,7 @@ proc buffer_far_clock_sinks {cell} {
         insert_buffer -buffer_cell $cell -load_pins [list [sta_pin $sink]] -location [list $x $y] \
             -buffer_name eco_clock_sink_[incr index] -net_name eco_clock_sink_net_$index
     }
-    puts "eco: $index register clock pins over [format %.3f $::env(ECO_CLOCK_SLEW)] ns buffered by $cell"
+    puts "eco: $index register clock pins over [format %.3f $::eco_clock_slew] ns buffered by $cell"
     return $index
 }
 
