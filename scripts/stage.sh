@@ -43,6 +43,16 @@ if [[ -f $stamp && $(cat "$stamp") == "$hash" && -e $output ]]; then
     exit 0
 fi
 
+# make -n still runs a recipe line that calls make, and so this script. The
+# stage's make then only prints, so the stamp is left alone.
+flags=${MAKEFLAGS:-}
+flags=${flags%% *}
+if [[ $flags != -* && $flags == *n* ]]; then
+    echo "$stage: would run"
+    "$@"
+    exit 0
+fi
+
 rm -f "$stamp"
 start=$(date +%s)
 "$@"
