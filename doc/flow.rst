@@ -83,8 +83,8 @@ The round then makes these edits in order:
    the register, the worst pin first. The sign-off holds register clock
    pins to 150 ps at the typical corner, which the ECO does not load; the
    slow-corner limit stands in for it (``flow/eco_steps.tcl`` gives the
-   ratio it rests on). Run full-10's sign-off
-   failed on one register placed 450 um from its leaf buffer, at 172.67 ps;
+   ratio it rests on). Run full-10's first sign-off failed on one
+   register placed 450 um from its leaf buffer, at 172.67 ps;
 #. the lite_clk buffer chain ahead of its small tree is matched to
    core_clk's mean register arrival, on the previous round's extraction
    without fill (each round writes one, and check-clocks reads the same
@@ -457,6 +457,11 @@ The following are open or were not checked:
   reads the nominal extraction at both corners, where the ECO plans on
   the corner-scaled one (-0.104 against -0.094 ns at the fast corner).
 * The floating fill's own effect on timing is not measured (section 3.1).
+* The ECO judges register clock slew at the slow corner against 0.175 ns,
+  a stand-in for the sign-off's 150 ps at the typical corner that rests on
+  the slow-to-typical ratios of one run's pins (1.25 to 1.64, run
+  full-10). A pin whose ratio is under 1.17 could pass the ECO and fail
+  the sign-off. The clock tree stage does not judge that slew at all.
 * In the clock tree stage, the timer's figures stayed unchanged or too
   fast right after a cell swap on a few long register nets (trials t21 to
   t31 of Clock power of release 1.3 and the tree trials); the cause is not
