@@ -810,11 +810,26 @@ floorplan, then the placed cell area over the core area.
        6f8fb95 and d156f68
      - routed with 0 violations and 1 antenna net left; ECO at d156f68:
        round 1 stepped, round 2 met (+0.313 with the grounded fill, fast
-       hold +0.050) and kept; sign-off not yet run
-     - +0.144 routed (-0.200 with the grounded fill)
+       hold +0.050) and kept; its sign-off failed clocks (one register
+       clock pin at 172.67 ps typical, at most 150) and own-verdict failed
+       (fill-bound on the same pin, scan-shift-fault on 12 extra checks)
+     - +0.419 sign-off (+0.306 with the grounded fill)
      - 0
-     - +0.006 fast
+     - +0.045 fast
      - 0
      - 0
-     - 2.06 (52.0% / 61%)
-     - Tenth full pass
+     - 2.06 (51.99% / 61.19%)
+     - Tenth full pass, sections 3 to 5
+   * - full-10 (ECO at 6ef3a06)
+     - ECO stage of 6ef3a06 on a copy of full-10's routed base stages;
+       make signoff at 4a8672a
+     - ECO round 1 stepped, round 2 met (+0.321 with the grounded fill,
+       fast hold +0.049) and kept; SIGNOFF PASS (29 checks), own verdict
+       PASS; release 1.4
+     - +0.423 (+0.312 with the grounded fill)
+     - 0
+     - +0.042 fast
+     - 0
+     - 0
+     - 2.06 (51.99% / 61.19%)
+     - Tenth full pass, sections 6 to 8
