@@ -15,37 +15,36 @@ chip. It holds eight RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs and runs on two
 clocks, core_clk at 115 MHz and lite_clk at half that rate. Its ports and
 registers are specified in the sandspit_yc interface document.
 
-In full-6 the block meets setup and hold at every corner, with a worst
-setup slack of +0.389 ns at the slow corner and hold slacks of +0.139 ns
-slow, +0.086 ns typical and +0.043 ns fast. No slew, capacitance or fanout
-limit is violated. The design is signed off as release 1.2: full-6's
-sign-off ended SIGNOFF PASS, and its release run passed as well. ``make
-signoff`` of b401f8d on full-6's build (every stage up to date) ended
+In full-10 the block meets setup and hold at every corner, with a worst
+setup slack of +0.423 ns at the slow corner and hold slacks of +0.198 ns
+slow, +0.106 ns typical and +0.042 ns fast. No slew, capacitance or fanout
+limit is violated. The design is signed off as release 1.4: ``make
+signoff`` of 4a8672a on full-10's build (every stage up to date) ended
 SIGNOFF PASS with every own check passed, and ``signoff run --release``
-of b401f8d on it passed with the lock and the record compared.
+of 7f6d711 on it passed with the lock and the record compared.
 
 Every figure below names its run. The views of this document are built
-from the ECO stage's routed database of full-6, the sixth full pass, and
+from the ECO stage's routed database of full-10, the tenth full pass, and
 its filled GDS. Run full-1 is the first full pass.
 
 ``make views`` builds the hand-off views into ``build/views/`` from one
 routed database, given by ``VIEWS_ODB`` (by default the ECO variant's
 ``6_final.odb``, any other variant's as well), and the filled
 ``6_final.gds`` beside it. Table 1 lists the views with their sizes in
-full-6.
+full-10.
 
 ================================  ==========================================  ========
 File                              Content                                     Size
 ================================  ==========================================  ========
-sandspit_yc.gds                   layout with Activ and metal fill            121.5 MB
-sandspit_yc.lef                   abstract: outline, pins, obstructions,      218 kB
+sandspit_yc.gds                   layout with Activ and metal fill            115.6 MB
+sandspit_yc.lef                   abstract: outline, pins, obstructions,      219 kB
                                   antenna data
 sandspit_yc_slow_1p08V_125C.lib   timing model, slow corner, max RC           310 kB
 sandspit_yc_fast_1p32V_m40C.lib   timing model, fast corner, min RC           310 kB
-sandspit_yc.v                     netlist without supply pins                 10.7 MB
-sandspit_yc.pg.v                  netlist with VDD and VSS                    12.8 MB
-sandspit_yc_rcmax.spef            parasitics, max RC (slow corner)            80.9 MB
-sandspit_yc_rcmin.spef            parasitics, min RC (fast corner)            80.9 MB
+sandspit_yc.v                     netlist without supply pins                 10.1 MB
+sandspit_yc.pg.v                  netlist with VDD and VSS                    11.9 MB
+sandspit_yc_rcmax.spef            parasitics, max RC (slow corner)            74.0 MB
+sandspit_yc_rcmin.spef            parasitics, min RC (fast corner)            74.0 MB
 sandspit_yc.sdc                   port constraints and clocks, func mode      23 kB
 ================================  ==========================================  ========
 
@@ -98,33 +97,33 @@ Metal5, 0.42 um from metal, pins and other fill. On Metal4 and Metal5 they
 keep 1 um from the kit's squares, because filling the kit's 2 um lanes as
 well takes Metal5 over its 60% maximum. The SRAMs are kept free of fill on
 Metal1 to Metal4, which they draw themselves, and TopMetal2 holds no fill.
-Table 2 gives the density of each layer over the outline of full-6's GDS,
+Table 2 gives the density of each layer over the outline of full-10's GDS,
 as the kit's density rules measure it, and the range over the 800 um
 windows of the fill script's own tally, which covers Metal1 to Metal5.
 
 ==========  ========  ==================  ==============  ===========
 Layer       Density   Windows             Rule            Run
 ==========  ========  ==================  ==============  ===========
-Activ       36.51%                        35% to 55%      full-6
-GatPoly     22.03%                        at least 15%    full-6
-Metal1      46.50%    44.06% to 51.35%    35% to 60%      full-6
-Metal2      36.96%    30.05% to 39.80%    35% to 60%      full-6
-Metal3      42.53%    34.13% to 45.52%    35% to 60%      full-6
-Metal4      43.30%    41.88% to 44.34%    35% to 60%      full-6
-Metal5      46.63%    42.40% to 50.27%    35% to 60%      full-6
-TopMetal1   31.99%                        25% to 70%      full-6
-TopMetal2   0.00%                         25% to 70%      full-6
+Activ       35.88%                        35% to 55%      full-10
+GatPoly     22.56%                        at least 15%    full-10
+Metal1      47.11%    43.90% to 51.39%    35% to 60%      full-10
+Metal2      37.66%    31.53% to 40.13%    35% to 60%      full-10
+Metal3      43.07%    35.58% to 45.65%    35% to 60%      full-10
+Metal4      43.39%    41.77% to 44.65%    35% to 60%      full-10
+Metal5      47.00%    43.56% to 50.71%    35% to 60%      full-10
+TopMetal1   31.99%                        25% to 70%      full-10
+TopMetal2   0.00%                         25% to 70%      full-10
 ==========  ========  ==================  ==============  ===========
 
-On full-6's GDS the kit's density deck marks TM2.c alone, and the kit's
+On full-10's GDS the kit's density deck marks TM2.c alone, and the kit's
 extra decks that ran with it found no marker (``make density`` at
-b401f8d). The global rules are judged on the whole chip, and the block holds no TopMetal2, so only the
-chip's TopMetal2 fill can meet TM2.c. No window is marked on any layer,
-against the window rules of 25% to 65% on Activ and 25% to 75% on Metal1
-to Metal5. On full-6's filled GDS the sign-off's DRC
-found no marker under the kit's 862 rules, and its LVS found no open,
-short or port fault (full-6; full-4's LVS compared 182,812 instances,
-68,093 nets and 425 ports). Both read the SRAMs as black boxes.
+4a8672a). The global rules are judged on the whole chip, and the block
+holds no TopMetal2, so only the chip's TopMetal2 fill can meet TM2.c. No
+window is marked on any layer, against the window rules of 25% to 65% on
+Activ and 25% to 75% on Metal1 to Metal5. On full-10's filled GDS the
+sign-off's DRC found no marker under the kit's 862 rules, and its LVS
+compared 183,001 instances, 61,281 nets and 425 ports with no open, short
+or port fault (full-10). Both read the SRAMs as black boxes.
 
 3. Pins
 =======
@@ -182,8 +181,8 @@ workload's power at the typical corner.
 ======  ========  ======  ===========
 Net     Drop      Share   Run
 ======  ========  ======  ===========
-VDD     0.15%     1%      full-6
-VSS     0.15%     1%      full-6
+VDD     0.18%     1%      full-10
+VSS     0.18%     1%      full-10
 ======  ========  ======  ===========
 
 The block's sign-off run holds each net to 3% by itself, as its locked
@@ -199,12 +198,12 @@ on its idle run (every channel disabled, the block drained).
 ===================  ==========  ========  ===========
 Run of the bench     Total       SRAMs     Run
 ===================  ==========  ========  ===========
-workload             48.065 mW   6.840 mW  full-6
-idle                 1.512 mW    0.003 mW  full-6
+workload             40.955 mW   6.840 mW  full-10
+idle                 1.467 mW    0.003 mW  full-10
 ===================  ==========  ========  ===========
 
 The root clock gates stop every tree below them when all channels are
-disabled, and idle standard-cell power is 3.66% of the workload's in full-6,
+disabled, and idle standard-cell power is 4.29% of the workload's in full-10,
 against the block's limit of 15% (full-1, before the root gates: 42.2%).
 
 5. Clocks
@@ -220,12 +219,12 @@ and the range that the Liberty models give as ``min_clock_tree_path`` and
 balance against.
 
 ==========  ======  ==================  =====================
-Clock       Corner  Mean (full-6)       Model range (full-6)
+Clock       Corner  Mean (full-10)      Model range (full-10)
 ==========  ======  ==================  =====================
-core_clk    slow    2.241 ns            1.477 to 2.562 ns
-lite_clk    slow    2.294 ns            2.193 to 2.246 ns
-core_clk    fast    1.037 ns            0.660 to 1.139 ns
-lite_clk    fast    0.979 ns            0.905 to 0.924 ns
+core_clk    slow    2.172 ns            1.375 to 2.532 ns
+lite_clk    slow    2.178 ns            2.036 to 2.172 ns
+core_clk    fast    1.006 ns            0.615 to 1.114 ns
+lite_clk    fast    0.928 ns            0.834 to 0.888 ns
 ==========  ======  ==================  =====================
 
 The paths between the clocks bound the skew between the two clock pins.
@@ -236,8 +235,8 @@ on top of the block's own clock uncertainty.
 Corner      lite_clk against     Run
             clk at the pins
 ==========  ===================  ===========
-slow        -0.764 to +0.314 ns  full-6
-fast        -0.174 to +0.165 ns  full-6
+slow        -0.621 to +0.514 ns  full-10
+fast        -0.124 to +0.226 ns  full-10
 ==========  ===================  ===========
 
 6. Resets
@@ -257,9 +256,11 @@ lite_clk keep their values. The composite port register runs through
 reset, so a sample in the first cycle after rst_n rises is taken.
 
 lite_rst_n alone returns every register to its reset value, which disables
-all channels. Every AXI4-Lite valid and ready output and irq are low while
-it is low. Samples already accepted finish with their shadow settings, so
-no frame-store address moves.
+all channels. The AXI4-Lite valid and ready outputs and irq take the port
+directly, together with the registered reset, so they are low from the
+first rising edge of lite_clk at which lite_rst_n is low, and a write
+whose handshake falls on that edge is not taken. Samples already accepted
+finish with their shadow settings, so no frame-store address moves.
 
 Both together leave the block idle with every channel disabled, and each
 domain leaves reset one cycle of its own clock after its port. No
@@ -298,20 +299,20 @@ func mode, setup at the slow corner and hold at the fast one.
 ==============  ==========  ==========  ===========
 Ports           Setup       Hold        Run
 ==============  ==========  ==========  ===========
-comp\_\*        0.898 ns    0.089 ns    full-6
-ycc\_\*         2.771 ns    0.152 ns    full-6
-m_axi\_\* in    0.389 ns    0.047 ns    full-6
-m_axi\_\* out   1.899 ns    0.220 ns    full-6
-s_axil\_\* in   4.009 ns    0.048 ns    full-6
-s_axil\_\* out  7.579 ns    0.162 ns    full-6
-rst_n           0.583 ns    0.074 ns    full-6
-lite_rst_n      7.105 ns    0.241 ns    full-6
-irq             7.777 ns    0.180 ns    full-6
-scan_in         1.838 ns    0.099 ns    full-6
-scan_out        2.053 ns    0.201 ns    full-6
+comp\_\*        1.347 ns    0.093 ns    full-10
+ycc\_\*         2.204 ns    0.305 ns    full-10
+m_axi\_\* in    0.423 ns    0.068 ns    full-10
+m_axi\_\* out   2.148 ns    0.105 ns    full-10
+s_axil\_\* in   3.563 ns    0.052 ns    full-10
+s_axil\_\* out  7.479 ns    0.177 ns    full-10
+rst_n           0.668 ns    0.187 ns    full-10
+lite_rst_n      2.873 ns    0.222 ns    full-10
+irq             7.517 ns    0.262 ns    full-10
+scan_in         2.348 ns    0.082 ns    full-10
+scan_out        2.095 ns    0.145 ns    full-10
 ==============  ==========  ==========  ===========
 
-In full-6 every port meets setup and hold at both corners. The 14 inputs
+In full-10 every port meets setup and hold at both corners. The 14 inputs
 that the logic never reads are left out.
 
 The Liberty models hold the arcs of func and shift together, since scan_en
@@ -324,25 +325,25 @@ clock to output at 20 fF, by interface.
 ==============  ======  ========  ========  ==================
 Ports           Corner  Setup     Hold      Clock to output
 ==============  ======  ========  ========  ==================
-comp\_\*        slow    1.590     1.754
-comp\_\*        fast    0.373     0.777
-ycc\_\*         slow                        2.550 to 3.648
-ycc\_\*         fast                        1.143 to 1.479
-m_axi\_\*       slow    1.056     1.860     2.663 to 3.731
-m_axi\_\*       fast    0.318     0.836     1.141 to 1.491
-s_axil\_\*      slow    2.089     1.880     2.734 to 2.949
-s_axil\_\*      fast    0.719     0.775     1.126 to 1.201
-rst_n           slow    1.213     1.742
-rst_n           fast    0.378     0.788
-lite_rst_n      slow    -1.005    1.425
-lite_rst_n      fast    -0.424    0.581
-irq             slow                        2.824 to 2.844
-irq             fast                        1.154 to 1.162
-scan\_\*        slow    6.026     1.736     2.569 to 4.009
-scan\_\*        fast    1.899     0.779     1.126 to 1.617
+comp\_\*        slow    0.962     1.586
+comp\_\*        fast    0.190     0.740
+ycc\_\*         slow                        2.803 to 3.787
+ycc\_\*         fast                        1.211 to 1.545
+m_axi\_\*       slow    1.074     1.776     2.400 to 3.587
+m_axi\_\*       fast    0.339     0.775     1.031 to 1.464
+s_axil\_\*      slow    2.645     1.747     2.653 to 3.009
+s_axil\_\*      fast    0.906     0.721     1.089 to 1.202
+rst_n           slow    0.765     1.670
+rst_n           fast    0.218     0.740
+lite_rst_n      slow    3.338     1.341
+lite_rst_n      fast    1.174     0.550
+irq             slow                        2.944 to 2.991
+irq             fast                        1.190 to 1.205
+scan\_\*        slow    5.744     1.683     2.586 to 3.882
+scan\_\*        fast    1.831     0.750     1.089 to 1.613
 ==============  ======  ========  ========  ==================
 
-All figures are in ns, from full-6. The largest scan setup arc is scan_en's
+All figures are in ns, from full-10. The largest scan setup arc is scan_en's
 to the clock gates, which shift mode alone times.
 
 8. Test
@@ -357,16 +358,16 @@ to scan_out[7:0], stitched in layout. Table 11 gives the chains.
 =======  ==========  ==================  ===========
 Chain    Clock       Flops               Run
 =======  ==========  ==================  ===========
-0 to 6   core_clk    1,680 to 1,681      full-4
-7        lite_clk    122                 full-4
+0 to 6   core_clk    1,670 to 1,671      full-10
+7        lite_clk    122                 full-10
 =======  ==========  ==================  ===========
 
 Shift runs with scan_en at 1 and both clocks at 40 ns (25 MHz). Every
-chain shifts back after exactly its length on the final netlist (full-4).
+chain shifts back after exactly its length on the final netlist (full-10).
 The clock gates pass the clock while scan_en is high. Capture runs at the
 functional clocks with scan_en at 0. In 13 capture patterns on the final
 netlist, all 231 input boundary flops capture both values of their port
-(full-4).
+(full-10).
 
 8.2 SRAM test pins
 ------------------
@@ -431,11 +432,11 @@ the following:
   the block's own slack at that port at that corner.
 
 The 50 ps cover the driver of each pin, which sees the pin's capacitance as
-one load at the top level and as a routed net in the block. In full-4 the
-largest difference was 30 ps at the slow corner and 21 ps at the fast one,
-both at comp_channel[1] on core_clk. ``make read-back-fault`` moves
-comp_data[0] to the east edge and delays ycc_valid's clock to output by
-1 ns, and passes only if these are caught and nothing else is.
+one load at the top level and as a routed net in the block. In full-10 the
+largest difference was 37 ps at the slow corner and 26 ps at the fast one,
+both at rst_n on core_clk. ``make read-back-fault`` moves comp_data[0] to
+the east edge and delays ycc_valid's clock to output by 1 ns, and passes
+only if these are caught and nothing else is.
 
 10. Not checked
 ===============
@@ -454,12 +455,13 @@ The following are open or were not checked:
   fill, which is in the GDS alone. Metal1 and Metal2 fill lie 0.42 um from
   cell pins and routes in the logic. With the metal fill drawn as one
   grounded net, a bound from above, setup at the slow corner falls from
-  +0.389 to +0.165 ns, on a path inside the line buffer, and hold stays
-  met (+0.050 ns at the fast corner). Output setup at the slow corner
-  falls from +1.899 to +1.795 ns. The views were not built with fill.
-  A chip whose extraction includes the floating fill should expect slacks
-  between the two figures: the block's own paths at the slow corner
-  between +0.389 and +0.165 ns, and hold at the fast corner between
-  +0.043 and +0.050 ns (run full-6, ``make fill-bound``). Release 1.1 fell
-  to -0.359 ns of setup the same way (run fill-bound-1).
+  +0.423 to +0.312 ns, on the path from m_axi_wready to the frame store's
+  write gate, and hold stays met (+0.049 ns at the fast corner). Output
+  setup at the slow corner falls from +2.095 to +1.974 ns. The views were
+  not built with fill. A chip whose extraction includes the floating fill
+  should expect slacks between the two figures: the block's own paths at
+  the slow corner between +0.423 and +0.312 ns, and hold at the fast
+  corner between +0.042 and +0.049 ns (run full-10, ``make
+  fill-bound``). Release 1.1 fell to -0.359 ns of setup the same way (run
+  fill-bound-1).
 * Crosstalk and current density at the boundary.
