@@ -53,7 +53,8 @@ CTS_INPUTS       = flow/config.mk flow/checks.tcl flow/cts_prepare.tcl flow/cts_
                    flow/cts_report.tcl
 
 ROUTE_INPUTS     = flow/config.mk flow/checks.tcl flow/cts_report.tcl flow/route_prepare.tcl \
-                   flow/route_layers.tcl flow/route_antennas.tcl flow/route_check.tcl
+                   flow/route_layers.tcl flow/route_antennas.tcl flow/route_check.tcl \
+                   flow/macro_diodes.tcl
 
 FINAL_INPUTS     = flow/config.mk flow/cts_report.tcl flow/final_timing.tcl flow/extract.tcl
 
@@ -61,7 +62,7 @@ GDS_INPUTS       = flow/config.mk scripts/metal_fill.py
 
 ECO_INPUTS       = flow/config.mk flow/layer_rc.tcl flow/extract.tcl flow/eco.tcl flow/eco_steps.tcl \
                    flow/route_layers.tcl scripts/eco_rounds.sh flow/cts_report.tcl flow/final_timing.tcl \
-                   scripts/metal_fill.py flow/fill_ground.tcl scripts/fill_shapes.py
+                   scripts/metal_fill.py flow/fill_ground.tcl scripts/fill_shapes.py flow/macro_diodes.tcl
 
 # ------------------------------------------------------------------------------
 # Flow stages

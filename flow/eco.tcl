@@ -12,6 +12,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] extract.tcl]
 source [file join [file dirname [info script]] eco_steps.tcl]
 source [file join [file dirname [info script]] fill_ground.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 
 set round    $::env(ECO_ROUND)
 set work_dir $::env(ECO_DIR)
@@ -122,6 +123,10 @@ if {$round > 0} {
     # --------------------------------------------------------------------------
 
     puts "eco: [restore_sram_output_loads $held] cells at SRAM outputs given back their cell, each output buffered"
+    # A buffer that the repair put at an SRAM pin, or on an SRAM output, is
+    # a new gate on a net that crosses the SRAM's edge.
+    puts "eco: [protect_macro_pins] antenna diodes added at SRAM pins and SRAM output loads"
+    global_connect
     # Only new and resized cells may move.
     set locked [lock_unchanged $before]
     set_placement_padding -global \
@@ -132,6 +137,8 @@ if {$round > 0} {
         $inst setPlacementStatus PLACED
     }
     check_placement -verbose
+    set bare [unprotected_macro_pins]
+    puts "eco: [llength $bare] SRAM pins or SRAM output loads without a diode within reach[expr {[llength $bare] ? ": [join [lrange $bare 0 9] {, }]" : ""}]"
     eco_step detailed_placement
 
     # --------------------------------------------------------------------------

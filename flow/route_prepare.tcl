@@ -1,5 +1,5 @@
 # ==============================================================================
-# route_prepare.tcl  Tie cells, clock rules and layer capacity
+# route_prepare.tcl  Tie cells, SRAM diodes, clock rules and layer capacity
 # ==============================================================================
 
 set block [ord::get_db_block]
@@ -40,8 +40,18 @@ foreach inst [$block getInsts] {
 }
 puts "route_prepare: $moved tie cells moved beside their loads"
 
+# ------------------------------------------------------------------------------
+# Antenna diodes at the SRAMs
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] macro_diodes.tcl]
+protect_macro_pins
+global_connect
+
 detailed_placement
 check_placement -verbose
+set bare [unprotected_macro_pins]
+puts "route_prepare: [llength $bare] SRAM pins or SRAM output loads without a diode within reach[expr {[llength $bare] ? ": [join [lrange $bare 0 9] {, }]" : ""}]"
 
 # ------------------------------------------------------------------------------
 # Clock net rules
