@@ -297,7 +297,8 @@ csr-reset-fault:
 # The function checks run beside the flow; both must pass.
 ci:
 	mkdir -p build
-	$(MAKE) model cases-check reset-xcheck csr-reset csr-reset-fault bench-extra bench-extra-fault
+	$(MAKE) model cases-check reset-xcheck csr-reset csr-reset-fault bench-extra bench-extra-fault \
+	    antenna-strict-fault
 	$(MAKE) function > build/function.log 2>&1 & function_job=$$!; \
 	$(MAKE) place check-floorplan check-floorplan-fault check-flow-faults signoff-early scan-shift; flow_status=$$?; \
 	wait $$function_job; function_status=$$?; \
@@ -740,6 +741,47 @@ fill-bound-fault:
 	fi
 
 # ------------------------------------------------------------------------------
+# Antennas across the SRAM edges
+# ------------------------------------------------------------------------------
+
+.PHONY: antenna-strict antenna-strict-fault
+
+# The kit's antenna deck with a diffusion counted only from the metal that
+# joins it, on the ECO's filled GDS. It stands in for what the sign-off's
+# antenna check cannot see inside the SRAMs; on the full GDS it takes over
+# half an hour.
+ANTENNA_GDS     ?= $(ECO_RESULTS)/6_final.gds
+ANTENNA_DIR     ?= build/own/antenna
+ANTENNA_THREADS ?= $(NUM_CORES)
+
+antenna-strict:
+	ANTENNA_THREADS=$(ANTENNA_THREADS) scripts/antenna_strict.sh $(ANTENNA_GDS) sandspit_yc $(ANTENNA_DIR)/full
+
+# A gate with 600 times its area of Metal1 and a driver joined only by Metal2
+# must fail, and nothing else; at 210 it stands, and with the driver joined
+# by Metal1 it passes.
+antenna-strict-fault:
+	@python3 scripts/antenna_cases.py $(ANTENNA_DIR)/cases
+	@if ANTENNA_THREADS=2 scripts/antenna_strict.sh $(ANTENNA_DIR)/cases/far.gds antenna_case $(ANTENNA_DIR)/far \
+	    > $(ANTENNA_DIR)/far.log 2>&1; then \
+	    echo "antenna-strict-fault: the far driver passed"; exit 1; \
+	fi
+	@report=$(ANTENNA_DIR)/far/antenna.rpt; \
+	if grep -qx 'FAIL   Ant.b gate at (1.000, 0.500) um: 600.0 cumulative to Metal1, limit 200' $$report && \
+	   test "$$(grep -c '^FAIL' $$report)" -eq 1; then \
+	    echo "antenna-strict-fault: the far driver was caught"; \
+	else \
+	    echo "antenna-strict-fault: the far driver failed otherwise"; exit 1; \
+	fi
+	@ANTENNA_THREADS=2 scripts/antenna_strict.sh $(ANTENNA_DIR)/cases/edge.gds antenna_case $(ANTENNA_DIR)/edge \
+	    > $(ANTENNA_DIR)/edge.log 2>&1 || { echo "antenna-strict-fault: the ratio of 210 failed"; exit 1; }
+	@grep -qx 'STANDS Ant.b gate at (1.000, 0.500) um: 210.0 cumulative to Metal1, limit 200' $(ANTENNA_DIR)/edge/antenna.rpt || \
+	    { echo "antenna-strict-fault: the ratio of 210 was not listed"; exit 1; }
+	@ANTENNA_THREADS=2 scripts/antenna_strict.sh $(ANTENNA_DIR)/cases/near.gds antenna_case $(ANTENNA_DIR)/near \
+	    > $(ANTENNA_DIR)/near.log 2>&1 || { echo "antenna-strict-fault: the near driver failed"; exit 1; }
+	@echo "antenna-strict-fault: the ratio of 210 stands and the near driver passes"
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
@@ -750,7 +792,7 @@ fill-bound-fault:
 OWN_BESIDE = reset-xcheck reset-xcheck-fault bench-extra bench-extra-fault scan-shift scan-shift-fault \
              check-floorplan check-floorplan-fault check-clocks check-clocks-fault \
              power-idle views read-back read-back-fault views-compare views-compare-fault \
-             fill-bound fill-bound-fault
+             fill-bound fill-bound-fault antenna-strict antenna-strict-fault
 OWN_AFTER  = gated-share gated-share-fault power-ratio power-ratio-fault
 OWN_CHECKS = $(OWN_BESIDE) $(OWN_AFTER)
 

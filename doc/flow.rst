@@ -44,6 +44,17 @@ mends' netlist, which global routing's repair left in place (Tenth full
 pass, section 2). The measurement, the recoveries and the trials are in the run record
 Clock power of release 1.3 and the tree trials.
 
+Before global routing, ``flow/route_prepare.tcl`` moves the tie cells
+beside their loads, and ``flow/macro_diodes.tcl`` puts an sg13g2_antennanp
+beside each SRAM input, in front of the pin just outside the SRAM's
+pin-side halo, and beside each cell input that an SRAM output drives,
+unless the net already has a diode within 30 um of that place. Detailed
+placement then legalizes them. OpenROAD sees of an SRAM only its LEF,
+which has no antenna values, so check_antennas reads neither the SRAM's
+own wire, which adds to each net that crosses its edge, nor its gates and
+drivers, which join a net only through the SRAM's metal. Section 5.3 gives
+the check that reads them.
+
 2. Repair after routing
 =======================
 
@@ -111,6 +122,9 @@ The round then makes these edits in order:
    sg13g2_buf_4 at the cell for the load that the size was for (run
    eco-fix-1; run full-8's round 2 did so for one register, and every
    A_DOUT load stood within 69.6 um of its pin);
+#. each SRAM input, and each cell input that an SRAM output drives,
+   that has no diode of its net within 30 um is given one, as before
+   global routing (section 1);
 #. only the new and resized cells are legalized, and the changed nets are
    routed again.
 
@@ -399,6 +413,11 @@ and power report, so they run after it. Table 3 gives the own checks.
      - ``fill-bound``
      - every slack with the grounded fill at least 0, and the other
        conditions of section 3.1
+   * - Antenna ratios of the filled GDS with the SRAMs' wires and gates,
+       a diffusion counted only from the metal that joins it (section 5.3)
+     - ``antenna-strict``
+     - no metal ratio over 220 and none from 200 to 220 unlisted in the
+       report, no via ratio over 20, no marker of another antenna rule
 
 ``make scan-shift-fault`` plants five faults in the final netlist: a
 register skipped in chain 6, a cut scan input in chain 5, and three
@@ -431,6 +450,33 @@ TopMetal2 empty. TM2.c is therefore listed in ``signoff/pending`` for the
 density configuration. On full-6's GDS the density configuration, with the
 kit's extra decks, marked TM2.c alone (record "Sixth full pass",
 section 8).
+
+5.3 Antennas across the SRAM edges
+----------------------------------
+
+The sign-off's antenna check reads the routed database, in which an SRAM
+is its LEF alone. The kit's antenna deck reads the GDS with the SRAMs'
+wires and gates, but it counts a gate as protected once any diffusion
+joins its net, even through a metal above the one that it judges, so an
+SRAM's driver that only a higher metal joins still protects the gate.
+``make antenna-strict`` runs a copy of that deck, made at run time in its
+work folder by the edit that the sign-off tool's closing notes for
+ihp-sg13g2 give: a diffusion of more than 0.16 um^2 protects a gate only
+from the first metal or via that joins them. ``scripts/antenna_strict.sh``
+makes the copy, checks that each edit took, and runs it on the ECO
+stage's filled GDS (``ANTENNA_GDS``); ``scripts/antenna_report.py`` judges
+the markers into ``build/own/antenna/full/antenna.rpt``, one line per gate
+with its worst cumulative ratio. A metal ratio over 220 fails; one from
+200 to 220, which the same notes allow for this deck against the limit of
+200, is listed as standing. A via ratio over 20, a marker of any other
+antenna rule, a deck that did not reach its last rule or read no polygon,
+and a missing report fail.
+
+``make antenna-strict-fault`` writes three one-gate layouts
+(``scripts/antenna_cases.py``): a gate with 600 times its area of Metal1
+whose diffusion is joined only by Metal2 must fail on exactly that gate,
+one at 210 must stand, and one whose diffusion is joined on Metal1 must
+pass. The kit's deck without the edit passes the first.
 
 6. Not checked and open
 =======================

@@ -170,14 +170,19 @@ layout.
 
 The project needs the `signoff` command, which is the project's sign-off,
 and OpenROAD-flow-scripts with the ihp-sg13g2 platform, Yosys with
-read_slang, OpenROAD, Verilator, Icarus Verilog, Python 3 and KLayout's
-Python module, as installed on the build machine. Where `signoff` has no
-check for a target (scan shift, four-state reset, clock trees, gated flops,
-idle power, hand-off views, the fill bound), `make signoff` runs the
-project's own checks beside it, each with its planted fault, and fails on
-any miss that `signoff/pending` does not list. The density rules run in a
-sign-off configuration of their own (`make density`). The stages and checks
-are described in [sandspit_yc flow](doc/flow.rst).
+read_slang, OpenROAD, Verilator, Icarus Verilog, Python 3, and KLayout with
+its Python module and the kit's KLayout antenna deck, as installed on the
+build machine. Where `signoff` has no check for a target (scan shift,
+four-state reset, clock trees, gated flops, idle power, hand-off views, the
+fill bound), `make signoff` runs the project's own checks beside it, each
+with its planted fault, and fails on any miss that `signoff/pending` does
+not list. The sign-off's antenna check reads the routed database, which
+holds of an SRAM only its LEF, so it cannot see the SRAMs' own wires and
+gates on the nets that cross their edges; `make antenna-strict` stands in
+for that part with an edited copy of the kit's antenna deck on the GDS. The
+density rules run in a sign-off configuration of their own (`make
+density`). The stages and checks are described in
+[sandspit_yc flow](doc/flow.rst).
 
 ## Test command
 
@@ -186,7 +191,8 @@ are described in [sandspit_yc flow](doc/flow.rst).
 It runs the model's self-test, checks that the committed cases are what the
 generator writes, runs the four-state reset simulation and the AXI4-Lite
 reset bench (Icarus) and the bench runs beyond the sign-off's twelve, each
-with its planted faults, runs `signoff run signoff/sandspit_yc.toml --only
+with its planted faults, the strict antenna check's planted cases, runs
+`signoff run signoff/sandspit_yc.toml --only
 lock,design,bench,coverage,mutants`, and beside it the flow through
 placement, the floorplan check with its planted fault, the flow's own stop
 checks with their planted faults, `signoff run --early` on the placed database,
@@ -201,5 +207,7 @@ area-report` (area by unit and cell class), `make latency-miss` (the
 listed miss, which fails, with its stall probe), `make
 latency-probe-fault`, `make clock-power` (the workload's clock power by
 tree segment, on the sign-off's folder) and `make clock-power-estimate`
-(the same after the tree stage). `build/` may be a link to a folder
+(the same after the tree stage), `make antenna-strict` (the strict antenna
+deck on the ECO stage's GDS, over half an hour) and `make
+antenna-strict-fault`. `build/` may be a link to a folder
 elsewhere; every stage is redone when the content of its inputs changes.
