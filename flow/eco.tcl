@@ -124,8 +124,14 @@ if {$round > 0} {
 
     puts "eco: [restore_sram_output_loads $held] cells at SRAM outputs given back their cell, each output buffered"
     # A buffer that the repair put at an SRAM pin, or on an SRAM output, is
-    # a new gate on a net that crosses the SRAM's edge.
+    # a new gate on a net that crosses the SRAM's edge. Such a net has no
+    # diode yet. A net that has one anywhere keeps it: legalization before
+    # routing left many diodes farther than the reach from the place that
+    # they were put.
+    set reach $::macro_diode_reach
+    set ::macro_diode_reach 1e6
     puts "eco: [protect_macro_pins] antenna diodes added at SRAM pins and SRAM output loads"
+    set ::macro_diode_reach $reach
     global_connect
     # Only new and resized cells may move.
     set locked [lock_unchanged $before]
