@@ -62,7 +62,8 @@ GDS_INPUTS       = flow/config.mk scripts/metal_fill.py
 
 ECO_INPUTS       = flow/config.mk flow/layer_rc.tcl flow/extract.tcl flow/eco.tcl flow/eco_steps.tcl \
                    flow/route_layers.tcl scripts/eco_rounds.sh flow/cts_report.tcl flow/final_timing.tcl \
-                   scripts/metal_fill.py flow/fill_ground.tcl scripts/fill_shapes.py flow/macro_diodes.tcl
+                   scripts/metal_fill.py flow/fill_ground.tcl scripts/fill_shapes.py flow/macro_diodes.tcl \
+                   flow/macro_antennas.tcl
 
 # ------------------------------------------------------------------------------
 # Flow stages

@@ -13,6 +13,7 @@ source [file join [file dirname [info script]] extract.tcl]
 source [file join [file dirname [info script]] eco_steps.tcl]
 source [file join [file dirname [info script]] fill_ground.tcl]
 source [file join [file dirname [info script]] macro_diodes.tcl]
+source [file join [file dirname [info script]] macro_antennas.tcl]
 
 set round    $::env(ECO_ROUND)
 set work_dir $::env(ECO_DIR)
@@ -167,6 +168,8 @@ if {$round > 0} {
 
     # Rerouted long nets can break the antenna rules again. Diodes go in with
     # the flow's ratio margin, since each further pass reroutes for minutes.
+    # The SRAM inputs are judged with the SRAMs' own wire (macro_antennas.tcl).
+    macro_antenna_scale 1
     for {set pass 1} {$pass <= 3} {incr pass} {
         set violations [check_antennas -report_file $::env(REPORTS_DIR)/eco_${round}_antennas_$pass.log]
         puts "eco: antenna pass $pass, $violations nets in violation"
@@ -176,6 +179,7 @@ if {$round > 0} {
         detailed_route {*}$route_args
         set ::route_violations [drt::detailed_route_num_drvs]
     }
+    macro_antenna_scale 0
     eco_step antennas
 
     filler_placement $::env(FILL_CELLS)
