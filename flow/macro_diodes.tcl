@@ -2,13 +2,16 @@
 # macro_diodes.tcl  Antenna diodes at the SRAM pins and at the SRAM outputs' loads
 # ==============================================================================
 
-# OpenROAD sees of an SRAM only what its LEF states, and check_antennas reads
-# no gate or wire inside it. In the GDS the SRAM's own wire adds to each net
-# that crosses its edge, and its drivers join a net only through the SRAM's
-# own metal. An sg13g2_antennanp therefore stands beside each SRAM input and
-# beside each cell input that an SRAM output drives, so that every such gate
-# has a diode joined on the lowest metal. The guide rests on the sign-off
-# tool's closing notes for ihp-sg13g2 (antennas of a hardened block).
+# In the GDS an SRAM's own wire adds to the antenna ratio of each net that
+# crosses its edge, and its output drivers join a net only through the
+# SRAM's own metal. check_antennas takes the gate area that the SRAM's LEF
+# gives each input but leaves out the ratio of the SRAM's own wire
+# (macro_antennas.tcl scales the gate areas for the ECO's antenna passes).
+# An sg13g2_antennanp therefore stands beside each SRAM input and beside
+# each cell input that an SRAM output drives. A diode protects a gate only
+# from the metal that joins them, and the router chooses that metal. The
+# guide rests on the sign-off tool's closing notes for ihp-sg13g2
+# (antennas of a hardened block).
 #
 # protect_macro_pins adds only what is missing: a net that already has a
 # diode within ::macro_diode_reach of the place keeps it. It returns the
