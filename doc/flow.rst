@@ -49,11 +49,14 @@ beside their loads, and ``flow/macro_diodes.tcl`` puts an sg13g2_antennanp
 beside each SRAM input, in front of the pin just outside the SRAM's
 pin-side halo, and beside each cell input that an SRAM output drives,
 unless the net already has a diode within 30 um of that place. Detailed
-placement then legalizes them. OpenROAD sees of an SRAM only its LEF,
-which has no antenna values, so check_antennas reads neither the SRAM's
-own wire, which adds to each net that crosses its edge, nor its gates and
-drivers, which join a net only through the SRAM's metal. Section 5.3 gives
-the check that reads them.
+placement then legalizes them. In the GDS an SRAM's own wire adds to the
+antenna ratio of each net that crosses its edge: the SRAM's LEF gives each
+input its gate area and the ratio of its own wire (up to 70 on Metal2),
+and check_antennas leaves that ratio out. The diodes do not settle it
+alone, since a diode protects a gate only from the metal that joins them,
+and the router chooses that metal. The ECO's antenna passes judge the
+SRAM inputs with their own wire (section 2.1), and section 5.3 gives the
+check that reads the GDS.
 
 2. Repair after routing
 =======================
@@ -122,11 +125,21 @@ The round then makes these edits in order:
    sg13g2_buf_4 at the cell for the load that the size was for (run
    eco-fix-1; run full-8's round 2 did so for one register, and every
    A_DOUT load stood within 69.6 um of its pin);
-#. each SRAM input, and each cell input that an SRAM output drives,
-   that has no diode of its net within 30 um is given one, as before
-   global routing (section 1);
+#. each SRAM input, and each cell input that an SRAM output drives, whose
+   net has no diode is given one, as before global routing (section 1):
+   such a net is new, made by a buffer at an SRAM pin or on an SRAM
+   output;
 #. only the new and resized cells are legalized, and the changed nets are
-   routed again.
+   routed again;
+#. up to three antenna passes check the antenna rules and, where a net
+   breaks them, add diodes with the flow's ratio margin and route again.
+   During the passes each SRAM input's gate area is scaled by (200 - own
+   ratio) / 200, where 200 is the technology LEF's cumulative limit and
+   the own ratio is the SRAM LEF's ANTENNAMAXAREACAR of the pin
+   (``flow/macro_antennas.tcl``), so that the routed metal's ratio reaches
+   200 where its sum with the SRAM's own ratio does. The LEF's gate areas
+   are set back before the database is written, so the sign-off reads the
+   SRAM as its LEF gives it.
 
 buf_1 is kept out of the repair, because routing lengthens the nets that it
 sizes on estimates.
@@ -455,10 +468,11 @@ section 8).
 ----------------------------------
 
 The sign-off's antenna check reads the routed database, in which an SRAM
-is its LEF alone. The kit's antenna deck reads the GDS with the SRAMs'
+is its LEF alone, and leaves the SRAM's own wire out of the ratio of its
+inputs (section 1). The kit's antenna deck reads the GDS with the SRAMs'
 wires and gates, but it counts a gate as protected once any diffusion
-joins its net, even through a metal above the one that it judges, so an
-SRAM's driver that only a higher metal joins still protects the gate.
+joins its net, even through a metal above the one that it judges, so a
+driver or diode that only a higher metal joins still protects the gate.
 ``make antenna-strict`` runs a copy of that deck, made at run time in its
 work folder by the edit that the sign-off tool's closing notes for
 ihp-sg13g2 give: a diffusion of more than 0.16 um^2 protects a gate only
@@ -514,3 +528,15 @@ The following are open or were not checked:
   found. Buffers whose loads span more than 300 um are not sized, and each
   sized buffer is checked again after the whole tree is estimated.
 * TM2.c is not met by the block and is left to the chip (section 5.2).
+* The route stage's antenna repair judges the SRAM inputs without the
+  SRAMs' own wire; only the ECO's antenna passes scale their gate areas
+  (section 2.1). Run full-11's routed base database had one SRAM input
+  at 236.2 in the strict deck, which the ECO's first round repaired. An
+  ECO stage that keeps its round 0 reroutes nothing and leaves such a net
+  to ``make antenna-strict``.
+* The diodes at the SRAM pins stand where legalization leaves them: after
+  placement in run full-11, 1,898 SRAM pins and SRAM output loads had no
+  diode of their net within 30 um, and the router joins a diode to its
+  gate on a metal of its own choosing.
+* The strict deck lets a ratio from 200 to 220 stand (section 5.3); in run
+  full-11 four gates on two standard-cell scan nets stand at 200.2.

@@ -833,3 +833,31 @@ floorplan, then the placed cell area over the core area.
      - 0
      - 2.06 (51.99% / 61.19%)
      - Tenth full pass, sections 6 to 8
+   * - full-11 base
+     - e12b02c, make eco from an empty build folder on fourteen threads
+     - diodes at the SRAM pins and SRAM output loads before global routing
+       (2,272 and 725); routed with 0 violations, antenna rounds 146, 20
+       and 1 nets, then 0; strict antenna deck on the base GDS: SRAM 5
+       A_ADDR[5] at 236.2 (FAIL), four gates standing at 200.2
+     - +0.063 routed, extracted
+     - 0
+     - +0.019 fast
+     - 0
+     - 0
+     - 2.06 (51.99% / not measured)
+     - Eleventh full pass, sections 2 and 3
+   * - full-11 (ECO at 5378421)
+     - ECO stage of 5378421 on full-11's routed base stages (two ECO
+       starts at e12b02c and 99f9964 stopped in round 1); make signoff at
+       5378421
+     - ECO round 1 stepped (antenna passes 13, 4 and 0 nets with the SRAM
+       inputs' own wire), round 2 met (+0.327 with the grounded fill, fast
+       hold +0.048) and kept; SIGNOFF PASS (29 checks), own verdict PASS,
+       antenna-strict PASS (four gates standing at 200.2); release 1.5
+     - +0.461 (+0.239 with the grounded fill)
+     - 0
+     - +0.047 fast
+     - 0
+     - 0
+     - 2.06 (51.99% / 61.63%)
+     - Eleventh full pass, sections 4 and 5

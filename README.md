@@ -8,64 +8,83 @@ Y with Cb/Cr 4:2:2. Frame stores lie in DRAM behind a 64-bit AXI4 master, and
 registers are reached over AXI4-Lite. The block is one flat level in IHP
 SG13G2 with eight RM_IHPSG13_1P_512x64_c2_bm_bist line-buffer SRAMs.
 
-<img src="runs/full10_route.png" width="400" alt="Routed layout of run full-10">
+<img src="runs/full11_route.png" width="400" alt="Routed layout of run full-11">
 
 ## Targets and results
 
-Figures are from run full-10, release 1.4, unless a row names another. Its
-base stages are those of commit 1b4972e (the RTL with the line-buffer window
-and AXI4-Lite reset mends, DR-29 to DR-31 of the
-[design review](doc/design_review.rst)), its ECO stage that of 6ef3a06,
-and its record is [Tenth full pass](runs/full10.rst). The runs are listed
-in [sandspit_yc runs](runs/runs.rst).
+Figures are from run full-11, release 1.5, unless a row names another. It
+lays out the RTL of commit 1b4972e (the line-buffer window and AXI4-Lite
+reset mends, DR-29 to DR-31 of the [design review](doc/design_review.rst))
+with antenna diodes at the SRAMs. Its base stages are those of commit
+e12b02c, its ECO stage that of 5378421, and its record is
+[Eleventh full pass](runs/full11.rst). The runs are listed in
+[sandspit_yc runs](runs/runs.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 8.70 ns, 0.26 ns uncertainty, 5% derates | WNS +0.423 ns in func and capture at the slow corner, +1.687 ns typical, +2.417 ns fast; shift +14.173 ns; TNS 0 everywhere | full-10 sign-off |
-| Hold | 0 | +0.198 ns slow, +0.106 ns typical, +0.042 ns fast, in every mode | full-10 sign-off |
-| Setup and hold with the metal fill grounded | 0 (own bound) | setup +0.312 ns in func and capture at the slow corner, +1.637 ns typical, +2.385 ns fast, shift +13.896 ns; hold +0.190 ns slow, +0.104 ns typical, +0.049 ns fast (release 1.1: setup -0.359 ns slow, run fill-bound-1) | full-10 fill-bound |
-| Slew, capacitance, fanout | Liberty and SDC | no miss at any corner; register clock pins at most 102.18 ps at the typical corner (at most 150) | full-10 sign-off |
-| DRC, LVS | clean | DRC clean on the filled GDS under the kit's 862 rules (density not in this configuration); LVS clean, 183,001 instances, 61,281 nets and 425 ports compared | full-10 sign-off |
-| Routing | no violation | 0 after detailed routing and after the ECO; 0 antenna violations at sign-off | full-10 |
-| Static IR drop | at most 3% | 0.183% (2.196 mV worst, VSS) | full-10 sign-off |
-| Clock insertion delay | at most 2.7 ns | core_clk mean 2.172 ns, max 2.568 ns; lite_clk mean 2.178 ns, max 2.236 ns (slow) | full-10 check-clocks |
-| Clock trees matched | within 0.1 ns (own limit) | 0.006 ns apart (slow), 0.078 ns (fast) | full-10 check-clocks |
-| SRAM clock lead | 0.5 to 1.1 ns | 0.568 to 0.877 ns (slow); 0.228 to 0.374 ns (fast) | full-10 check-clocks |
-| Idle power | at most 15% of workload, standard cells | 4.29% (1.464 mW idle in standard cells) | full-10 power-ratio |
-| Gated flops | at least 90%, from activity | 97.11% in the workload (11,475 of 11,816 flops); 99.80% behind a gate by structure | full-10 gated-share |
-| Power, workload | none | 40.955 mW at the typical corner, 6.840 mW of it in the SRAMs and 12.889 mW in the clock trees (release 1.3: 46.801 mW and 19.039 mW) | full-10 sign-off, make clock-power |
-| Metal density | the kit's rules | every rule met but TM2.c (TopMetal2 is left to the chip); Activ 35.88%, Metal1 to Metal5 37.66% to 47.11%, no window rule marked | full-10, make density at 4a8672a |
-| Dropped samples, PAL workload, 80-cycle read latency | 0 | 0 | full-10 sign-off, bench run `workload` |
-| Workload cycles | at most 100,000 | 88,337 | full-10 sign-off, bench run `workload` |
-| Input load | at least 61.6% | 61.68% | full-10 sign-off, bench run `workload` |
-| Input buffer peak | 64 entries | 1 | full-10 sign-off, bench run `workload` |
+| Core clock, setup | 8.70 ns, 0.26 ns uncertainty, 5% derates | WNS +0.461 ns in func and capture at the slow corner, +1.714 ns typical, +2.437 ns fast; shift +14.392 ns; TNS 0 everywhere | full-11 sign-off |
+| Hold | 0 | +0.187 ns slow, +0.107 ns typical, +0.047 ns fast, in every mode | full-11 sign-off |
+| Setup and hold with the metal fill grounded | 0 (own bound) | setup +0.239 ns in func and capture at the slow corner, +1.648 ns typical, +2.395 ns fast, shift +14.074 ns; hold +0.191 ns slow, +0.107 ns typical, +0.048 ns fast (release 1.4: setup +0.312 ns slow; release 1.1: -0.359 ns, run fill-bound-1) | full-11 fill-bound |
+| Slew, capacitance, fanout | Liberty and SDC | no miss at any corner; register clock pins at most 112.76 ps at the typical corner (at most 150) | full-11 sign-off |
+| DRC, LVS | clean | DRC clean on the filled GDS under the kit's 862 rules (density not in this configuration); LVS clean, 184,722 instances, 61,302 nets and 425 ports compared | full-11 sign-off |
+| Routing | no violation | 0 after detailed routing and after the ECO; 0 antenna violations at sign-off | full-11 |
+| Antennas with the SRAMs' own wires and gates, on the GDS | the kit's 200 (metal, cumulative) and 20 (vias); up to 220 may stand with the strict deck | 0 gates over 220 and 0 over the via limit; 4 gates on two standard-cell scan nets stand at 200.2 (release 1.4's GDS: SRAM 7's A_ADDR[5] at 244) | full-11 antenna-strict |
+| Static IR drop | at most 3% | 0.184% (2.203 mV worst, VSS) | full-11 sign-off |
+| Clock insertion delay | at most 2.7 ns | core_clk mean 2.180 ns, max 2.541 ns; lite_clk mean 2.175 ns, max 2.228 ns (slow) | full-11 check-clocks |
+| Clock trees matched | within 0.1 ns (own limit) | 0.005 ns apart (slow), 0.085 ns (fast) | full-11 check-clocks |
+| SRAM clock lead | 0.5 to 1.1 ns | 0.516 to 0.922 ns (slow); 0.186 to 0.404 ns (fast) | full-11 check-clocks |
+| Idle power | at most 15% of workload, standard cells | 4.28% (1.462 mW idle in standard cells) | full-11 power-ratio |
+| Gated flops | at least 90%, from activity | 97.11% in the workload (11,475 of 11,816 flops); 99.80% behind a gate by structure | full-11 gated-share |
+| Power, workload | none | 40.961 mW at the typical corner, 6.846 mW of it in the SRAMs and 12.882 mW in the clock group (release 1.3: 46.801 mW and 19.039 mW) | full-11 sign-off |
+| Metal density | the kit's rules | every rule met but TM2.c (TopMetal2 is left to the chip); Activ 35.88%, Metal1 to Metal5 37.66% to 47.11%, no window rule marked; not run on full-11's GDS | full-10, make density at 4a8672a |
+| Dropped samples, PAL workload, 80-cycle read latency | 0 | 0 | full-11 sign-off, bench run `workload` |
+| Workload cycles | at most 100,000 | 88,337 | full-11 sign-off, bench run `workload` |
+| Input load | at least 61.6% | 61.68% | full-11 sign-off, bench run `workload` |
+| Input buffer peak | 64 entries | 1 | full-11 sign-off, bench run `workload` |
 | Latency D + P | at most 32 samples | 24 at most in the runs without stalls | full-10 sign-off, bench runs |
-| Outline | frozen, 3:2 | core 2438.40 x 1629.18 um (3.973 mm^2), die 2458.56 x 1644.30 um (4.043 mm^2) | full-10 floorplan |
-| Starting utilization | 52%, from which the outline was set at the RTL freeze | 51.99% (864,479 um^2 of cells and 1,200,819 um^2 of SRAMs in the frozen core; release 1.3 had 862,593 um^2, 51.94%, and the freeze 860,097 um^2, 51.9%); 61.19% after routing (release 1.3: 63.29%) | full-10 check-floorplan and sign-off |
-| Planned size | estimate about 32,000 cells; planned 36,361 logic cells (buffers, ties and SRAMs excluded), the first synthesis at BPF_TAPS = 11, because no tap setting reaches 32,000: the plan's unit table counted flops and not the line buffer's window and SRAM scheduling multiplexers, which dominate the front end | 35,956 logic cells and 11,816 flops; 61,154 placed cells after the ECO (release 1.3: 35,757 logic cells, 61,599 placed) | synth-taps ([record](runs/synth_taps.rst)), full-10 sign-off |
-| Mutants caught | 85% of 30, 70% of 20 | 90.0%, 90.0% (five survivors, see open items) | full-10 sign-off |
-| Coverage | 90% lines and branches | 99.58% lines, 98.73% branches, no exclusion | full-10 sign-off |
-| Scan | 8 chains, no chain across a clock | 8 chains shift back on the final netlist; all 231 input boundary flops capture both values of their port, in 13 patterns | full-10 scan-shift |
+| Outline | frozen, 3:2 | core 2438.40 x 1629.18 um (3.973 mm^2), die 2458.56 x 1644.30 um (4.043 mm^2) | full-11 sign-off |
+| Starting utilization | 52%, from which the outline was set at the RTL freeze | 51.99% (864,479 um^2 of cells and 1,200,819 um^2 of SRAMs in the frozen core; release 1.3 had 862,593 um^2, 51.94%, and the freeze 860,097 um^2, 51.9%); 61.63% after routing, with the diodes (release 1.4: 61.19%) | full-11 check-floorplan and sign-off |
+| Planned size | estimate about 32,000 cells; planned 36,361 logic cells (buffers, ties and SRAMs excluded), the first synthesis at BPF_TAPS = 11, because no tap setting reaches 32,000: the plan's unit table counted flops and not the line buffer's window and SRAM scheduling multiplexers, which dominate the front end | 35,956 logic cells and 11,816 flops; 64,223 placed cells after the ECO, diodes included (release 1.4: 61,154) | synth-taps ([record](runs/synth_taps.rst)), full-11 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 | 90.0%, 90.0% (five survivors, see open items) | full-11 sign-off |
+| Coverage | 90% lines and branches | 99.58% lines, 98.73% branches, no exclusion | full-11 sign-off |
+| Scan | 8 chains, no chain across a clock | 8 chains shift back on the final netlist; all 231 input boundary flops capture both values of their port, in 13 patterns | full-11 scan-shift |
 
 ## Open items
 
 - Antenna repair after detailed routing takes three to five rounds
   (full-8: 179, 29, 3 and 1 nets; full-10: 149, 22, 4, 1 and 1,
-  with 1 net left to the ECO), and the cause is not found
-  ([sandspit_yc flow](doc/flow.rst), section 6). The ECO's antenna loop
-  ends after its third repair with no check after it (full-10's round 1
-  found 1 net at its third check; round 2 ended at 0 and the sign-off's
-  antenna check passed).
+  with 1 net left to the ECO; full-11: 146, 20 and 1, then 0), and the
+  cause is not found ([sandspit_yc flow](doc/flow.rst), section 6). The
+  ECO's antenna loop ends after its third repair with no check after it
+  (full-10's round 1 found 1 net at its third check; full-11's passes
+  ended at 0 in both rounds).
+- Only the ECO's antenna passes judge the SRAM inputs with the SRAMs' own
+  wire; the route stage's antenna repair leaves it out. In full-11 the
+  routed base database had SRAM 5's A_ADDR[5] at 236.2 in the strict deck,
+  which the ECO's round 1 repaired. An ECO that keeps its round 0, which
+  reroutes nothing, leaves such a net to `make antenna-strict` to fail
+  ([Eleventh full pass](runs/full11.rst), sections 3 and 4).
+- A diode protects a gate only from the metal that joins them, and the
+  router chooses that metal. After placement, 1,898 SRAM pins and SRAM
+  output loads had no diode of their net within 30 um (full-11); the
+  A_ADDR[5] diode above stood 31 um from its pin and was joined only on
+  Metal5.
+- The strict antenna check lets a ratio from 200 to 220 stand, as the
+  sign-off tool's closing notes for ihp-sg13g2 allow for that deck. In
+  full-11 four gates on two standard-cell scan nets stand at 200.2, which
+  the sign-off's antenna check passes. The strict deck took 1,040 s on
+  three threads beside the sign-off.
 - TM2.c, the kit's 25% global TopMetal2 minimum, can be met only by the
   chip's TopMetal2 fill. It is pending for `make density`
   ([sandspit_yc flow](doc/flow.rst), section 5.2).
 - The extraction and the sign-off's timing leave out the metal fill. The
-  grounded fill bounds setup only (+0.312 ns, full-10), and the
+  grounded fill bounds setup only (+0.239 ns, full-11), and the
   floating fill's own effect is not measured
   ([sandspit_yc flow](doc/flow.rst), section 3).
-- The clock trees are matched with 22 ps to spare at the fast corner
-  (0.078 ns apart, full-10; full-8 had 6 ps). The ECO matches them on its
-  corner-scaled extraction and check-clocks reads the nominal one
+- The clock trees are matched with 15 ps to spare at the fast corner
+  (0.085 ns apart, full-11; full-10 0.078 ns, full-8 6 ps spare). The ECO
+  matches them on its corner-scaled extraction and check-clocks reads the
+  nominal one
   ([Eighth full pass](runs/full8.rst), section 6).
 - The ECO judges register clock slew at the slow corner against 0.175 ns,
   a stand-in for the sign-off's 150 ps at the typical corner that rests on
@@ -114,35 +133,35 @@ in [sandspit_yc runs](runs/runs.rst).
   whose write a reset can cut from the writer queue
   ([Area recovery](runs/area1.rst), section 5).
 
-## Release 1.4
+## Release 1.5
 
-The design is signed off at 115 MHz as release 1.4, the RTL of 1b4972e
-with the line-buffer window and AXI4-Lite reset mends. Its run, full-10, is
-`make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` from a clean checkout of
-1b4972e with an empty build folder, whose ECO stage ran again at 6ef3a06 on
-a copy of the same routed database after the first sign-off failed clock
-slew on one register ([Tenth full pass](runs/full10.rst), sections 5 and 6). `make
-signoff` at 4a8672a on that build (every stage up to date) ended SIGNOFF
-PASS (29 checks) and own-verdict PASS. `signoff run --release` at 7f6d711,
-the commit of the renewed record, passed on the same build with 30 checks,
-the lock (with the locked testbench) and the record among them.
-Releases 1.3 (run full-8), 1.2 (full-6), 1.1 (full-4) and 1.0 (full-3) are
-described in their records, [Eighth full pass](runs/full8.rst),
+The design is signed off at 115 MHz as release 1.5: the RTL of 1b4972e,
+as in release 1.4, laid out with antenna diodes at the SRAMs and with the
+ECO's antenna passes judging the SRAM inputs with the SRAMs' own wire. Its
+run, full-11, is `make eco NUM_CORES=14` at e12b02c with an empty build
+folder, whose ECO stage ran again at 5378421 on the same routed database,
+and then `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` at 5378421 on
+that build, which ended SIGNOFF PASS (29 checks) and own-verdict PASS,
+`make antenna-strict` among the own checks
+([Eleventh full pass](runs/full11.rst)). RELEASE_RUN_PLACEHOLDER
+Releases 1.4 (run full-10), 1.3 (full-8), 1.2 (full-6), 1.1 (full-4) and
+1.0 (full-3) are described in their records,
+[Tenth full pass](runs/full10.rst), [Eighth full pass](runs/full8.rst),
 [Sixth full pass](runs/full6.rst), [Fourth full pass](runs/full4.rst) and
 [Third full pass](runs/full3.rst).
 
 The views were built by `make views` from the ECO stage's database of
-full-10 and read back by `make read-back`. `make signoff` or `make views`
+full-11 and read back by `make read-back`. `make signoff` or `make views`
 builds them into `build/views/`: the GDS with fill, the LEF abstract,
 Liberty at the slow and fast corners, the netlist without and with supply
 pins, SPEF at max and min RC, and the SDC for the chip.
 
-`make views-compare` found that release 1.4 can replace release 1.1: the
-outline, the 425 pins and the obstructions are the same, and no Liberty
-pin, arc or table is missing or new. The largest change is lite_rst_n's
-setup arc, 4.40 ns longer at the slow corner, because lite_rst_n now
-resets the AXI4-Lite outputs and irq directly (DR-30). The Liberty changes
-by port group are in [Tenth full pass](runs/full10.rst), section 7. The LEF
+`make views-compare` found that release 1.5 can replace release 1.1: the
+outline, the 425 pins, the pin shapes and the obstructions are the same,
+and no Liberty pin, arc or table is missing or new; the antenna figures of
+387 of the 409 pins that have them changed. The largest change is
+lite_rst_n's setup arc, 4.19 ns longer at the slow corner, because
+lite_rst_n resets the AXI4-Lite outputs and irq directly (DR-30). The LEF
 and both Liberty files of release 1.1 stay in `views/release-1.1/` as the
 reference.
 
