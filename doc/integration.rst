@@ -15,17 +15,24 @@ chip. It holds eight RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs and runs on two
 clocks, core_clk at 115 MHz and lite_clk at half that rate. Its ports and
 registers are specified in the sandspit_yc interface document.
 
-In full-10 the block meets setup and hold at every corner, with a worst
-setup slack of +0.423 ns at the slow corner and hold slacks of +0.198 ns
-slow, +0.106 ns typical and +0.042 ns fast. No slew, capacitance or fanout
-limit is violated. The design is signed off as release 1.4: ``make
-signoff`` of 4a8672a on full-10's build (every stage up to date) ended
-SIGNOFF PASS with every own check passed, and ``signoff run --release``
-of 7f6d711 on it passed with the lock and the record compared.
+In full-11 the block meets setup and hold at every corner, with a worst
+setup slack of +0.461 ns at the slow corner and hold slacks of +0.187 ns
+slow, +0.107 ns typical and +0.047 ns fast. No slew, capacitance or fanout
+limit is violated. The design is signed off as release 1.5: ``make
+signoff`` of 5378421 on full-11's build (every stage up to date) ended
+SIGNOFF PASS with every own check passed, the strict antenna check on the
+GDS among them, and ``signoff run --release`` of 149ec9a on it passed with
+the lock and the record compared. Release 1.5 has the RTL of release 1.4
+(full-10) with antenna diodes at the SRAM pins and at the loads of the
+SRAM outputs.
 
-Every figure below names its run. The views of this document are built
-from the ECO stage's routed database of full-10, the tenth full pass, and
-its filled GDS. Run full-1 is the first full pass.
+Every figure below names its run. Unless a figure names full-11, it is
+release 1.4's: the views of the sections below were described from the
+ECO stage's routed database of full-10, the tenth full pass, and its
+filled GDS. ``make signoff`` built full-11's views, read them back
+(``make read-back``) and compared them with release 1.1's (``make
+views-compare``), all passing; their sizes, port timing and density
+tables are not restated here. Run full-1 is the first full pass.
 
 ``make views`` builds the hand-off views into ``build/views/`` from one
 routed database, given by ``VIEWS_ODB`` (by default the ECO variant's

@@ -227,7 +227,19 @@ one, SRAM leads 0.516 to 0.922 ns (slow). gated-share 97.11%, power-ratio
 largest change is lite_rst_n's setup arc, 4.19 ns longer at the slow
 corner.
 
-RELEASE_PLACEHOLDER
+``signoff run signoff/sandspit_yc.toml --release -j 8 --out
+build/signoff/release`` at 149ec9a on the same build, started at 04:45,
+ended::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  lvs         10 of 10 items passed, 906 s
+    PASS  drc          3 of 3 items passed, 1001 s
+    PASS  record      19 of 19 items passed, 0 s
+    SIGNOFF PASS sandspit_yc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+This is release 1.5. ``.ci/run`` on a clean clone of 5378421 with an empty
+HOME ran from 04:44 to about 05:11 beside it and ended without a failure,
+``make antenna-strict-fault`` among its steps.
 
 6. Not checked and open
 =======================

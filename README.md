@@ -143,7 +143,12 @@ folder, whose ECO stage ran again at 5378421 on the same routed database,
 and then `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` at 5378421 on
 that build, which ended SIGNOFF PASS (29 checks) and own-verdict PASS,
 `make antenna-strict` among the own checks
-([Eleventh full pass](runs/full11.rst)). RELEASE_RUN_PLACEHOLDER
+([Eleventh full pass](runs/full11.rst)). `signoff run --release` at
+149ec9a, the commit of the renewed record, passed on the same build with
+30 checks, the lock (with the locked testbench) and the record among them.
+The only change to a stage's input after the run is a corrected comment at
+the head of `flow/macro_diodes.tcl` (963c9f2); since the stage stamps hash
+content, `make` reruns the route stage and those after it on this build.
 Releases 1.4 (run full-10), 1.3 (full-8), 1.2 (full-6), 1.1 (full-4) and
 1.0 (full-3) are described in their records,
 [Tenth full pass](runs/full10.rst), [Eighth full pass](runs/full8.rst),
