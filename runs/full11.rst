@@ -251,7 +251,8 @@ HOME ran from 04:44 to about 05:11 beside it and ended without a failure,
   and the router joins a diode to its gate on a metal of its own choosing
   (section 3). check_antennas with the scaled gate areas reads which metal
   joins them; it runs only in the ECO's antenna passes.
-* ``make density`` was not run on this GDS; the diodes add Activ, whose
+* ``make density NUM_CORES=14`` on this GDS, started at 05:12, was
+  stopped unfinished at 05:54 to land the run; the diodes add Activ, whose
   minimum stood 0.88 points away in full-10.
 * The ECO's round 1 third antenna pass found 0 nets, so the loop's missing
   check after a third repair did not matter in this run.

@@ -36,7 +36,7 @@ e12b02c, its ECO stage that of 5378421, and its record is
 | Idle power | at most 15% of workload, standard cells | 4.28% (1.462 mW idle in standard cells) | full-11 power-ratio |
 | Gated flops | at least 90%, from activity | 97.11% in the workload (11,475 of 11,816 flops); 99.80% behind a gate by structure | full-11 gated-share |
 | Power, workload | none | 40.961 mW at the typical corner, 6.846 mW of it in the SRAMs and 12.882 mW in the clock group (release 1.3: 46.801 mW and 19.039 mW) | full-11 sign-off |
-| Metal density | the kit's rules | every rule met but TM2.c (TopMetal2 is left to the chip); Activ 35.88%, Metal1 to Metal5 37.66% to 47.11%, no window rule marked; not run on full-11's GDS | full-10, make density at 4a8672a |
+| Metal density | the kit's rules | every rule met but TM2.c (TopMetal2 is left to the chip); Activ 35.88%, Metal1 to Metal5 37.66% to 47.11%, no window rule marked; on full-11's GDS `make density` was stopped unfinished after 42 minutes | full-10, make density at 4a8672a |
 | Dropped samples, PAL workload, 80-cycle read latency | 0 | 0 | full-11 sign-off, bench run `workload` |
 | Workload cycles | at most 100,000 | 88,337 | full-11 sign-off, bench run `workload` |
 | Input load | at least 61.6% | 61.68% | full-11 sign-off, bench run `workload` |
